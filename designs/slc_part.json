@@ -1,0 +1,86 @@
+{
+  "top": "slc_part",
+  "files": [
+    "rtl/lib/slc_icg.sv",
+    "rtl/lib/slc_sync.sv",
+    "rtl/lib/slc_ram_256x64.sv",
+    "rtl/part/part_grid.sv",
+    "rtl/part/part_walk.sv",
+    "rtl/part/part_interp.sv",
+    "rtl/part/part_aniso.sv",
+    "rtl/part/part_ring.sv",
+    "rtl/part/part_fetch.sv",
+    "rtl/part/part_filter.sv",
+    "rtl/part/part_blend.sv",
+    "rtl/part/part_lane.sv",
+    "rtl/part/slc_part.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "slc_tb",
+    "files": [
+      "rtl/top/slc_recip.sv",
+      "rtl/top/slc_xform.sv",
+      "rtl/top/slc_grid.sv",
+      "rtl/top/slc_regs.sv",
+      "rtl/top/slc_sched.sv",
+      "rtl/top/slc_pose.sv",
+      "rtl/top/slc_prefetch.sv",
+      "rtl/top/slc_pixout.sv",
+      "rtl/top/slc_top.sv",
+      "tb/slc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=aniso",
+      "+test=stalls +seed=3",
+      "+test=roll10",
+      "+test=roll15",
+      "+test=lastrows",
+      "+test=limits",
+      "+test=overrun",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_gated",
+      "+test=regs"
+    ],
+    "instance": "dut.u_part0"
+  },
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "flow": {
+    "config": "flow/slc_part/config.mk",
+    "sdc": [
+      "flow/sdc/slc_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_cycles",
+    "claimed": null
+  },
+  "inc": [],
+  "spec": "doc/spec.rst",
+  "model": "model/slc_model/__init__.py",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

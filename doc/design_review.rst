@@ -1,0 +1,86 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers outside the design, with only the
+requirements and the plan in hand. They worked concrete cases through it and recomputed its
+budgets. Each fault they could show is below with the fix taken into the plan and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Synchronous resets sit behind root clock gates whose ``wake`` resets to 0, so no gated
+       unit sees an edge during reset. Partitions leave reset with random residency, lane
+       pointers and ``busy``, and ``pix_valid`` or ``axi_arvalid`` can be 1 or X.
+     - high
+     - Every root clock gate is also enabled while its domain's synchronized reset is
+       asserted. The core reset is stretched to 16 cycles to pass the spine registers.
+     - Four-state Icarus run after reset (``scripts/xcheck``); bench run ``reset_gated``;
+       gate-level runs from random and all-ones starts (signoff ``gatesim``).
+   * - 2
+     - Clocking the SRAMs 50 ps after the bank request registers leaves their 50 ps input
+       hold uncovered at FF, about 1,500 to 3,000 hold buffers per partition.
+     - high
+     - The SRAMs are clocked about 50 ps before the bank request registers. The request stage
+       has over 600 ps of setup slack and the read stage gains 50 ps.
+     - Partition timing at FF after the clock tree, before hold repair: hold slack at the SRAM
+       inputs and the count of hold buffers on SRAM input nets, in a run record.
+   * - 3
+     - A window origin fixed for the frame leaves 15 texels of slack, and a 0.5 degree roll
+       drifts the source columns by 16.8 texels over the frame.
+     - high
+     - The origin is taken per strip and layer from the newest grid when a row is fetched and
+       stored with its slot. The fetch subtracts the row's own origin.
+     - Model over a full frame at 0.5 degree roll and at 60 degree/s yaw with zero window
+       clamps (``tests/model``); bench runs check the stream against the model.
+   * - 4
+     - At 1.5 degrees of roll an output row touches 8 to 9 source rows, so no slot is free for
+       the next fetch and a slice takes about 8,600 cycles.
+     - high
+     - Ring depth stays at 16 rows. The supported warp (roll up to about 1.2 degrees at full
+       speed), the behaviour beyond it and the meaning of "resident rows" are specified.
+     - Bench run ``roll10`` (1.0 degree, 200-cycle AXI latency, within 6,000 cycles) and
+       ``roll15`` (reports cycles and row clamps).
+   * - 5
+     - With one fill register a quad issued in the cycle of a beat's arrival meets the beat at
+       the bank request stage.
+     - medium
+     - The fill bus passes two registers in the partition, and the first one's valid places the
+       bubble.
+     - Unit test of ``part_fetch`` and ``part_ring``: an 8-beat burst during back-to-back
+       quads, three-cycle latency measured.
+   * - 6
+     - Releasing the last rows of a frame fetches rows 1,920 to 1,927, outside the layer's
+       buffer, and an origin above row 0 reads before it.
+     - medium
+     - Rows above row 0 or below the layer's height are never fetched. Their samples clamp to
+       the image edge.
+     - Bench run ``lastrows`` with an AXI model that fails on any address outside the
+       buffers (the check is on in every run); model test over the same geometry.
+   * - 7
+     - A core reset with reads outstanding lets a stale burst answer the first new one, and an
+       AR being offered is withdrawn.
+     - high
+     - Bit 0 of ``axi_arid`` is an epoch that flips at each reset release. Stale beats are
+       accepted and dropped, and an AR being offered is completed.
+     - Bench run ``reset_core`` with bursts outstanding and AXI handshake checks.
+   * - 8
+     - Square partitions in a 2:1 outline leave an 18 um spine for about 490 long nets.
+     - medium
+     - Partitions are wider than tall (about 150 x 122 um), leaving a spine of 60 to 70 um.
+     - Top-level global route with the partition abstracts: overflow and congestion at the
+       spine centre, in a run record.
+   * - 9
+     - The locked cell ceilings are twice the estimates, so a partition of 70,000 cells would
+       pass the size check.
+     - medium
+     - No change to the ceilings. The first synthesis count decides the planned size, and the
+       outline is fixed at 53% utilization at RTL freeze.
+     - First synthesis of each level in ``runs/``, with the count against the estimates.

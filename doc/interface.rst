@@ -1,0 +1,153 @@
+clapboard-slc interface
+=======================
+
+This is what is seen at the ports of ``slc_top`` and ``slc_part`` and in the register file.
+Arithmetic and the slice sequence are in the specification (doc/spec.rst).
+
+Top-level ports
+---------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF (AXI
+outputs 8 fF). Budgets are input and output delays against the named clock.
+
+================  ===  =====  =========  ======  =================================================
+port              dir  width  clock      budget  meaning
+================  ===  =====  =========  ======  =================================================
+clk               in   1      \-         \-      core clock, 943 ps
+rst_n             in   1      async      \-      core reset, active low
+reg_clk           in   1      \-         \-      register port clock, 5 ns
+reg_rst_n         in   1      async      \-      register port reset, active low
+test_mode         in   1      static     \-      bypasses the reset synchronizers
+scan_en           in   1      \-         3 ns    scan shift enable, every clock gate's test enable
+scan_in           in   36     \-         3 ns    scan chain inputs (shift mode)
+scan_out          out  36     \-         3 ns    scan chain outputs (shift mode)
+axi_arvalid       out  1      clk        470 ps  AXI4 read address valid
+axi_arready       in   1      clk        470 ps
+axi_arid          out  4      clk        470 ps  ``{3'b000, epoch}``
+axi_araddr        out  40     clk        470 ps  byte address, 32-byte aligned
+axi_arlen         out  8      clk        470 ps  beats minus one, at most 7
+axi_arsize        out  3      clk        470 ps  always 5 (32 bytes)
+axi_arburst       out  2      clk        470 ps  always INCR (1)
+axi_rvalid        in   1      clk        470 ps
+axi_rready        out  1      clk        470 ps  high except during core reset
+axi_rid           in   4      clk        470 ps
+axi_rdata         in   256    clk        470 ps
+axi_rresp         in   2      clk        470 ps
+axi_rlast         in   1      clk        470 ps  not used: the beat count is known
+pose_valid        in   1      clk        380 ps
+pose_ready        out  1      clk        380 ps  high except during core reset
+pose_data         in   128    clk        380 ps  quaternion and time stamp
+pix_valid         out  1      clk        380 ps
+pix_ready         in   1      clk        380 ps
+pix_data          out  256    clk        380 ps  lane p (bits 32p+31:32p) is strip p
+pix_eol           out  1      clk        380 ps  beat 239 of a row
+pix_eos           out  1      clk        380 ps  last beat of a slice
+line_toggle       in   1      async      \-      toggles at each scanline, both edges count
+reg_req           in   1      reg_clk    2.25 ns four-phase request
+reg_we            in   1      reg_clk    2.25 ns
+reg_addr          in   8      reg_clk    2.25 ns word address
+reg_wdata         in   32     reg_clk    2.25 ns
+reg_ack           out  1      reg_clk    2.25 ns
+reg_rdata         out  32     reg_clk    2.25 ns valid while ``reg_ack`` is high
+================  ===  =====  =========  ======  =================================================
+
+Register port
+-------------
+
+A four-phase handshake on ``reg_clk``. The requester raises ``reg_req`` with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` stable and keeps them so until ``reg_ack`` rises. The block makes
+the access in the ``clk`` domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read
+(0 for a write). The requester then drops ``reg_req``, and the block drops ``reg_ack``. The next
+request may be raised once ``reg_ack`` is low.
+
+Registers
+---------
+
+Word addresses. Unlisted addresses read 0 and ignore writes. Fields not listed read 0.
+"Slice" registers are taken at each slice start, "frame" registers at the start of slice 0.
+
+=======  ==================  ======  ============  ===========================================
+address  name                access  reset         fields
+=======  ==================  ======  ============  ===========================================
+0x00     CTRL                rw      0x00000006    [0] ENABLE, [1] LAYER1 (slice), [2] ANISO (slice)
+0x01     STATUS              ro/w1c  0             [0] BUSY (ro), [1] OVERRUN, [2] AXI_ERROR (sticky, write 1 clears)
+0x02     LINES_TOTAL         rw      2000          [11:0] lines per frame, blanking included
+0x03     ACTIVE_LINES        rw      1920          [11:0] output rows, a multiple of 8
+0x04     LEAD                rw      8             [11:0] lines a slice starts ahead of its first row
+0x05     DISPLAY_CX          rw      960           [11:0] slice
+0x06     DISPLAY_CY          rw      960           [11:0] slice
+0x07     FOCAL               rw      1024          [11:0] slice, display focal length in pixels
+0x10     L0_BASE_LO          rw      0             [31:5] frame, byte address bits 31:5
+0x11     L0_BASE_HI          rw      0             [7:0] frame, byte address bits 39:32
+0x12     L0_STRIDE           rw      8192          [19:5] frame, bytes per row
+0x13     L0_WIDTH            rw      1920          [11:0] frame, 256 to 2048
+0x14     L0_HEIGHT           rw      1920          [11:0] frame, 2 to 2048
+0x15     L0_T00 .. L0_T22    rw      see below     nine words 0x15 to 0x1D, s32 Q16.16, slice
+0x20     L1_BASE_LO .. L1_T22  rw    as layer 0    same layout as 0x10 to 0x1D
+0x30     WINDOW_CLAMPS       ro/wc   0             counter
+0x31     ROW_CLAMPS          ro/wc   0             counter
+0x32     OVERRUNS            ro/wc   0             counter
+0x33     AXI_ERRORS          ro/wc   0             counter
+0x34     SLICES              ro/wc   0             counter
+0x35     LAST_SLICE_CYCLES   ro      0             cycles from latch to the accepted ``pix_eos`` beat
+0x36     POSE_TIME_LO        ro      0             time stamp of the latched pose, bits 31:0
+0x37     POSE_TIME_HI        ro      0             bits 63:32
+0x38     LINE                ro      0             [11:0] current line count
+=======  ==================  ======  ============  ===========================================
+
+The transforms reset to a unit mapping, ``u = px`` and ``v = py`` with the reset display
+geometry: ``T00 = T11 = 1024 * 65536``, ``T02 = T12 = 960 * 65536``, ``T22 = 65536``, others 0.
+"wc" means that a write of any value clears the counter.
+
+Partition ports
+---------------
+
+``slc_part`` has all its pins on the spine edge. Every input is taken into a register near
+the pin, and every output leaves from a register, so the spine wires see a whole cycle.
+
+===============  ===  =====  ============================================================
+port             dir  width  meaning
+===============  ===  =====  ============================================================
+clk              in   1      core clock (ungated; the partition gates it at its root)
+rst_n            in   1      synchronous reset, already synchronized and stretched by the top
+test_mode        in   1      static
+scan_en          in   1      scan enable, test enable of the root clock gate
+scan_in          in   4      chain inputs
+scan_out         out  4      chain outputs
+wake             in   1      enables the root clock gate (registered in the top)
+strip_id         in   3      tied at the top: strip number p
+cfg_layer1_en    in   1      layer 1 enable (slice shadow)
+cfg_aniso_en     in   1      anisotropy enable (slice shadow)
+cfg_width0       in   12     layer 0 width (frame shadow)
+cfg_height0      in   12     layer 0 height
+cfg_width1       in   12     layer 1 width
+cfg_height1      in   12     layer 1 height
+frame_start      in   1      pulse: forget all ring rows
+slice_go         in   1      pulse: walk the slice
+slice_half       in   1      ``s & 1`` of the slice (gives fy)
+grid_valid       in   1      grid point broadcast
+grid_layer       in   1
+grid_row         in   1
+grid_index       in   7      point i, 0 to 120
+grid_u           in   20     Q12.8
+grid_v           in   20     Q12.8
+grid_ok          in   1
+fill_valid       in   1      fill beat broadcast
+fill_strip       in   3      the strip that takes the beat
+fill_layer       in   1
+fill_row         in   11     source row y
+fill_beat        in   5      beat b of the row, 0 to 31
+fill_x0          in   8      window origin in units of 8 texels
+fill_data        in   256    eight texels
+rel_valid        out  1      one row of ``rel_layer`` released
+rel_layer        out  1
+lane_valid       out  1      pixel stream lane
+lane_data        out  32
+lane_ready       in   1      registered in the pixel unit
+busy             out  1      walker running or pixels in flight
+clamp_window     out  1      pulse: one window clamp
+clamp_row        out  1      pulse: one row clamp
+===============  ===  =====  ============================================================
+
+Since ``lane_ready`` comes from a register, the partition may send up to two pixels after
+``lane_ready`` falls. The pixel unit holds two pixels per lane for that.

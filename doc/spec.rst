@@ -1,0 +1,348 @@
+clapboard-slc specification
+===========================
+
+The block composes one eye's image for a 1,920 x 1,920 panel at 90 Hz, one slice of eight
+output rows at a time, just ahead of the display's scan-out. At each slice boundary the top
+latches the newest head pose, builds one projective warp per layer and evaluates it on a grid
+every 16 pixels. Eight identical partitions each own a 240-column strip. A partition walks its
+strip in raster order, takes up to four bilinear taps per layer sample from a ring of source
+rows held in eight 256x64 single-port SRAMs, and blends the two layers with premultiplied
+alpha. The top fills the rings over one AXI4 read port and sends finished pixels out on a
+256-bit stream.
+
+Ports and registers are in the interface description (doc/interface.rst). This document gives
+the behaviour and the exact arithmetic, which the reference model (model/) follows bit for bit.
+
+Levels, clocks and modes
+------------------------
+
+============  =========================================================================
+item          value
+============  =========================================================================
+top level     ``slc_top``, spine logic and partitions ``u_part0`` to ``u_part7``
+partition     ``slc_part``, hardened once and placed eight times (lower row mirrored)
+core clock    ``clk``, 1.06 GHz, 943 ps
+register      ``reg_clk``, 200 MHz, asynchronous to ``clk``, top level only
+modes         ``func``, and ``shift`` (scan shift, every clock at 10 ns)
+uncertainty   28 ps setup, 8 ps hold, every mode
+corners       SS (0.63 V, 100 C) for setup, SS and FF for hold, 5% OCV
+============  =========================================================================
+
+Source images in tests
+----------------------
+
+The testbench and the reference model fill both layers with texels given by a formula of the
+layer ``l`` and the texel position, so no image file is needed::
+
+    a  = 255 if l == 0 else 128 + ((x + 2y) & 127)
+    r0 = (3x + y + 40l) & 255,   g0 = (x + 5y) & 255,   b0 = ((x >> 1) ^ 2y ^ 90l) & 255
+    r  = (r0 * a) >> 8,  g = (g0 * a) >> 8,  b = (b0 * a) >> 8
+
+Number formats
+--------------
+
+All arithmetic is two's complement integer arithmetic. ``>>>`` is an arithmetic shift right
+(it rounds towards minus infinity), ``floor`` likewise. ``clamp(a, lo, hi)`` is
+``min(max(a, lo), hi)``. A format Qm.n has n fractional bits.
+
+======================  ==========  ====================================================
+quantity                width       format
+======================  ==========  ====================================================
+quaternion component    s16         Q1.14 (16384 is 1.0)
+rotation entry r        s20         Q.14
+layer transform T       s32         Q16.16 (register value)
+warp entry H            s40         Q.16
+grid sums X, Y, W       s56         Q.16 texel x pixel units
+texel coordinate u, v   s20         Q12.8 source texels
+interpolated u, v       s32         units of 2^-16 texel
+bilinear weight         u9          0 to 256
+texel                   32 bits     RGBA8 premultiplied: R [7:0], G [15:8], B [23:16], A [31:24]
+======================  ==========  ====================================================
+
+Texels lie at integer coordinates: texel (x, y) of a layer is the 32-bit word at byte address
+``base + y * stride + 4 * x``. A 256-bit AXI beat holds eight texels, the lowest address in
+bits 31:0.
+
+Slice sequence
+--------------
+
+The display has ``ACTIVE_LINES`` output rows (1,920 after reset), so a frame has
+``S = ACTIVE_LINES / 8`` slices. Slice ``s`` covers output rows ``8s`` to ``8s + 7``.
+
+1. The scheduler counts edges of ``line_toggle`` (both edges, after a two-flop synchronizer).
+   While ``CTRL.ENABLE`` is 0 the line counter, the slice index and the frame state are held
+   at 0. The first edge after enable is line 0. The line counter wraps at ``LINES_TOTAL``.
+2. Slice ``s`` is due at the edge that makes the line counter equal to
+   ``(8s - LEAD) mod LINES_TOTAL``. If the previous slice is still running when its successor
+   becomes due, ``STATUS.OVERRUN`` is set and ``OVERRUNS`` counts one; the slice then starts as
+   soon as the previous one has finished. A slice never starts twice.
+3. Slice start (the "latch"): the newest accepted pose, the transforms ``T0``, ``T1``,
+   ``DISPLAY_CX``, ``DISPLAY_CY``, ``FOCAL`` and the ``CTRL`` layer and anisotropy enables are
+   copied into shadow registers in one cycle. At slice 0 the layer geometry (base, stride,
+   width, height) is shadowed as well: it holds for the whole frame. Slice 0 also waits until
+   the prefetcher has no read outstanding, then pulses ``frame_start`` to the partitions and
+   the prefetcher.
+4. The transform unit builds ``R`` from the pose and ``H0 = T0 x R`` and ``H1 = T1 x R`` on one
+   shared multiplier (about 70 cycles).
+5. The grid unit evaluates 484 points (two layers, two grid rows of 121) at one per cycle,
+   broadcasts them to the partitions, and ends with ``grid_done``.
+6. ``slice_go`` starts the partitions' walkers. Each walks its 8 x 240 pixels, layer 0 then
+   layer 1 for each pixel.
+7. The pixel unit sends 1,920 beats. The slice ends when the beat with ``pix_eos`` is accepted.
+   ``LAST_SLICE_CYCLES`` then holds the cycles from the latch to that acceptance.
+
+A pose accepted in the same cycle as the latch is not used by that slice: the latch takes the
+pose held before that cycle. A register write that completes in the latch cycle is likewise
+seen from the next slice on. Until a pose is accepted after reset the held pose is the
+identity quaternion with a time stamp of zero.
+
+Transform arithmetic
+--------------------
+
+``pose_data`` carries ``w`` in bits 15:0, ``x`` in 31:16, ``y`` in 47:32 and ``z`` in 63:48,
+each s16 Q1.14, and a 64-bit prediction time stamp in bits 127:64. The time stamp of the latched
+pose is readable in ``POSE_TIME_LO`` and ``POSE_TIME_HI``.
+
+With ``pab = a * b`` (s32) for quaternion components a and b, the rotation entries are::
+
+    r00 = 16384 - ((pyy + pzz) >>> 13)     r01 = (pxy - pwz) >>> 13     r02 = (pxz + pwy) >>> 13
+    r10 = (pxy + pwz) >>> 13               r11 = 16384 - ((pxx + pzz) >>> 13)     r12 = (pyz - pwx) >>> 13
+    r20 = (pxz - pwy) >>> 13               r21 = (pyz + pwx) >>> 13     r22 = 16384 - ((pxx + pyy) >>> 13)
+
+Each sum is formed at full width (s33) before the shift. For each layer ``l`` and each ``i``,
+``j`` in 0 to 2::
+
+    H[l][i][j] = (T[l][i][0] * r0j + T[l][i][1] * r1j + T[l][i][2] * r2j) >>> 14
+
+formed at full width (s54), then kept as s40 (the value always fits for |T| below 2^31).
+
+The warp maps an output pixel to a source texel through the display ray
+``d = (px - DISPLAY_CX, py - DISPLAY_CY, FOCAL)``: ``(X, Y, W) = H x d``, ``u = X / W`` and
+``v = Y / W``. So ``T`` is the layer's projection (its intrinsics times its rendered rotation,
+transposed), in source texels.
+
+Grid and reciprocal
+-------------------
+
+Slice ``s`` uses grid row pair ``k = s >> 1``: grid row 0 at ``gy = 16k`` and grid row 1 at
+``gy = 16k + 16``. Each row has 121 points ``i = 0 .. 120`` at ``px = 16i``. For a point::
+
+    X = H00 * (16i - CX) + H01 * (gy - CY) + H02 * FOCAL        (and Y, W with rows 1 and 2)
+
+The hardware forms the first point of a row on the shared multiplier and adds ``16 * H00``
+(``16 * H10``, ``16 * H20``) per point. Both give the exact sum above, kept as s56.
+
+The points go out in the order layer 0 row 0, layer 0 row 1, layer 1 row 0, layer 1 row 1,
+each with ``i`` rising. When layer 1 is disabled its points are still sent.
+
+For each point the reciprocal unit (``slc_recip``, one result per cycle) gives::
+
+    if W <= 4096:                            # 1/16 in Q.16
+        ok = 0, u = 0, v = 0
+    else:
+        e   = index of the leading one of W  # 12 .. 54
+        m   = W >> (e - 15)  if e >= 15  else  W << (15 - e)     # 2^15 <= m < 2^16
+        rcp = floor(2^32 / m)                                    # u18, 2^16 < rcp <= 2^17
+        u   = clamp((X * rcp) >>> (e + 9), -2^19, 2^19 - 1)
+        v   = clamp((Y * rcp) >>> (e + 9), -2^19, 2^19 - 1)
+        ok  = 1
+
+``u`` and ``v`` are in source texels, Q12.8.
+
+Partition: interpolation
+------------------------
+
+Partition ``p`` keeps grid points ``i = 15p .. 15p + 15`` (local index ``j = i - 15p``, 0 to
+15) of both rows and both layers. Points 15p + 15 belong to two neighbouring strips.
+
+For the pixel in local column ``c`` (0 to 239) of output row ``r`` (0 to 7) of slice ``s``,
+with cell ``j = c >> 4``, ``fx = c & 15`` and ``fy = 8 * (s & 1) + r``, and with ``a[j][g]``
+the value of a (u or v) at point ``j`` of grid row ``g``::
+
+    aL   = a[j][0]   * (16 - fy) + a[j][1]   * fy
+    aR   = a[j+1][0] * (16 - fy) + a[j+1][1] * fy
+    apix = aL * (16 - fx) + aR * fx                          # units of 2^-16 texel
+    dadx = aR - aL
+    dady = (a[j][1] - a[j][0]) * (16 - fx) + (a[j+1][1] - a[j+1][0]) * fx
+    a_sample = apix >>> 8                                    # Q.8
+
+The sample is valid when the four corners are all ok. An invalid sample is transparent
+(all four channels 0) and takes one cycle with no SRAM read.
+
+Partition: anisotropy and taps
+------------------------------
+
+::
+
+    lx = |dudx| + |dvdx|          ly = |dudy| + |dvdy|
+    if lx >= ly:  major = lx, minor = ly, (mu, mv) = (dudx, dvdx)
+    else:         major = ly, minor = lx, (mu, mv) = (dudy, dvdy)
+    N = 1 + (2 * major > 3 * minor) + (2 * major > 5 * minor) + (2 * major > 7 * minor)
+    N = 1 if CTRL.ANISO = 0 (as shadowed) or major <= 65536
+    mu, mv clamped to -2^24 .. 2^24 - 1
+    C  = 0, 1024, 683, 512 for N = 1, 2, 3, 4
+    hu = mu * C,  hv = mv * C
+    tap t (0 .. N-1):  k = 2t + 1 - N
+                       u_t = u_sample + ((k * hu) >>> 20),  v_t = v_sample + ((k * hv) >>> 20)
+
+The taps of a sample issue on consecutive cycles (one per cycle, stalls aside), t rising.
+
+Partition: clamps and the quad
+------------------------------
+
+Each layer has a row range for the current output row (see Residency). With ``qmin``,
+``qmax`` the range of quad top rows, ``W`` and ``H`` the layer's width and height, and
+``x0a``, ``x0b`` the window origins (in texels) of the slots of rows ``y`` and ``y + 1``::
+
+    vc = clamp(v_t, 256 * qmin, 256 * (qmax + 1))
+    y  = min(vc >> 8, qmax),   wy0 = vc - 256 * y                    # weight of row y + 1
+    lo = max(x0a, x0b),        hi = min(x0a, x0b) + 255
+    ui = clamp(u_t, 0, 256 * (W - 1))                                # image edge
+    uc = clamp(ui, 256 * lo, 256 * hi)                               # window
+    window clamp counted when uc != ui
+    x  = min(uc >> 8, hi - 1), wx = uc - 256 * x                     # weight of texel x + 1
+
+The slots of rows ``y`` and ``y + 1`` are both resident (the walker waited for them), and the
+window lies inside the image, so the quad is texels ``x`` and ``x + 1`` of rows ``y`` and
+``y + 1``, all inside the image. Since the clamp to the row range happens first, its y does not
+depend on the window.
+
+Bilinear filter, per channel ``ch`` with texels ``t(x, y)``::
+
+    top = t(x, y)   * (256 - wx) + t(x + 1, y)   * wx
+    bot = t(x, y+1) * (256 - wx) + t(x + 1, y+1) * wx
+    tap = (top * (256 - wy0) + bot * wy0 + 32768) >> 16              # 0 .. 255
+
+The hardware reads rows in parity order, so it forms the same sum as ``even * (256 - wy) +
+odd * wy`` with ``wy = wy0`` for even ``y`` and ``wy = 256 - wy0`` for odd ``y``.
+
+Accumulation and normalisation per channel: ``sum`` of the N taps (u10), then
+``sample = (sum * K) >> 11`` with ``K = 2048, 1024, 683, 512`` for N = 1 to 4.
+
+Blend, per channel including alpha, layer 1 over layer 0 (``a1`` is layer 1's alpha)::
+
+    t   = L0 * (255 - a1) + 128
+    out = min(255, L1 + ((t + (t >> 8)) >> 8))
+
+When layer 1 is disabled the pixel is the layer 0 sample.
+
+Partition: ring, residency and release
+--------------------------------------
+
+The ring has 16 slots, slot ``{layer, y[2:0]}`` for source row ``y``. For each layer the
+partition keeps ``base`` (lowest row not released) and ``filled`` (one past the last row whose
+beats have all been written). Rows arrive in order, so rows ``base`` to ``filled - 1`` are
+resident. After ``frame_start`` both are unknown. The first fill beat of a layer sets both to
+its row. A slot's window origin ``x0`` is taken from its row's beat 0.
+
+At the start of each output row the walker:
+
+1. waits until every earlier tap has left the SRAM read stage;
+2. computes, per enabled layer, over those of its 16 points ``j`` whose two grid rows are
+   both ok::
+
+       vint(j) = v[j][0] * (16 - fy) + v[j][1] * fy
+       qmin = clamp(min(vint) >>> 12, 0, H - 2),  qmax = clamp(max(vint) >>> 12, 0, H - 2)
+
+   A layer with no ok point needs no rows;
+3. waits, after ``frame_start``, for the first fill of each layer that needs rows; then if
+   ``qmin < base``, sets ``qmin = base`` and ``qmax = max(qmax, qmin)`` and counts a row
+   clamp. If ``qmax + 1 - qmin > 7`` it sets ``qmax = qmin + 6`` and counts a row clamp (at most
+   one count per layer and output row);
+4. releases, lowest first, every row below ``qmin`` (each release increments ``base`` and sends
+   one ``rel`` pulse with the layer to the top);
+5. waits until ``filled > qmax + 1`` for each layer, then walks the row.
+
+So at most 8 rows of a layer are needed at once, and one more slot must be free for the next
+fetch. A slice with resident rows is one in which step 5 never waits.
+
+The SRAM bank map: a 64-bit word holds texels ``2w`` (bits 31:0) and ``2w + 1``. For word ``w``
+(0 to 127, relative to the row's ``x0``) of row ``y`` in layer ``l``, the macro is
+``{y[0], w[1:0]}`` and the address ``{l, y[2:1], w[6:2]}``. Fill beat ``b`` of a row carries
+words ``4b`` to ``4b + 3`` and writes the four macros of the row's parity at address
+``{l, y[2:1], b}`` in one cycle. Only the macros that a quad addresses are enabled.
+
+Fill beats have priority over reads. The fill bus passes two registers in the partition. The
+first one's valid holds the tap issue for that cycle, so the bubble reaches the bank request
+stage together with the beat. Quad address to registered texels is three cycles.
+
+Prefetch
+--------
+
+The prefetcher keeps, for each strip ``p`` and layer ``l``, ``next_y`` (next row to fetch),
+``free`` (free slots, 0 to 8) and ``x0`` (window origin, a multiple of 8 texels).
+
+- At ``grid_done`` of every slice, for each strip and layer with at least one ok point among
+  its 32 points (both grid rows, ``j = 0 .. 15``): ``x0 = clamp(floor(umin) & ~7, 0,
+  (W - 256) & ~7)``, with ``umin`` the least ``u`` of those points in Q.8 and ``floor`` to a
+  whole texel. Otherwise ``x0`` keeps its value.
+- At ``grid_done`` of slice 0 also, for each strip and layer: ``next_y = clamp(floor(min v over
+  the ok points of grid row 0), 0, H - 2)`` (0 with no ok point) and ``free = 8``.
+- Each release adds one to ``free``.
+- A strip and layer is eligible while ``free > 0`` and ``next_y < H`` and the layer is enabled.
+  Eligible pairs are served round robin (strip 0 layer 0, strip 0 layer 1, strip 1 layer 0 and
+  so on). Serving a pair sends row ``next_y`` with the current ``x0``, then
+  ``next_y += 1`` and ``free -= 1``.
+- A row is 32 beats (1 KB) from ``base + next_y * stride + 4 * x0``. It goes as bursts of
+  8 beats (``ARLEN`` 7, ``ARSIZE`` 5, ``ARBURST`` INCR); a burst that would cross a 4 KB
+  boundary is split there. At most 8 rows (256 beats) are outstanding.
+- All reads use ``ARID = {3'b000, epoch}``. Beats return in order. A beat whose ``RID[0]``
+  differs from the epoch is accepted and dropped.
+- A row takes the ``x0`` that holds when it is requested. A request that waits past the next
+  ``grid_done`` takes the newer origin. The stream does not depend on this unless a sample is
+  clamped to its window. A beat with ``RRESP`` other than OKAY
+  is written as zeros (transparent) and counted in ``AXI_ERRORS``.
+
+Layer geometry must have ``W`` from 256 to 2,048, ``H`` from 2 to 2,048, and base and stride
+multiples of 32 bytes.
+
+Pixel stream
+------------
+
+Beat ``k`` of an output row carries column ``k`` of all eight strips: lane ``p`` (bits
+``32p + 31`` to ``32p``) is strip ``p``. ``pix_eol`` marks beat 239 of each row and ``pix_eos``
+the last beat of a slice. ``pix_valid`` stays high until the beat is accepted.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Each asserts
+asynchronously and releases through a two-flop synchronizer in its own domain. The core reset
+is then held for 16 more cycles so it passes the pipeline registers along the spine, and
+every root clock gate is enabled while it is asserted. In ``test_mode`` the synchronizers are
+bypassed.
+
+A reset of ``clk``'s domain alone returns every core register, the register file included, to
+its reset value, with these exceptions: the AXI epoch flips at the release of the reset, and
+an AR request that was being offered when the reset came stays offered until it is accepted.
+While it is asserted ``pose_ready``, ``pix_valid`` and ``axi_rready`` are low, and a register
+request waits without acknowledgement until the reset ends. The epoch and the AR request are
+cleared only while both resets are asserted together (power-up).
+
+A reset of ``reg_clk``'s domain alone clears ``reg_ack`` and ``reg_rdata``, and the core ignores
+``reg_req`` until it ends. A request in progress when it came is abandoned: a write whose
+access the core had already made stays written.
+
+Status counters
+---------------
+
+=================  =======================================================================
+counter            counts
+=================  =======================================================================
+WINDOW_CLAMPS      taps whose u was clamped to the window of its rows
+ROW_CLAMPS         row clamps at row start (per layer and output row)
+OVERRUNS           slices that became due while the previous one was running
+AXI_ERRORS         beats with RRESP other than OKAY
+SLICES             slices completed
+=================  =======================================================================
+
+The counters saturate at 2^32 - 1 and clear on reset or on a write of any value.
+
+Supported warp
+--------------
+
+An output row at unit scale touches ``240 tan(roll) + 2`` source rows, and one more slot must
+be free for the next fetch, so full speed holds up to a roll of about 1.2 degrees between the
+rendered and the displayed pose. Up to 8 rows the walker waits for each fill. Beyond that the
+extra rows clamp and are counted. Rolls beyond about 1.2 degrees are outside the supported
+range.

@@ -167,7 +167,7 @@ the value of a (u or v) at point ``j`` of grid row ``g``::
     a_sample = apix >>> 8                                    # Q.8
 
 The sample is valid when the four corners are all ok. An invalid sample is transparent
-(all four channels 0) and takes one cycle with no SRAM read.
+(all four channels 0) and takes one cycle with no SRAM read and no clamp counted.
 
 Partition: anisotropy and taps
 ------------------------------
@@ -273,9 +273,13 @@ The prefetcher keeps, for each strip ``p`` and layer ``l``, ``next_y`` (next row
 ``free`` (free slots, 0 to 8) and ``x0`` (window origin, a multiple of 8 texels).
 
 - At ``grid_done`` of every slice, for each strip and layer with at least one ok point among
-  its 32 points (both grid rows, ``j = 0 .. 15``): ``x0 = clamp(floor(umin) & ~7, 0,
+  its 32 points (both grid rows, ``j = 0 .. 15``): ``x0 = clamp((floor(umin) - 4) & ~7, 0,
   (W - 256) & ~7)``, with ``umin`` the least ``u`` of those points in Q.8 and ``floor`` to a
-  whole texel. Otherwise ``x0`` keeps its value.
+  whole texel. Otherwise ``x0`` keeps its value. The guard of 4 texels matters because rows
+  released in one slice are fetched with that slice's origin and read by the next: without
+  it, an origin that steps down by 8 between two grids clamps the strip's left edge (100
+  clamps over a frame at 0.5 degree roll). It leaves a strip up to 244 texels wide.
+- ``x0`` is 0 after reset.
 - At ``grid_done`` of slice 0 also, for each strip and layer: ``next_y = clamp(floor(min v over
   the ok points of grid row 0), 0, H - 2)`` (0 with no ok point) and ``free = 8``.
 - Each release adds one to ``free``.

@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+"""Write the top-level testbench cases into tests/cases from the reference model."""
+
+import argparse
+import math
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from slc_model import Config, Layer, Pose, run  # noqa: E402
+from slc_model.registers import ONE  # noqa: E402
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+FOCAL = 1024
+LINES_TOTAL = 2000
+FIRST_DUE_LINE = 4
+
+
+@dataclass
+class Case:
+    config: Config
+    poses: list
+    line_period: int
+    error_address: int = 0
+
+
+def fixed(value):
+    return int(round(value * ONE))
+
+
+def transform(rows):
+    """Nine Q16.16 words from a real 3x3 matrix."""
+    return tuple(fixed(value) for row in rows for value in row)
+
+
+def unit_projection(cx=960.0, cy=960.0, scale_x=1.0, scale_y=1.0):
+    """u = cx + scale_x * (px - 960), v = cy + scale_y * (py - 960) at the identity pose."""
+    return transform(((FOCAL * scale_x, 0, cx), (0, FOCAL * scale_y, cy), (0, 0, 1)))
+
+
+def quaternion_product(a, b):
+    aw, ax, ay, az = a
+    bw, bx, by, bz = b
+    return (aw * bw - ax * bx - ay * by - az * bz,
+            aw * bx + ax * bw + ay * bz - az * by,
+            aw * by - ax * bz + ay * bw + az * bx,
+            aw * bz + ax * by - ay * bx + az * bw)
+
+
+def pose(yaw=0.0, pitch=0.0, roll=0.0, time=0):
+    """Pose from angles in degrees: yaw about y, pitch about x, roll about the view axis."""
+    def axis_angle(axis, degrees):
+        half = math.radians(degrees) / 2
+        q = [math.cos(half), 0.0, 0.0, 0.0]
+        q[1 + axis] = math.sin(half)
+        return q
+    q = quaternion_product(axis_angle(1, yaw), axis_angle(0, pitch))
+    q = quaternion_product(q, axis_angle(2, roll))
+    w, x, y, z = (int(round(16384 * c)) for c in q)
+    return Pose(w, x, y, z, time)
+
+
+def slice_time(slice_index):
+    # nanoseconds, one slice apart at 90 Hz
+    return 0x10000 + 46296 * slice_index
+
+
+def config(layer0, layer1, aniso=True):
+    return Config(layer1=True, aniso=aniso, lines_total=LINES_TOTAL,
+                  active_lines=1920, lead=LINES_TOTAL - FIRST_DUE_LINE,
+                  layers=(layer0, layer1))
+
+
+LAYER0_BASE = 0x0010_0000
+LAYER1_BASE = 0x0200_0000
+
+
+def workload(slices=4, line_period=800):
+    layer0 = Layer(LAYER0_BASE, 8192, 1920, 1920, unit_projection(963.5, 961.25))
+    layer1 = Layer(LAYER1_BASE, 7744, 1920, 1920, unit_projection(967.75, 955.5))
+    poses = [pose(yaw=0.25 + 0.03 * s, pitch=-0.15 - 0.02 * s, time=slice_time(s))
+             for s in range(slices)]
+    return Case(config(layer0, layer1), poses, line_period)
+
+
+def aniso():
+    # W grows from 2/3 to 4/3 of FOCAL across the panel, and the u scale falls as 1/W^2
+    # while the v scale falls as 1/W: the footprint runs from 1 x 2.2 texels at the left
+    # edge to 0.25 x 1.1 at the right, which takes 2 to 4 taps
+    g = 1 / 3
+    h20 = g * FOCAL / 960
+    s = FOCAL * (1 - g) ** 2
+    t = 1.1 * FOCAL * (1 + g)
+    u_centre, v_centre = 700.0, 100.0
+    rows = ((u_centre * h20 + s, 0, u_centre),
+            (v_centre * h20, t, v_centre + t * 952 / FOCAL),
+            (h20, 0, 1))
+    layer0 = Layer(LAYER0_BASE, 8192, 1920, 1920, transform(rows))
+    layer1 = Layer(LAYER1_BASE, 7744, 1920, 1920, unit_projection(963.5, 49.5 + 960))
+    poses = [pose(time=slice_time(s)) for s in range(2)]
+    return Case(config(layer0, layer1), poses, 3000)
+
+
+def roll(degrees, slices, line_period):
+    layer0 = Layer(LAYER0_BASE, 8192, 1920, 1920, unit_projection(963.5, 961.25))
+    layer1 = Layer(LAYER1_BASE, 7744, 1920, 1920, unit_projection(966.25, 958.5))
+    poses = [pose(roll=degrees, time=slice_time(s)) for s in range(slices)]
+    return Case(config(layer0, layer1), poses, line_period)
+
+
+def lastrows():
+    # About 3.5 source rows per output row: slice 0 lies above row 0, and slice 3 runs
+    # past the bottom of both layers
+    layer0 = Layer(LAYER0_BASE, 2048, 512, 64, unit_projection(244.0, 3360.25, 0.25, 3.5))
+    layer1 = Layer(LAYER1_BASE, 2080, 480, 48, unit_projection(236.5, 3362.75, 0.25, 3.5))
+    poses = [pose(pitch=0.3, time=slice_time(s)) for s in range(4)]
+    return Case(config(layer0, layer1, aniso=False), poses, 1200)
+
+
+LIMIT_POINT = 103
+LIMIT_SLOPE = -97536
+
+
+def limits():
+    # Layer 1 is a plane seen edge-on at px = 1648 (point 103): W there is exactly the
+    # limit, beyond it negative
+    assert LIMIT_SLOPE * (16 * LIMIT_POINT - 960) + ONE * FOCAL == 4096
+    u_centre, v_centre = 960, 40
+    rows = ((u_centre * LIMIT_SLOPE + FOCAL * ONE, 0, u_centre * ONE),
+            (v_centre * LIMIT_SLOPE, FOCAL * ONE, (v_centre + 952) * ONE),
+            (LIMIT_SLOPE, 0, ONE))
+    layer0 = Layer(LAYER0_BASE, 8192, 1920, 1920, unit_projection(960.0, 960.5, 1.15))
+    layer1 = Layer(LAYER1_BASE, 7744, 1920, 1920, tuple(v for row in rows for v in row))
+    poses = [pose(time=slice_time(s)) for s in range(2)]
+    case = Case(config(layer0, layer1), poses, 2000)
+    result = run(case.config, case.poses, filtering=False)
+    row = next(f for f in result.fetches if (f.strip, f.layer, f.row) == (3, 0, 1))
+    case.error_address = row.address + 5 * 32
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "aniso": aniso,
+    "roll10": lambda: roll(1.0, 3, 800),
+    "roll15": lambda: roll(1.5, 2, 1500),
+    "lastrows": lastrows,
+    "limits": limits,
+    "overrun": lambda: workload(2, 300),
+}
+
+
+def check(name, case, result):
+    """The bench compares the stream, so it must not depend on request timing."""
+    if result.timing_dependent_taps:
+        raise SystemExit(f"{name}: {result.timing_dependent_taps} taps depend on request timing")
+    if result.uncertain_error_fetches:
+        raise SystemExit(f"{name}: the error beat lies in a row that may not be fetched")
+    if case.error_address and not result.counters.axi_errors:
+        raise SystemExit(f"{name}: no fetched row holds the error address")
+    for fetch in result.fetches:
+        if fetch.error_beat is not None and fetch.x0_low != fetch.x0_high:
+            raise SystemExit(f"{name}: the error beat moves with the origin of its row")
+
+
+def write_case(folder, case, result):
+    folder.mkdir(parents=True, exist_ok=True)
+    writes = case.config.register_writes()
+    with open(folder / "regs.hex", "w") as out:
+        for address, data in writes:
+            out.write(f"{address:02x}{data:08x}\n")
+    with open(folder / "poses.hex", "w") as out:
+        for slice_pose in case.poses:
+            out.write(f"{slice_pose.word():032x}\n")
+    with open(folder / "beats.hex", "w") as out:
+        for end_of_slice, end_of_line, data in result.beats:
+            out.write(f"{2 * end_of_slice + end_of_line:01x}{data:064x}\n")
+    counters = result.counters
+    meta = [len(writes), len(case.poses), len(result.beats), counters.window_clamps,
+            counters.row_clamps, counters.axi_errors, case.config.ctrl(), case.line_period,
+            case.error_address]
+    with open(folder / "meta.hex", "w") as out:
+        for value in meta:
+            out.write(f"{value:08x}\n")
+
+
+def generate(name):
+    case = CASES[name]()
+    result = run(case.config, case.poses, error_address=case.error_address or None)
+    check(name, case, result)
+    return case, result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("names", nargs="*", default=list(CASES))
+    arguments = parser.parse_args()
+    for name in arguments.names:
+        case, result = generate(name)
+        write_case(arguments.out / name, case, result)
+        counters = result.counters
+        print(f"{name}: {len(case.poses)} slices, {len(result.beats)} beats, "
+              f"window clamps {counters.window_clamps}, row clamps {counters.row_clamps}, "
+              f"AXI errors {counters.axi_errors}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,78 @@
+"""Prefetcher state of one strip and layer: window origin, next row, free slots."""
+
+from dataclasses import dataclass, field
+
+SLOTS = 8
+ROW_BYTES = 1024
+BEAT_BYTES = 32
+
+# Texels kept left of the strip's least u, so an origin taken one slice early still covers it
+WINDOW_GUARD = 4
+
+
+@dataclass
+class Fetch:
+    """One fetched source row and the grid whose origin it took.
+
+    The request may leave later than the release that allowed it, but before the walker
+    first needs the row, so x0_low and x0_high bound the origins it can have taken.
+    """
+    strip: int
+    layer: int
+    row: int
+    x0: int
+    grid_slice: int
+    address: int
+    first_use: int = None
+    x0_low: int = None
+    x0_high: int = None
+    error_beat: int = None
+
+
+def window_origin(u, ok, width):
+    """x0 from the strip's 32 points, or None when none is ok."""
+    if not ok.any():
+        return None
+    umin = int(u[ok].min())
+    return min(max(((umin >> 8) - WINDOW_GUARD) & ~7, 0), (width - 256) & ~7)
+
+
+def first_row(v, ok, height):
+    """next_y at slice 0 from the ok points of grid row 0."""
+    if not ok.any():
+        return 0
+    return min(max(int(v[ok].min()) >> 8, 0), height - 2)
+
+
+@dataclass
+class StripLayer:
+    strip: int
+    layer: int
+    height: int
+    x0: int = 0
+    next_y: int = 0
+    free: int = 0
+    fetches: dict = field(default_factory=dict)
+
+    def update_origin(self, u, ok, width):
+        x0 = window_origin(u, ok, width)
+        if x0 is not None:
+            self.x0 = x0
+
+    def start_frame(self, v, ok):
+        self.next_y = first_row(v, ok, self.height)
+        self.free = SLOTS
+
+    def serve(self, slice_index, geometry, error_address):
+        """Request rows while a slot is free; each takes the origin that holds now."""
+        while self.free > 0 and self.next_y < self.height:
+            address = geometry.base + self.next_y * geometry.stride + 4 * self.x0
+            fetch = Fetch(self.strip, self.layer, self.next_y, self.x0, slice_index, address)
+            if error_address is not None and address <= error_address < address + ROW_BYTES:
+                fetch.error_beat = (error_address - address) // BEAT_BYTES
+            self.fetches[self.next_y] = fetch
+            self.next_y += 1
+            self.free -= 1
+
+    def release(self):
+        self.free += 1

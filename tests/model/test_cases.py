@@ -1,0 +1,115 @@
+"""The case files are current, and every case exercises what it is named for."""
+
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+import gen_cases
+from slc_model.grid import grid
+from slc_model.registers import CTRL
+from slc_model.transform import rotation, warp
+
+CASES = Path(__file__).resolve().parents[1] / "cases"
+
+
+@pytest.fixture(scope="module")
+def generated():
+    return {name: gen_cases.generate(name) for name in gen_cases.CASES}
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_files_are_current(name, generated, tmp_path):
+    case, result = generated[name]
+    gen_cases.write_case(tmp_path, case, result)
+    for part in ("regs", "poses", "beats", "meta"):
+        written = (tmp_path / f"{part}.hex").read_text()
+        assert (CASES / name / f"{part}.hex").read_text() == written, (name, part)
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_meta_and_registers(name, generated):
+    case, result = generated[name]
+    writes = case.config.register_writes()
+    assert CTRL not in [address for address, _ in writes]
+    assert len(result.beats) == 1920 * len(case.poses)
+    assert sum(eos for eos, _, _ in result.beats) == len(case.poses)
+    assert sum(eol for _, eol, _ in result.beats) == 8 * len(case.poses)
+    # slice 0 becomes due a few lines after enable
+    assert (-case.config.lead) % case.config.lines_total == gen_cases.FIRST_DUE_LINE
+    bases = [layer.base for layer in case.config.layers]
+    assert all(base % 32 == 0 for base in bases) and bases[0] != bases[1]
+
+
+def grid_points(case, s, layer):
+    h = warp(case.config.layers[layer].transform, rotation(case.poses[s]))
+    return grid(h, s, case.config)
+
+
+def test_workload(generated):
+    case, result = generated["workload"]
+    assert len(case.poses) == 4 and case.line_period == 800
+    assert case.config.layer1 and case.config.aniso
+    assert len({(p.w, p.x, p.y, p.z) for p in case.poses}) == 4
+    assert (result.counters.window_clamps, result.counters.row_clamps) == (0, 0)
+    assert result.tap_counts[0][1] and result.tap_counts[1][1]
+
+
+def test_overrun_repeats_the_workload(generated):
+    case, result = generated["overrun"]
+    workload = generated["workload"][1]
+    assert case.line_period == 300
+    assert result.beats == workload.beats[:len(result.beats)]
+
+
+def test_aniso(generated):
+    case, result = generated["aniso"]
+    assert result.tap_counts[1][1] > 0
+    assert all(result.tap_counts[0][n] > 0 for n in (2, 3, 4))
+    for s in range(len(case.poses)):
+        u, _, ok = grid_points(case, s, 0)
+        for p in range(8):
+            strip = u[:, 15 * p:15 * p + 16]
+            assert ok[:, 15 * p:15 * p + 16].all()
+            assert strip.max() - strip.min() <= 248 * 256
+
+
+def test_rolls(generated):
+    _, roll10 = generated["roll10"]
+    assert (roll10.counters.window_clamps, roll10.counters.row_clamps) == (0, 0)
+    assert max(row.needed for row in roll10.rows) <= 8
+    _, roll15 = generated["roll15"]
+    assert roll15.counters.row_clamps == sum(row.needed > 8 for row in roll15.rows) > 0
+
+
+def test_lastrows(generated):
+    case, result = generated["lastrows"]
+    for layer in (0, 1):
+        _, v, _ = grid_points(case, 0, layer)
+        assert (v[0] < 0).all()
+        height = case.config.layers[layer].height
+        last = [r for r in result.rows if r.layer == layer and r.slice_index == 3]
+        assert max(r.qmax for r in last) == height - 2
+        assert max(f.row for f in result.fetches if f.layer == layer) == height - 1
+        assert min(f.row for f in result.fetches if f.layer == layer) == 0
+
+
+def test_limits(generated):
+    case, result = generated["limits"]
+    u, v, ok = grid_points(case, 0, 1)
+    assert not ok[:, gen_cases.LIMIT_POINT:].any() and ok[:, :gen_cases.LIMIT_POINT].all()
+    assert result.counters.window_clamps > 0
+    assert result.counters.axi_errors == 1
+    assert all(origins == result.origins[0] for origins in result.origins)
+    assert np.any(np.abs(u[ok]) == 2**19 - 1)
+
+
+def test_readme_table_matches(generated):
+    lines = (CASES / "README.rst").read_text().splitlines()
+    for name, (case, result) in generated.items():
+        (line,) = [line for line in lines if line.split()[:1] == [name]]
+        counters = result.counters
+        expected = [name, len(case.poses), len(result.beats), f"0x{case.config.ctrl():x}",
+                    case.line_period, counters.window_clamps, counters.row_clamps,
+                    counters.axi_errors]
+        assert line.split()[:8] == [str(value) for value in expected]

@@ -151,3 +151,47 @@ clamp_row        out  1      pulse: one row clamp
 
 Since ``lane_ready`` comes from a register, the partition may send up to two pixels after
 ``lane_ready`` falls. The pixel unit holds two pixels per lane for that.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is fixed as below.
+
+====================================  ======================================================
+requests                              outcome
+====================================  ======================================================
+fill beat and quad read on a bank     The beat is written. The tap issue held back one cycle
+                                      earlier, so no quad is at the bank stage in that cycle.
+                                      No read is lost and no read waits more than that cycle.
+row release and refill of its slot    The release comes first. The prefetcher requests the
+                                      next row of that slot only after the release, and the
+                                      walker releases a row only after its last read has left
+                                      the SRAM stage.
+refill beat and a read of its slot    Cannot meet. A slot is read only while its row is
+                                      resident, and the walker never waits on the same row
+                                      it releases.
+register write and slice latch        A write that completes in the latch cycle takes effect
+                                      from the next slice. Frame registers (layer geometry)
+                                      take effect from the next frame.
+pose accepted and slice latch         The latch takes the pose held before that cycle. The
+                                      new pose is latched at the next slice.
+two poses before a latch              The newer one wins. Poses are never queued.
+slice due while one runs              The due slice waits and ``OVERRUNS`` counts one. It
+                                      starts in the cycle after the running slice ends.
+counter increment and clearing write  The write wins: the counter reads 0 afterwards.
+STATUS sticky set and w1c write       The set wins.
+core reset and an AR being offered    The request stays offered until ``axi_arready``.
+core reset and read data in flight    Beats of reads issued before the reset carry the old
+                                      epoch in ``RID[0]``. After the reset they are accepted and
+                                      dropped. During the reset ``axi_rready`` is low.
+core reset and pose transfer          ``pose_ready`` is low during the reset. A pose offered
+                                      then is taken after it, if still offered.
+core reset and pixel stream           ``pix_valid`` falls with the reset and the beat being
+                                      offered is dropped. The next beat is the first of a new
+                                      frame.
+core reset and register request       The request waits, unacknowledged, until the reset ends
+                                      and is then served.
+register-port reset and a request     ``reg_ack`` and ``reg_rdata`` clear. The core ignores
+                                      ``reg_req`` until the reset ends. A write the core had
+                                      already made stays written.
+====================================  ======================================================

@@ -1,0 +1,38 @@
+# clapboard-slc: tests, flow and sign-off
+
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+
+include flow/flow.mk
+
+# The test command of the README, run by CI
+.PHONY: test
+test: lock function model-test unit
+
+.PHONY: lock
+lock:
+	$(SIGNOFF) lock
+
+# Design description and bench at both levels
+.PHONY: function
+function:
+	$(SIGNOFF) run signoff/slc_part.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/slc_top.toml --only lock,design,bench
+
+# Reference model and the bench cases it writes
+.PHONY: cases model-test
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# Unit test of the fetch and the ring
+.PHONY: unit
+unit:
+	bash tests/unit/run_fetch_ring.sh
+
+# Own run of the top-level bench, outside sign-off
+.PHONY: bench
+bench:
+	bash tests/bench/run_bench.sh

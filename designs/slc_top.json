@@ -22,6 +22,8 @@
     "rtl/top/slc_pose.sv",
     "rtl/top/slc_prefetch.sv",
     "rtl/top/slc_pixout.sv",
+    "rtl/top/slc_reset.sv",
+    "rtl/top/slc_wake.sv",
     "rtl/top/slc_top.sv"
   ],
   "clocks": [
@@ -51,6 +53,10 @@
   "bench": {
     "top": "slc_tb",
     "files": [
+      "tb/slc_tb_axi.sv",
+      "tb/slc_tb_pixels.sv",
+      "tb/slc_tb_pose.sv",
+      "tb/slc_tb_regs.sv",
       "tb/slc_tb.sv"
     ],
     "inc": [],

@@ -177,13 +177,16 @@ pose accepted and slice latch         The latch takes the pose held before that 
                                       new pose is latched at the next slice.
 two poses before a latch              The newer one wins. Poses are never queued.
 slice due while one runs              The due slice waits and ``OVERRUNS`` counts one. It
-                                      starts in the cycle after the running slice ends.
+                                      starts two cycles after the running slice's last
+                                      beat is accepted.
 counter increment and clearing write  The write wins: the counter reads 0 afterwards.
 STATUS sticky set and w1c write       The set wins.
 core reset and an AR being offered    The request stays offered until ``axi_arready``.
 core reset and read data in flight    Beats of reads issued before the reset carry the old
                                       epoch in ``RID[0]``. After the reset they are accepted and
-                                      dropped. During the reset ``axi_rready`` is low.
+                                      dropped. During the reset ``axi_rready`` is low. Two
+                                      core resets within one read latency would reuse the
+                                      epoch, so they must be that far apart.
 core reset and pose transfer          ``pose_ready`` is low during the reset. A pose offered
                                       then is taken after it, if still offered.
 core reset and pixel stream           ``pix_valid`` falls with the reset and the beat being

@@ -270,7 +270,7 @@ Prefetch
 --------
 
 The prefetcher keeps, for each strip ``p`` and layer ``l``, ``next_y`` (next row to fetch),
-``free`` (free slots, 0 to 8) and ``x0`` (window origin, a multiple of 8 texels).
+``free`` (slots released and not yet requested) and ``x0`` (window origin, a multiple of 8 texels).
 
 - At ``grid_done`` of every slice, for each strip and layer with at least one ok point among
   its 32 points (both grid rows, ``j = 0 .. 15``): ``x0 = clamp((floor(umin) - 4) & ~7, 0,
@@ -282,10 +282,13 @@ The prefetcher keeps, for each strip ``p`` and layer ``l``, ``next_y`` (next row
 - ``x0`` is 0 after reset.
 - At ``grid_done`` of slice 0 also, for each strip and layer: ``next_y = clamp(floor(min v over
   the ok points of grid row 0), 0, H - 2)`` (0 with no ok point) and ``free = 8``.
-- Each release adds one to ``free``.
+- Each release adds one to ``free``. A walker whose rows jump ahead releases rows that were
+  never fetched, so ``free`` can exceed 8. Each such row is still requested (it fills a slot
+  that the walker then releases again), which keeps slot and row in step.
 - A strip and layer is eligible while ``free > 0`` and ``next_y < H`` and the layer is enabled.
-  Eligible pairs are served round robin (strip 0 layer 0, strip 0 layer 1, strip 1 layer 0 and
-  so on). Serving a pair sends row ``next_y`` with the current ``x0``, then
+  Eligible pairs are served round robin, strips 0 to 7 of layer 0 and then strips 0 to 7 of
+  layer 1. Consecutive rows then go to different partitions, which keeps each partition's run
+  of fill bubbles short. Serving a pair sends row ``next_y`` with the current ``x0``, then
   ``next_y += 1`` and ``free -= 1``.
 - A row is 32 beats (1 KB) from ``base + next_y * stride + 4 * x0``. It goes as bursts of
   8 beats (``ARLEN`` 7, ``ARSIZE`` 5, ``ARBURST`` INCR); a burst that would cross a 4 KB

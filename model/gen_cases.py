@@ -77,7 +77,7 @@ LAYER0_BASE = 0x0010_0000
 LAYER1_BASE = 0x0200_0000
 
 
-def workload(slices=4, line_period=800):
+def workload(slices=4, line_period=1000):
     layer0 = Layer(LAYER0_BASE, 8192, 1920, 1920, unit_projection(963.5, 961.25))
     layer1 = Layer(LAYER1_BASE, 7744, 1920, 1920, unit_projection(967.75, 955.5))
     poses = [pose(yaw=0.25 + 0.03 * s, pitch=-0.15 - 0.02 * s, time=slice_time(s))
@@ -144,7 +144,7 @@ def limits():
 CASES = {
     "workload": workload,
     "aniso": aniso,
-    "roll10": lambda: roll(1.0, 3, 800),
+    "roll10": lambda: roll(1.0, 3, 1200),
     "roll15": lambda: roll(1.5, 2, 1500),
     "lastrows": lastrows,
     "limits": limits,

@@ -48,7 +48,7 @@ def grid_points(case, s, layer):
 
 def test_workload(generated):
     case, result = generated["workload"]
-    assert len(case.poses) == 4 and case.line_period == 800
+    assert len(case.poses) == 4 and case.line_period == 1000
     assert case.config.layer1 and case.config.aniso
     assert len({(p.w, p.x, p.y, p.z) for p in case.poses}) == 4
     assert (result.counters.window_clamps, result.counters.row_clamps) == (0, 0)

@@ -1,0 +1,529 @@
+// Row prefetcher
+//
+// For every strip and layer we keep the next row to fetch, the free ring slots and the window
+// origin. The origin and, at slice 0, the first row come from the grid points as they pass.
+// Eligible strips and layers are served round robin, layer 0 of every strip before layer 1,
+// so consecutive rows go to different partitions. A served row becomes a descriptor in the
+// outstanding queue and goes out as four 8-beat bursts, each split where it would cross 4 KB.
+// Read data returns in order and goes out on the fill bus with the head descriptor. Bit 0 of
+// the read ID is an epoch that flips at each release of the core reset, so beats of reads
+// issued before a reset are told apart and dropped.
+module slc_prefetch (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         cold_rst_n,
+
+  // Frame geometry, base and stride in 32-byte units
+  input  logic [34:0]  base [2],
+  input  logic [14:0]  stride [2],
+  input  logic [11:0]  width [2],
+  input  logic [11:0]  height [2],
+
+  // Slice control
+  input  logic         layer1_enable,
+  input  logic         frame_hold,
+  input  logic         frame_start,
+  input  logic         grid_clear,
+  input  logic         slice_first,
+
+  // Grid bus, u and v as floor(u) and floor(v) in texels
+  input  logic         grid_valid,
+  input  logic         grid_layer,
+  input  logic         grid_row,
+  input  logic [6:0]   grid_index,
+  input  logic [11:0]  grid_u_texel,
+  input  logic [11:0]  grid_v_row,
+  input  logic         grid_ok,
+  input  logic         grid_done,
+
+  // Row releases, one per strip
+  input  logic [7:0]   rel_valid,
+  input  logic [7:0]   rel_layer,
+
+  // AXI4 read
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+  output logic [3:0]   axi_arid,
+  output logic [39:0]  axi_araddr,
+  output logic [7:0]   axi_arlen,
+  input  logic         axi_rvalid,
+  output logic         axi_rready,
+  input  logic         axi_rid_epoch,
+  input  logic [255:0] axi_rdata,
+  input  logic [1:0]   axi_rresp,
+
+  // Fill bus
+  output logic         fill_valid,
+  output logic [2:0]   fill_strip,
+  output logic         fill_layer,
+  output logic [10:0]  fill_row,
+  output logic [4:0]   fill_beat,
+  output logic [7:0]   fill_x0,
+  output logic [255:0] fill_data,
+
+  output logic         axi_error,
+  output logic         idle,
+  output logic         busy,
+  output logic [7:0]   strip_pending
+);
+
+  typedef enum logic [2:0] {
+    ENGINE_IDLE,
+    ENGINE_READ,
+    ENGINE_LOAD,
+    ENGINE_MULTIPLY,
+    ENGINE_OFFSET,
+    ENGINE_BASE,
+    ENGINE_ISSUE
+  } engine_t;
+
+  // Limits per layer
+  logic [7:0]   x0_limit [2];
+  logic [10:0]  row_limit [2];
+
+  // Grid watch
+  logic [3:0]   point_strip;
+  logic         point_shared;
+  logic signed [12:0] point_u_guard;
+  logic signed [9:0]  point_u_block;
+  logic         point_v_negative;
+  logic [10:0]  point_v_floor;
+  logic         watch_valid;
+  logic         watch_layer;
+  logic         watch_row;
+  logic [3:0]   watch_strip;
+  logic         watch_shared;
+  logic [7:0]   watch_u;
+  logic [10:0]  watch_v;
+  logic         done_delay;
+  logic         commit;
+
+  // State per strip and layer, index 8l + p
+  logic [7:0]   pair_x0 [16];
+  logic [11:0]  pair_next_y [16];
+  // Free slots can pass 8 when a walker releases rows that were never fetched, which it does
+  // when its rows jump ahead, and every such row is still fetched in turn
+  logic [11:0]  pair_free [16];
+  logic         pair_more [16];
+  logic [7:0]   pair_u_min [16];
+  logic         pair_u_ok [16];
+  logic [10:0]  pair_v_min [16];
+  logic         pair_v_ok [16];
+  logic [15:0]  eligible;
+
+  // Round robin
+  logic [3:0]   last_pick;
+  logic [15:0]  upper;
+  logic [3:0]   pick;
+
+  // Row engine
+  engine_t      state;
+  logic [3:0]   pick_index;
+  logic [15:0]  serve;
+  logic [2:0]   row_strip;
+  logic         row_layer;
+  logic [11:0]  row_y;
+  logic [7:0]   row_x0;
+  logic [34:0]  row_base;
+  logic [14:0]  multiplicand;
+  logic [10:0]  multiplier;
+  logic [3:0]   multiply_count;
+  logic [25:0]  product;
+  logic [25:0]  offset;
+  logic [34:0]  burst_address;
+  logic [1:0]   burst_number;
+  logic         second_part;
+  logic         crossing;
+  logic         ar_free;
+  logic         ar_load;
+  logic [34:0]  ar_address_next;
+  logic [7:0]   ar_length_next;
+
+  // Epoch and address channel
+  logic         epoch;
+  logic         core_running;
+  logic         ar_epoch;
+  logic [34:0]  ar_address;
+
+  // Outstanding rows
+  logic [2:0]   queue_strip [8];
+  logic         queue_layer [8];
+  logic [10:0]  queue_row [8];
+  logic [7:0]   queue_x0 [8];
+  logic [7:0]   queue_valid;
+  logic [3:0]   queue_count_next;
+  logic [2:0]   write_pointer;
+  logic [2:0]   read_pointer;
+  logic [3:0]   queue_count;
+  logic         push;
+  logic         pop;
+  logic [4:0]   beat_count;
+  logic         beat;
+  logic         queue_open;
+
+  // Limits of the window origin (8-texel units) and of the first row
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      x0_limit[l] <= 8'((width[l] - 12'd256) >> 3);
+      row_limit[l] <= 11'(height[l] - 12'd2);
+    end
+  end
+
+  // Grid point to strip: point i belongs to strip i / 15, and also to strip i / 15 - 1 when
+  // it is a multiple of 15
+  always_comb begin
+    point_strip = 4'd0;
+    point_shared = 1'b0;
+    for (int s = 1; s <= 8; s++) begin
+      if (grid_index >= 7'(15 * s))
+        point_strip = 4'(s);
+      if (grid_index == 7'(15 * s))
+        point_shared = 1'b1;
+    end
+  end
+
+  // Origin of each point, (floor(u) - 4) / 8 with the guard of 4 texels. Clamping each point
+  // first gives the clamp of the least value, since both steps are monotonic.
+  assign point_u_guard = $signed({grid_u_texel[11], grid_u_texel}) - 13'sd4;
+  assign point_u_block = 10'(point_u_guard >>> 3);
+  assign point_v_negative = grid_v_row[11];
+  assign point_v_floor = grid_v_row[10:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watch_valid <= 1'b0;
+      done_delay <= 1'b0;
+      commit <= 1'b0;
+    end else begin
+      watch_valid <= grid_valid && grid_ok;
+      done_delay <= grid_done;
+      commit <= done_delay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    watch_layer <= grid_layer;
+    watch_row <= grid_row;
+    watch_strip <= point_strip;
+    watch_shared <= point_shared;
+
+    if (point_u_block < 10'sd0)
+      watch_u <= 8'd0;
+    else if (point_u_block > $signed({2'b00, x0_limit[grid_layer]}))
+      watch_u <= x0_limit[grid_layer];
+    else
+      watch_u <= point_u_block[7:0];
+
+    if (point_v_negative)
+      watch_v <= 11'd0;
+    else if (point_v_floor > row_limit[grid_layer])
+      watch_v <= row_limit[grid_layer];
+    else
+      watch_v <= point_v_floor;
+  end
+
+  // Per strip and layer
+  for (genvar k = 0; k < 16; k++) begin : g_pair
+    localparam logic [3:0] STRIP = 4'(k % 8);
+    localparam logic       LAYER = 1'(k / 8);
+
+    logic hit;
+    logic released;
+    logic served;
+
+    assign hit = watch_valid && watch_layer == LAYER
+                 && (watch_strip == STRIP || (watch_shared && watch_strip == STRIP + 4'd1));
+    assign released = rel_valid[k % 8] && rel_layer[k % 8] == LAYER;
+    assign served = serve[k];
+    assign eligible[k] = pair_free[k] != 12'd0 && pair_more[k] && (LAYER == 1'b0 || layer1_enable);
+
+    // Least clamped u of all points, least clamped v of grid row 0
+    always_ff @(posedge clk) begin
+      if (!rst_n || grid_clear) begin
+        pair_u_min[k] <= 8'hFF;
+        pair_u_ok[k] <= 1'b0;
+        pair_v_min[k] <= 11'h7FF;
+        pair_v_ok[k] <= 1'b0;
+      end else if (hit) begin
+        pair_u_ok[k] <= 1'b1;
+        if (watch_u < pair_u_min[k])
+          pair_u_min[k] <= watch_u;
+        if (!watch_row) begin
+          pair_v_ok[k] <= 1'b1;
+          if (watch_v < pair_v_min[k])
+            pair_v_min[k] <= watch_v;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_x0[k] <= 8'd0;
+        pair_next_y[k] <= 12'd0;
+        pair_free[k] <= 12'd0;
+        pair_more[k] <= 1'b0;
+      end else if (frame_start) begin
+        pair_free[k] <= 12'd0;
+        pair_more[k] <= 1'b0;
+      end else begin
+        if (commit && pair_u_ok[k])
+          pair_x0[k] <= pair_u_min[k];
+
+        if (commit && slice_first) begin
+          pair_next_y[k] <= pair_v_ok[k] ? {1'b0, pair_v_min[k]} : 12'd0;
+          pair_free[k] <= 12'd8;
+          pair_more[k] <= 1'b1;
+        end else begin
+          pair_free[k] <= pair_free[k] + {11'd0, released} - {11'd0, served};
+          if (served) begin
+            pair_next_y[k] <= row_y + 12'd1;
+            pair_more[k] <= row_y + 12'd1 != height[LAYER];
+          end
+        end
+      end
+    end
+  end
+
+  // Round robin over 8l + p, starting after the last pair served. Consecutive rows then go to
+  // different strips, which keeps the fill runs of one strip short.
+  always_comb begin
+    upper = eligible & ~((16'd2 << last_pick) - 16'd1);
+    pick = 4'd0;
+    if (upper != 16'd0) begin
+      for (int k = 15; k >= 0; k--) begin
+        if (upper[k])
+          pick = 4'(k);
+      end
+    end else begin
+      for (int k = 15; k >= 0; k--) begin
+        if (eligible[k])
+          pick = 4'(k);
+      end
+    end
+  end
+
+  // Burst split at 4 KB: a burst from beat b crosses when b mod 128 is above 120
+  assign crossing = burst_address[6:3] == 4'hF && burst_address[2:0] != 3'd0;
+
+  // The address register is loaded only when empty, so arready reaches nothing but arvalid
+  assign ar_free = !axi_arvalid;
+  assign ar_load = state == ENGINE_ISSUE && ar_free;
+
+  always_comb begin
+    if (second_part) begin
+      ar_address_next = {burst_address[34:7] + 28'd1, 7'd0};
+      ar_length_next = {5'd0, burst_address[2:0] - 3'd1};
+    end else begin
+      ar_address_next = burst_address;
+      ar_length_next = crossing ? {5'd0, 3'd7 - burst_address[2:0]} : 8'd7;
+    end
+  end
+
+  // Row engine: pick, read the pair, form base + y * stride + x0, issue the bursts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ENGINE_IDLE;
+      last_pick <= 4'd15;
+      serve <= 16'd0;
+    end else begin
+      serve <= 16'd0;
+      case (state)
+        ENGINE_IDLE: begin
+          if (!frame_hold && eligible != 16'd0 && queue_count != 4'd8) begin
+            pick_index <= pick;
+            last_pick <= pick;
+            state <= ENGINE_READ;
+          end
+        end
+        ENGINE_READ: begin
+          serve <= 16'd1 << pick_index;
+          state <= ENGINE_LOAD;
+        end
+        ENGINE_LOAD: begin
+          state <= ENGINE_MULTIPLY;
+        end
+        ENGINE_MULTIPLY: begin
+          if (multiply_count == 4'd10)
+            state <= ENGINE_OFFSET;
+        end
+        ENGINE_OFFSET: begin
+          state <= ENGINE_BASE;
+        end
+        ENGINE_BASE: begin
+          state <= ENGINE_ISSUE;
+        end
+        ENGINE_ISSUE: begin
+          if (ar_free && !(crossing && !second_part) && burst_number == 2'd3)
+            state <= ENGINE_IDLE;
+        end
+        default: state <= ENGINE_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      ENGINE_READ: begin
+        row_strip <= pick_index[2:0];
+        row_layer <= pick_index[3];
+        row_y <= pair_next_y[pick_index];
+        row_x0 <= pair_x0[pick_index];
+        row_base <= base[pick_index[3]];
+        multiplicand <= stride[pick_index[3]];
+      end
+      ENGINE_LOAD: begin
+        // An origin from an earlier frame may lie past a narrower layer
+        if (row_x0 > x0_limit[row_layer])
+          row_x0 <= x0_limit[row_layer];
+        multiplier <= row_y[10:0];
+        multiply_count <= 4'd0;
+        product <= 26'd0;
+      end
+      ENGINE_MULTIPLY: begin
+        product <= {product[24:0], 1'b0} + (multiplier[10] ? {11'd0, multiplicand} : 26'd0);
+        multiplier <= {multiplier[9:0], 1'b0};
+        multiply_count <= multiply_count + 4'd1;
+      end
+      ENGINE_OFFSET: begin
+        offset <= product + {18'd0, row_x0};
+      end
+      ENGINE_BASE: begin
+        burst_address <= row_base + {9'd0, offset};
+        burst_number <= 2'd0;
+        second_part <= 1'b0;
+      end
+      ENGINE_ISSUE: begin
+        if (ar_free) begin
+          if (crossing && !second_part) begin
+            second_part <= 1'b1;
+          end else begin
+            second_part <= 1'b0;
+            burst_address <= burst_address + 35'd8;
+            burst_number <= burst_number + 2'd1;
+          end
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  // Epoch: flips at each release of the core reset, cleared only at a cold start
+  always_ff @(posedge clk) begin
+    if (!cold_rst_n) begin
+      epoch <= 1'b0;
+      core_running <= 1'b0;
+    end else begin
+      core_running <= rst_n;
+      if (rst_n && !core_running)
+        epoch <= !epoch;
+    end
+  end
+
+  // Address channel: a request being offered survives a core reset until it is accepted
+  always_ff @(posedge clk) begin
+    if (!cold_rst_n) begin
+      axi_arvalid <= 1'b0;
+      ar_epoch <= 1'b0;
+      ar_address <= 35'd0;
+      axi_arlen <= 8'd0;
+    end else if (ar_load) begin
+      axi_arvalid <= 1'b1;
+      ar_epoch <= epoch;
+      ar_address <= ar_address_next;
+      axi_arlen <= ar_length_next;
+    end else if (axi_arready) begin
+      axi_arvalid <= 1'b0;
+    end
+  end
+
+  assign axi_arid = {3'b000, ar_epoch};
+  assign axi_araddr = {ar_address, 5'd0};
+
+  // Outstanding rows, in request order
+  assign push = serve != 16'd0;
+  // A beat is taken into the fill register as it arrives and counted in the next cycle, so the
+  // late AXI inputs reach only that register. A row still owes beats if the queue stays
+  // nonempty after the count of the beat before.
+  assign queue_open = queue_count_next != 4'd0;
+  assign beat = axi_rvalid && axi_rready && axi_rid_epoch == epoch && queue_open;
+  assign pop = fill_valid && beat_count == 5'd31;
+
+  always_comb begin
+    case ({push, pop})
+      2'b10: queue_count_next = queue_count + 4'd1;
+      2'b01: queue_count_next = queue_count - 4'd1;
+      default: queue_count_next = queue_count;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      queue_count <= 4'd0;
+      beat_count <= 5'd0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 3'd1;
+      if (pop)
+        read_pointer <= read_pointer + 3'd1;
+      queue_count <= queue_count_next;
+      if (fill_valid)
+        beat_count <= beat_count + 5'd1;
+    end
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic [2:0] position;
+
+    assign position = 3'(e) - read_pointer;
+    assign queue_valid[e] = {1'b0, position} < queue_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_strip[write_pointer] <= row_strip;
+      queue_layer[write_pointer] <= row_layer;
+      queue_row[write_pointer] <= row_y[10:0];
+      queue_x0[write_pointer] <= row_x0;
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_strip_pending
+    logic [7:0] match;
+
+    for (genvar e = 0; e < 8; e++) begin : g_match
+      assign match[e] = queue_valid[e] && queue_strip[e] == 3'(p);
+    end
+
+    assign strip_pending[p] = match != 8'd0;
+  end
+
+  // Read data to the fill bus; beats with an error response are written as zeros
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_rready <= 1'b0;
+      fill_valid <= 1'b0;
+      axi_error <= 1'b0;
+    end else begin
+      axi_rready <= 1'b1;
+      fill_valid <= beat;
+      axi_error <= beat && axi_rresp != 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_data <= axi_rresp != 2'b00 ? 256'd0 : axi_rdata;
+  end
+
+  // The descriptor of the beat in the fill register is the queue head until it is counted
+  assign fill_strip = queue_strip[read_pointer];
+  assign fill_layer = queue_layer[read_pointer];
+  assign fill_row = queue_row[read_pointer];
+  assign fill_x0 = queue_x0[read_pointer];
+  assign fill_beat = beat_count;
+
+  assign idle = state == ENGINE_IDLE && queue_count == 4'd0 && !axi_arvalid;
+  assign busy = !idle || eligible != 16'd0 || fill_valid || axi_error || watch_valid || done_delay || commit;
+
+endmodule

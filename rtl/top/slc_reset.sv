@@ -1,0 +1,72 @@
+// Reset synchronizers and the core reset stretch
+//
+// Each reset asserts at once and releases through a two-flop synchronizer in its own domain,
+// bypassed in test mode. The core reset is then held for 16 more cycles so that it passes the
+// pipeline registers along the spine. The register port reset is also brought into the core
+// domain, where it stops the core from taking requests, and together with the core reset it
+// marks a cold start.
+module slc_reset (
+  input  logic clk,
+  input  logic reg_clk,
+  input  logic test_mode,
+  input  logic rst_n,
+  input  logic reg_rst_n,
+
+  output logic core_rst_n,
+  output logic cold_rst_n,
+  output logic port_rst_n,
+  output logic port_active
+);
+
+  logic       core_sync_n;
+  logic       core_release_n;
+  logic       port_sync_n;
+  logic       port_core_sync_n;
+  logic       port_core_n;
+  logic [3:0] stretch_count;
+  logic       stretch_done;
+
+  // Synchronizers
+  slc_sync u_core_sync (
+    .clk     (clk),
+    .clear_n (rst_n),
+    .d       (1'b1),
+    .q       (core_sync_n)
+  );
+
+  slc_sync u_port_sync (
+    .clk     (reg_clk),
+    .clear_n (reg_rst_n),
+    .d       (1'b1),
+    .q       (port_sync_n)
+  );
+
+  slc_sync u_port_core_sync (
+    .clk     (clk),
+    .clear_n (reg_rst_n),
+    .d       (1'b1),
+    .q       (port_core_sync_n)
+  );
+
+  // Test mode bypass
+  assign core_release_n = test_mode ? rst_n : core_sync_n;
+  assign port_rst_n = test_mode ? reg_rst_n : port_sync_n;
+  assign port_core_n = test_mode ? reg_rst_n : port_core_sync_n;
+
+  // Core reset stretch: the reset asserts with the synchronizer and releases 16 cycles after it
+  always_ff @(posedge clk) begin
+    if (!core_release_n) begin
+      stretch_count <= 4'd0;
+      stretch_done <= 1'b0;
+    end else if (!stretch_done) begin
+      stretch_count <= stretch_count + 4'd1;
+      stretch_done <= stretch_count == 4'd15;
+    end
+  end
+
+  assign core_rst_n = core_release_n && stretch_done;
+
+  assign port_active = port_core_n;
+  assign cold_rst_n = core_rst_n || port_core_n;
+
+endmodule

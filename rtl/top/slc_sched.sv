@@ -1,0 +1,226 @@
+// Slice scheduler
+//
+// Both edges of the synchronized scanline toggle advance the line counter. A slice becomes
+// due when the line counter reaches its first row less the lead, and due slices start in
+// order, one at a time, so a slice that becomes due while its predecessor runs is counted as
+// an overrun and starts when the predecessor ends. A start latches the shadows, waits at
+// slice 0 until the prefetcher is idle and restarts the frame, runs the transform and the
+// grid, releases the walkers and ends when the last beat of the slice is accepted.
+module slc_sched (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        line_toggle,
+
+  input  logic        enable,
+  input  logic [11:0] lines_total,
+  input  logic [8:0]  slices_per_frame,
+  input  logic [11:0] lead,
+
+  input  logic        prefetch_idle,
+  input  logic        grid_done,
+  input  logic        slice_end,
+
+  output logic        latch,
+  output logic        frame_latch,
+  output logic        frame_hold,
+  output logic        frame_start,
+  output logic        xform_start,
+  output logic        slice_go,
+  output logic [7:0]  slice_index,
+  output logic        slice_first,
+  output logic        running,
+  output logic        walking,
+  output logic        math_active,
+
+  output logic        overrun,
+  output logic        slice_done,
+  output logic [11:0] line,
+  output logic [31:0] last_slice_cycles
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    START,
+    FRAME_WAIT,
+    MATH,
+    WALK
+  } state_t;
+
+  state_t      state;
+
+  logic        toggle_sync;
+  logic        toggle_previous;
+  logic        toggle_edge;
+  logic        started;
+  logic        line_event;
+  logic [11:0] line_next;
+
+  logic [8:0]  due_index;
+  logic [8:0]  due_index_next;
+  logic [8:0]  start_index;
+  logic [8:0]  start_index_next;
+  logic [12:0] target_difference;
+  logic [11:0] target;
+  logic        due;
+  logic [8:0]  pending;
+  logic        start;
+  logic [31:0] cycle_count;
+
+  // Scanline toggle, both edges
+  slc_sync u_toggle_sync (
+    .clk     (clk),
+    .clear_n (1'b1),
+    .d       (line_toggle),
+    .q       (toggle_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    toggle_previous <= toggle_sync;
+  end
+
+  assign toggle_edge = toggle_sync != toggle_previous;
+
+  // Line counter, held at 0 while disabled
+  assign line_next = !started || line + 12'd1 == lines_total ? 12'd0 : line + 12'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable) begin
+      started <= 1'b0;
+      line <= 12'd0;
+      line_event <= 1'b0;
+    end else begin
+      line_event <= toggle_edge;
+      if (toggle_edge) begin
+        started <= 1'b1;
+        line <= line_next;
+      end
+    end
+  end
+
+  // Line at which the next slice becomes due: (8s - LEAD) mod LINES_TOTAL
+  always_ff @(posedge clk) begin
+    target_difference <= {1'b0, due_index, 3'd0} - {1'b0, lead};
+    if (target_difference[12])
+      target <= target_difference[11:0] + lines_total;
+    else
+      target <= target_difference[11:0];
+  end
+
+  assign due = line_event && line == target && slices_per_frame != 9'd0;
+  // A waiting slice starts as the previous one ends
+  assign start = pending != 9'd0 && (state == IDLE || (state == WALK && slice_end));
+  assign due_index_next = due_index + 9'd1 == slices_per_frame ? 9'd0 : due_index + 9'd1;
+  assign start_index_next = start_index + 9'd1 == slices_per_frame ? 9'd0 : start_index + 9'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable) begin
+      due_index <= 9'd0;
+      start_index <= 9'd0;
+      pending <= 9'd0;
+    end else begin
+      if (due)
+        due_index <= due_index_next;
+      if (start)
+        start_index <= start_index_next;
+      if (due && !start && pending != 9'h1FF)
+        pending <= pending + 9'd1;
+      else if (start && !due)
+        pending <= pending - 9'd1;
+    end
+  end
+
+  // Slice sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      latch <= 1'b0;
+      frame_latch <= 1'b0;
+      frame_hold <= 1'b0;
+      frame_start <= 1'b0;
+      xform_start <= 1'b0;
+      slice_go <= 1'b0;
+      slice_done <= 1'b0;
+      slice_index <= 8'd0;
+      slice_first <= 1'b0;
+      last_slice_cycles <= 32'd0;
+    end else begin
+      latch <= 1'b0;
+      frame_latch <= 1'b0;
+      frame_start <= 1'b0;
+      xform_start <= 1'b0;
+      slice_go <= 1'b0;
+      slice_done <= 1'b0;
+
+      if (start) begin
+        latch <= 1'b1;
+        slice_index <= start_index[7:0];
+        slice_first <= start_index == 9'd0;
+        if (start_index == 9'd0) begin
+          frame_latch <= 1'b1;
+          frame_hold <= 1'b1;
+        end
+      end
+
+      case (state)
+        IDLE: begin
+          if (start && start_index == 9'd0)
+            state <= FRAME_WAIT;
+          else if (start)
+            state <= START;
+        end
+        START: begin
+          xform_start <= 1'b1;
+          state <= MATH;
+        end
+        FRAME_WAIT: begin
+          if (prefetch_idle) begin
+            frame_hold <= 1'b0;
+            frame_start <= 1'b1;
+            xform_start <= 1'b1;
+            state <= MATH;
+          end
+        end
+        MATH: begin
+          if (grid_done) begin
+            slice_go <= 1'b1;
+            state <= WALK;
+          end
+        end
+        WALK: begin
+          if (slice_end) begin
+            slice_done <= 1'b1;
+            last_slice_cycles <= cycle_count;
+            if (start && start_index == 9'd0)
+              state <= FRAME_WAIT;
+            else if (start)
+              state <= START;
+            else
+              state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Cycles from the latch; the end pulse comes one cycle after the accepted beat
+  always_ff @(posedge clk) begin
+    if (!rst_n || latch)
+      cycle_count <= 32'd0;
+    else if (state != IDLE && cycle_count != 32'hFFFF_FFFF)
+      cycle_count <= cycle_count + 32'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      overrun <= 1'b0;
+    else
+      overrun <= due && (state != IDLE || pending != 9'd0);
+  end
+
+  assign running = state != IDLE;
+  assign walking = state == WALK;
+  assign math_active = state == MATH;
+
+endmodule

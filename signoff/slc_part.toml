@@ -1,0 +1,49 @@
+# Partition: one of eight identical strip compositors, hardened once
+include = "signoff/slc_part.limits.toml"
+design = "designs/slc_part.json"
+patience = 4
+
+[files]
+synth = "build/slc_part/synth.v"
+odb = "build/slc_part/final.odb"
+gds = "build/slc_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/slc_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/slc_part.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Boundary budgets: every partition input is registered near its pin and every output
+# leaves a register, so each side of the spine wire gets its share of the period
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[power]
+workload = "test=workload"

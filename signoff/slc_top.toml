@@ -1,0 +1,73 @@
+# Top level: spine logic and eight hardened partitions
+include = "signoff/slc_top.limits.toml"
+design = "designs/slc_top.json"
+patience = 6
+
+[files]
+synth = "build/slc_top/synth.v"
+odb = "build/slc_top/final.odb"
+gds = "build/slc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/slc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/slc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "slc_part"
+lef = "build/slc_part/slc_part.lef"
+gds = "build/slc_part/final.gds"
+lib = { slow = "build/slc_part/slc_part_slow.lib", fast = "build/slc_part/slc_part_fast.lib", typical = "build/slc_part/slc_part_typical.lib" }
+
+# Crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets assert at once and release through two-flop synchronizers in their own domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["line_toggle"]
+reason = "scanline toggle from the display timing, an outside pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "register request level from reg_clk, four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.done"]
+reason = "register acknowledge level from clk, four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_we", "reg_addr", "reg_wdata"]
+reason = "held stable by the requester from before reg_req rises until reg_ack rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "held by the core from before the acknowledge level rises until the request falls"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[1]", "axi_rid[2]", "axi_rid[3]", "axi_rlast"]
+reason = "reads carry only ARID 0 or 1, so RID bits 3:1 are zero, and each burst's beat count is known without RLAST"

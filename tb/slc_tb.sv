@@ -1,0 +1,1215 @@
+// Top-level testbench of slc_top: one run per +test, expected streams from tests/cases
+module slc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_SLICES = 64;
+  localparam int MAX_WRITES = 256;
+  localparam int SLICE_BEATS = 1920;
+  localparam int FAST_LINE = 16;
+  localparam int SLICE_LIMIT = 6000;
+  localparam int LATCH_SLACK = 16;
+  localparam int STALL_LIMIT = 40000;
+  localparam longint RUN_LIMIT = 6000000;
+  localparam int MOST_PRINTS = 20;
+
+  // Register map
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] STATUS = 8'h01;
+  localparam logic [7:0] LINES_TOTAL = 8'h02;
+  localparam logic [7:0] ACTIVE_LINES = 8'h03;
+  localparam logic [7:0] LEAD = 8'h04;
+  localparam logic [7:0] DISPLAY_CY = 8'h06;
+  localparam logic [7:0] FOCAL = 8'h07;
+  localparam logic [7:0] L0_BASE_HI = 8'h11;
+  localparam logic [7:0] WINDOW_CLAMPS = 8'h30;
+  localparam logic [7:0] ROW_CLAMPS = 8'h31;
+  localparam logic [7:0] OVERRUNS = 8'h32;
+  localparam logic [7:0] AXI_ERRORS = 8'h33;
+  localparam logic [7:0] SLICES = 8'h34;
+  localparam logic [7:0] LAST_SLICE_CYCLES = 8'h35;
+  localparam logic [7:0] POSE_TIME_LO = 8'h36;
+  localparam logic [7:0] POSE_TIME_HI = 8'h37;
+  localparam logic [7:0] LINE = 8'h38;
+
+  // Clocks and resets
+  logic   clk;
+  logic   reg_clk;
+  logic   rst_n;
+  logic   reg_rst_n;
+  longint cycle;
+  real    period_ns;
+
+  // DUT ports
+  logic         test_mode;
+  logic         scan_en;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [3:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         pose_valid;
+  logic         pose_ready;
+  logic [127:0] pose_data;
+  logic         pix_valid;
+  logic         pix_ready;
+  logic [255:0] pix_data;
+  logic         pix_eol;
+  logic         pix_eos;
+  logic         line_toggle;
+  logic         reg_req;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  // Error counts of the bench models
+  int axi_errors;
+  int pixel_errors;
+  int port_errors;
+
+  // Run settings
+  string       test_name;
+  string       case_name;
+  string       folder;
+  string       step;
+  int          seed;
+  int          slice_limit;
+  int          errors;
+  int          prints;
+  bit          powered;
+  bit          axi_checks;
+
+  // The case
+  logic [39:0]  case_writes [MAX_WRITES];
+  logic [127:0] case_poses [MAX_SLICES];
+  logic [31:0]  case_meta [16];
+  int           write_count;
+  int           slice_count;
+  int           beat_count;
+  int           line_period;
+  logic [31:0]  image [256];
+  int           lines_total;
+  int           active_lines;
+  int           lead;
+  int           frame_slices;
+
+  // Line driver and slice pacing
+  bit     lines_on;
+  bit     lines_hold;
+  longint edges;
+  int     pass_id;
+  int     pass_slices;
+  int     due_allowed;
+  int     poses_done;
+  int     slices_made_due;
+  int     next_frame_slice;
+  longint due_cycle [MAX_SLICES];
+  longint pass_start_cycle;
+
+  // Pose variants for the register run
+  bit     stamped_poses;
+  bit     skip_first_pose;
+
+  // Slice measurements of the current pass
+  longint measured [MAX_SLICES];
+  int     axi_error_base;
+  int     poses_accepted;
+
+  // Reset monitors
+  int   core_low_edges;
+  int   core_high_edges;
+  int   reg_low_edges;
+  int   core_low_reg_edges;
+  logic ack_previous;
+  logic request_previous;
+
+  //--------------------------------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    realtime high_time;
+    realtime low_time;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    high_time = $floor(period_ns * 500.0) / 1000.0;
+    low_time = period_ns - high_time;
+    forever begin
+      #(low_time) clk = 1'b1;
+      #(high_time) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #1.1;
+    forever begin
+      #2.5 reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Design and bench models
+
+  slc_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .pose_valid  (pose_valid),
+    .pose_ready  (pose_ready),
+    .pose_data   (pose_data),
+    .pix_valid   (pix_valid),
+    .pix_ready   (pix_ready),
+    .pix_data    (pix_data),
+    .pix_eol     (pix_eol),
+    .pix_eos     (pix_eos),
+    .line_toggle (line_toggle),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata)
+  );
+
+  slc_tb_axi u_axi (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_rst_n    (reg_rst_n),
+    .cycle        (cycle),
+    .check_enable (axi_checks),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_arid     (axi_arid),
+    .axi_araddr   (axi_araddr),
+    .axi_arlen    (axi_arlen),
+    .axi_arsize   (axi_arsize),
+    .axi_arburst  (axi_arburst),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rid      (axi_rid),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .axi_rlast    (axi_rlast),
+    .errors       (axi_errors)
+  );
+
+  slc_tb_pose u_pose (
+    .clk        (clk),
+    .pose_valid (pose_valid),
+    .pose_ready (pose_ready),
+    .pose_data  (pose_data),
+    .accepted   (poses_accepted)
+  );
+
+  slc_tb_pixels #(
+    .MAX_SLICES (MAX_SLICES)
+  ) u_pixels (
+    .clk       (clk),
+    .cycle     (cycle),
+    .pix_valid (pix_valid),
+    .pix_ready (pix_ready),
+    .pix_data  (pix_data),
+    .pix_eol   (pix_eol),
+    .pix_eos   (pix_eos),
+    .errors    (pixel_errors)
+  );
+
+  slc_tb_regs u_regs (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .errors    (port_errors)
+  );
+
+  //--------------------------------------------------------------------------------------------
+  // Verdict
+
+  function automatic int total_errors();
+    return errors + axi_errors + pixel_errors + port_errors;
+  endfunction
+
+  function automatic void complain(input string text);
+    errors++;
+    if (prints < MOST_PRINTS) begin
+      prints++;
+      $display("ERROR cycle %0d (%s): %s", cycle, step, text);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s (bench %0d, axi %0d, pixels %0d, register port %0d)",
+               total_errors(), test_name, errors, axi_errors, pixel_errors, port_errors);
+    end
+    $finish;
+  endtask
+
+  // Watchdog: a slice that makes no progress, or a run that goes on too long
+  always @(posedge clk) begin
+    longint progress;
+    progress = pass_start_cycle;
+    if (u_pixels.last_beat_cycle > progress) begin
+      progress = u_pixels.last_beat_cycle;
+    end
+    if (u_axi.last_beat_cycle > progress) begin
+      progress = u_axi.last_beat_cycle;
+    end
+    if (slices_made_due > 0 && due_cycle[slices_made_due - 1] > progress) begin
+      progress = due_cycle[slices_made_due - 1];
+    end
+    if (lines_on && rst_n && slices_made_due > u_pixels.slices_done && cycle - progress > STALL_LIMIT) begin
+      $display("ERROR cycle %0d (%s): watchdog: slice %0d is due but no pixel or AXI beat came for %0d cycles",
+               cycle, step, u_pixels.slices_done, STALL_LIMIT);
+      $display("BENCH FAIL: watchdog in test %s", test_name);
+      $finish;
+    end
+    if (cycle > RUN_LIMIT) begin
+      $display("ERROR cycle %0d (%s): watchdog: the run exceeded %0d cycles", cycle, step, RUN_LIMIT);
+      $display("BENCH FAIL: watchdog in test %s", test_name);
+      $finish;
+    end
+    if (total_errors() > 50) begin
+      $display("BENCH FAIL: over 50 errors in test %s, stopped", test_name);
+      $finish;
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Reset and unknown-value monitors
+
+  initial begin
+    core_low_edges = 0;
+    core_high_edges = 0;
+    reg_low_edges = 0;
+    core_low_reg_edges = 0;
+    ack_previous = 1'b0;
+    request_previous = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    core_low_edges = rst_n ? 0 : core_low_edges + 1;
+    core_high_edges = rst_n ? core_high_edges + 1 : 0;
+    if (powered && rst_n && $isunknown({pix_valid, axi_arvalid, axi_rready, pose_ready})) begin
+      complain($sformatf("unknown control output: pix_valid %b axi_arvalid %b axi_rready %b pose_ready %b",
+                         pix_valid, axi_arvalid, axi_rready, pose_ready));
+    end
+    if (!rst_n && core_low_edges >= (powered ? 2 : 4)) begin
+      if (pose_ready !== 1'b0 || pix_valid !== 1'b0 || axi_rready !== 1'b0) begin
+        complain($sformatf("during core reset pose_ready %b pix_valid %b axi_rready %b, expected all 0",
+                           pose_ready, pix_valid, axi_rready));
+      end
+    end
+    if (powered && rst_n && core_high_edges > 32 && (pose_ready !== 1'b1 || axi_rready !== 1'b1)) begin
+      complain($sformatf("outside core reset pose_ready %b axi_rready %b, expected both 1", pose_ready, axi_rready));
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    reg_low_edges = reg_rst_n ? 0 : reg_low_edges + 1;
+    core_low_reg_edges = rst_n ? 0 : core_low_reg_edges + 1;
+    if (powered && reg_rst_n && $isunknown(reg_ack)) begin
+      complain("reg_ack unknown");
+    end
+    if (!reg_rst_n && reg_low_edges >= (powered ? 2 : 4) && (reg_ack !== 1'b0 || reg_rdata !== 32'h0)) begin
+      complain($sformatf("during register port reset reg_ack %b reg_rdata %h, expected 0", reg_ack, reg_rdata));
+    end
+    if (powered && reg_ack && !ack_previous && core_low_reg_edges >= 4) begin
+      complain("reg_ack rose during core reset");
+    end
+    if (powered && reg_ack && !ack_previous && !request_previous) begin
+      complain("reg_ack rose with no request");
+    end
+    ack_previous = reg_ack;
+    request_previous = reg_req;
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Line driver: one edge every line_period cycles, paced so that poses and slices stay in order
+
+  function automatic int due_line(input int slice);
+    return ((8 * slice - lead) % lines_total + lines_total) % lines_total;
+  endfunction
+
+  function automatic bit edge_allowed(input bit is_due);
+    int k;
+    k = slices_made_due;
+    if (lines_hold) begin
+      return 1'b0;
+    end
+    if (is_due) begin
+      if (k >= pass_slices || k >= due_allowed || poses_done <= k) begin
+        return 1'b0;
+      end
+      if (k >= 2 && u_pixels.slices_started < k) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  initial begin
+    int count;
+    int line_next;
+    int distance;
+    bit is_due;
+    bit fast;
+    count = 0;
+    forever begin
+      @(negedge clk);
+      if (!lines_on) begin
+        count = 0;
+        continue;
+      end
+      count++;
+      line_next = int'(edges % lines_total);
+      distance = (due_line(next_frame_slice) - line_next + lines_total) % lines_total;
+      is_due = (distance == 0);
+      fast = distance > 12 && slices_made_due == u_pixels.slices_done;
+      if (count < (fast ? FAST_LINE : line_period)) begin
+        continue;
+      end
+      if (!edge_allowed(is_due)) begin
+        continue;
+      end
+      line_toggle = ~line_toggle;
+      if (is_due) begin
+        due_cycle[slices_made_due] = cycle;
+        slices_made_due++;
+        next_frame_slice = (next_frame_slice + 1) % frame_slices;
+      end
+      edges++;
+      count = 0;
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // Register access
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit completed;
+    u_regs.access(1'b1, address, data, value, completed);
+    if (!completed) begin
+      complain($sformatf("write of %h to register %h did not complete", data, address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    bit completed;
+    u_regs.access(1'b0, address, 32'h0, value, completed);
+    if (!completed) begin
+      complain($sformatf("read of register %h did not complete", address));
+    end
+  endtask
+
+  task automatic expect_reg(input logic [7:0] address, input logic [31:0] want, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== want) begin
+      complain($sformatf("%s: register %h reads %h, expected %h", what, address, value, want));
+    end
+  endtask
+
+  function automatic logic [31:0] reset_value(input logic [7:0] address);
+    case (address)
+      8'h00: return 32'h6;
+      8'h02: return 32'd2000;
+      8'h03: return 32'd1920;
+      8'h04: return 32'd8;
+      8'h05: return 32'd960;
+      8'h06: return 32'd960;
+      8'h07: return 32'd1024;
+      8'h12, 8'h22: return 32'd8192;
+      8'h13, 8'h23: return 32'd1920;
+      8'h14, 8'h24: return 32'd1920;
+      8'h15, 8'h25: return 32'd1024 << 16;
+      8'h17, 8'h27: return 32'd960 << 16;
+      8'h19, 8'h29: return 32'd1024 << 16;
+      8'h1A, 8'h2A: return 32'd960 << 16;
+      8'h1D, 8'h2D: return 32'd1 << 16;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Writable bits; zero for registers that are not read/write
+  function automatic logic [31:0] rw_mask(input logic [7:0] address);
+    case (address)
+      8'h00: return 32'h7;
+      8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07: return 32'hFFF;
+      8'h10, 8'h20: return 32'hFFFF_FFE0;
+      8'h11, 8'h21: return 32'hFF;
+      8'h12, 8'h22: return 32'h000F_FFE0;
+      8'h13, 8'h23, 8'h14, 8'h24: return 32'hFFF;
+      default: return (address[7:4] == 4'h1 || address[7:4] == 4'h2) && address[3:0] >= 4'h5 && address[3:0] <= 4'hD
+                      ? 32'hFFFF_FFFF : 32'h0;
+    endcase
+  endfunction
+
+  //--------------------------------------------------------------------------------------------
+  // Case files
+
+  task automatic load_case();
+    string file;
+    for (int i = 0; i < 16; i++) begin
+      case_meta[i] = '0;
+    end
+    for (int i = 0; i < MAX_WRITES; i++) begin
+      case_writes[i] = '0;
+    end
+    for (int i = 0; i < MAX_SLICES; i++) begin
+      case_poses[i] = '0;
+    end
+    folder = {"tests/cases/", case_name, "/"};
+    file = {folder, "meta.hex"};
+    $readmemh(file, case_meta);
+    write_count = int'(case_meta[0]);
+    slice_count = int'(case_meta[1]);
+    beat_count = int'(case_meta[2]);
+    line_period = int'(case_meta[7]);
+    if (slice_count < 1 || slice_count > MAX_SLICES || beat_count != SLICE_BEATS * slice_count
+        || write_count > MAX_WRITES || line_period < 16) begin
+      complain($sformatf("case %s: unusable meta.hex (writes %0d, slices %0d, beats %0d, line period %0d)",
+                         case_name, write_count, slice_count, beat_count, line_period));
+      finish_run();
+    end
+    if (write_count > 0) begin
+      $readmemh({folder, "regs.hex"}, case_writes);
+    end
+    $readmemh({folder, "poses.hex"}, case_poses);
+    if (!u_pixels.load({folder, "beats.hex"}, beat_count)) begin
+      complain($sformatf("case %s: beats.hex does not hold %0d beats", case_name, beat_count));
+      finish_run();
+    end
+
+    // Register image after the case's writes
+    for (int a = 0; a < 256; a++) begin
+      image[a] = reset_value(8'(a));
+    end
+    for (int i = 0; i < write_count; i++) begin
+      image[case_writes[i][39:32]] = case_writes[i][31:0];
+    end
+    lines_total = int'(image[LINES_TOTAL][11:0]);
+    active_lines = int'(image[ACTIVE_LINES][11:0]);
+    lead = int'(image[LEAD][11:0]);
+    frame_slices = active_lines / 8;
+    if (lines_total < 8 || frame_slices < 1) begin
+      complain($sformatf("case %s: lines total %0d, active lines %0d", case_name, lines_total, active_lines));
+      finish_run();
+    end
+    if (slice_limit > 0 && slice_limit < slice_count) begin
+      slice_count = slice_limit;
+      beat_count = SLICE_BEATS * slice_limit;
+      u_pixels.expected_beats = beat_count;
+    end
+
+    // Layer buffers for the AXI model
+    for (int l = 0; l < 2; l++) begin
+      logic [7:0] at;
+      longint base;
+      at = 8'h10 + 8'(16 * l);
+      base = (longint'(image[at + 1][7:0]) << 32) | longint'(image[at] & 32'hFFFF_FFE0);
+      u_axi.set_layer(l, base, longint'(image[at + 2] & 32'h000F_FFE0), longint'(image[at + 3][11:0]),
+                      longint'(image[at + 4][11:0]));
+    end
+    u_axi.set_error(case_meta[8] != 0, case_meta[8]);
+    $display("case %s: %0d slices, %0d register writes, line period %0d cycles, lines %0d, active %0d, lead %0d, CTRL %h",
+             case_name, slice_count, write_count, line_period, lines_total, active_lines, lead, case_meta[6]);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Slice passes
+
+  function automatic logic [127:0] pose_for(input int slice, input int copy);
+    if (stamped_poses) begin
+      return {64'h5EED_0000_0000_0000 | 64'(slice) << 16 | 64'(copy), case_poses[slice][63:0]};
+    end
+    return case_poses[slice];
+  endfunction
+
+  function automatic int pose_copies();
+    return stamped_poses ? 3 : 1;
+  endfunction
+
+  // Offers pose k once slice k-1 has latched its own (its first beat has left)
+  task automatic offer_poses(input int pass);
+    int target;
+    for (int k = 0; k < pass_slices; k++) begin
+      if (k > 0) begin
+        if (!stamped_poses && case_poses[k] == case_poses[k - 1]) begin
+          wait (poses_done >= k || pass_id != pass);
+        end else begin
+          wait (u_pixels.slices_started >= k || pass_id != pass);
+        end
+      end
+      if (pass_id != pass) begin
+        return;
+      end
+      if (!(k == 0 && skip_first_pose)) begin
+        target = poses_accepted + pose_copies();
+        for (int c = 0; c < pose_copies(); c++) begin
+          u_pose.push(pose_for(k, c));
+        end
+        wait (poses_accepted >= target || pass_id != pass);
+      end
+      if (pass_id != pass) begin
+        return;
+      end
+      poses_done = k + 1;
+    end
+  endtask
+
+  // Programs the case, enables the block and lets the lines run
+  task automatic start_pass(input int slices, input int allowed);
+    int pass;
+    lines_on = 1'b0;
+    lines_hold = 1'b0;
+    edges = 0;
+    slices_made_due = 0;
+    next_frame_slice = 0;
+    poses_done = 0;
+    pass_slices = slices;
+    due_allowed = allowed;
+    pass_id++;
+    pass = pass_id;
+    pass_start_cycle = cycle;
+    for (int k = 0; k < MAX_SLICES; k++) begin
+      due_cycle[k] = 0;
+      measured[k] = 0;
+    end
+    u_pixels.restart();
+    u_pixels.expected_beats = SLICE_BEATS * slices;
+    u_pixels.checking = 1'b1;
+    step = "programming";
+    for (int i = 0; i < write_count; i++) begin
+      reg_write(case_writes[i][39:32], case_writes[i][31:0]);
+    end
+    fork
+      offer_poses(pass);
+    join_none
+    reg_write(CTRL, case_meta[6] | 32'h1);
+    axi_error_base = u_axi.error_beats;
+    lines_on = 1'b1;
+    step = "slices";
+  endtask
+
+  // Slice k overran when its predecessor was still running as it became due
+  function automatic bit overrun_certain(input int k);
+    return k > 0 && u_pixels.eos_cycle[k - 1] > due_cycle[k] + 12;
+  endfunction
+
+  function automatic bit overrun_possible(input int k);
+    return k > 0 && u_pixels.eos_cycle[k - 1] + 4 >= due_cycle[k];
+  endfunction
+
+  task automatic wait_slice(input int k);
+    step = $sformatf("slice %0d", k);
+    wait (u_pixels.slices_done > k);
+  endtask
+
+  // Cycle count of slice k, and LAST_SLICE_CYCLES and SLICES against it
+  task automatic slice_checks(input int k);
+    logic [31:0] last;
+    logic [31:0] count;
+    string       text;
+    measured[k] = u_pixels.eos_cycle[k] - due_cycle[k];
+    text = $sformatf("slice %0d: due at cycle %0d, first beat %0d, last beat %0d, %0d cycles", k, due_cycle[k],
+                     u_pixels.first_cycle[k], u_pixels.eos_cycle[k], measured[k]);
+    if (u_pixels.slices_done == k + 1) begin
+      reg_read(LAST_SLICE_CYCLES, last);
+      reg_read(SLICES, count);
+      if (u_pixels.slices_done == k + 1) begin
+        text = {text, $sformatf(", LAST_SLICE_CYCLES %0d", last)};
+        if (count != k + 1) begin
+          complain($sformatf("SLICES reads %0d after slice %0d, expected %0d", count, k, k + 1));
+        end
+        if (last == 0 || last > measured[k]) begin
+          complain($sformatf("LAST_SLICE_CYCLES %0d after slice %0d, but the slice ended %0d cycles after its line edge",
+                             last, k, measured[k]));
+        end else if (!overrun_possible(k) && measured[k] - last > LATCH_SLACK) begin
+          complain($sformatf("LAST_SLICE_CYCLES %0d after slice %0d: the latch came %0d cycles after the line edge",
+                             last, k, measured[k] - last));
+        end else if (overrun_certain(k) && (last > u_pixels.eos_cycle[k] - u_pixels.eos_cycle[k - 1]
+                     || last + 2 < u_pixels.eos_cycle[k] - u_pixels.eos_cycle[k - 1])) begin
+          // A slice that became due while its predecessor ran starts in the cycle after that one ends
+          complain($sformatf("LAST_SLICE_CYCLES %0d after slice %0d, which waited for slice %0d; the two ends are %0d cycles apart",
+                             last, k, k - 1, u_pixels.eos_cycle[k] - u_pixels.eos_cycle[k - 1]));
+        end
+      end
+    end
+    if (u_pixels.slices_done != k + 1) begin
+      text = {text, ", LAST_SLICE_CYCLES not read: the next slice ended first"};
+    end
+    $display("%s", text);
+  endtask
+
+  // Worst slice after slice 0
+  function automatic longint worst_slice();
+    longint worst;
+    worst = 0;
+    for (int k = 1; k < pass_slices; k++) begin
+      if (measured[k] > worst) begin
+        worst = measured[k];
+      end
+    end
+    return worst;
+  endfunction
+
+  // Waits until the AXI model has had nothing to do for quiet cycles
+  task automatic wait_axi_idle(input int quiet, input int limit);
+    int waited;
+    waited = 0;
+    while (u_axi.outstanding_bursts != 0 || axi_arvalid || cycle - u_axi.last_ar_cycle < quiet
+           || cycle - u_axi.last_beat_cycle < quiet) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        complain($sformatf("reads still going on %0d cycles after the last slice (%0d bursts outstanding)",
+                           limit, u_axi.outstanding_bursts));
+        return;
+      end
+    end
+  endtask
+
+  // Stream complete, then the counters against the case
+  task automatic end_checks();
+    logic [31:0] value;
+    int overrun_low;
+    int overrun_high;
+    step = "end of the case";
+    wait_axi_idle(300, 60000);
+    repeat (200) @(posedge clk);
+    if (u_pixels.beats != SLICE_BEATS * pass_slices) begin
+      complain($sformatf("%0d pixel beats, expected %0d", u_pixels.beats, SLICE_BEATS * pass_slices));
+    end
+    overrun_low = 0;
+    overrun_high = 0;
+    for (int k = 1; k < pass_slices; k++) begin
+      overrun_low += overrun_certain(k);
+      overrun_high += overrun_possible(k);
+    end
+    // The case's counters hold after its last slice
+    if (pass_slices == int'(case_meta[1])) begin
+      expect_reg(WINDOW_CLAMPS, case_meta[3], "WINDOW_CLAMPS after the case");
+      expect_reg(ROW_CLAMPS, case_meta[4], "ROW_CLAMPS after the case");
+      if (u_axi.error_beats - axi_error_base != case_meta[5]) begin
+        complain($sformatf("the AXI model answered %0d beats with SLVERR, the case expects %0d",
+                           u_axi.error_beats - axi_error_base, case_meta[5]));
+      end
+    end else begin
+      $display("note: %0d of the case's %0d slices run, so its clamp counts were not compared", pass_slices, case_meta[1]);
+    end
+    expect_reg(AXI_ERRORS, u_axi.error_beats - axi_error_base, "AXI_ERRORS against the SLVERR beats delivered");
+    expect_reg(SLICES, pass_slices, "SLICES after the case");
+    reg_read(OVERRUNS, value);
+    if (value < overrun_low || value > overrun_high) begin
+      complain($sformatf("OVERRUNS reads %0d; the line edges and slice ends give %0d to %0d",
+                         value, overrun_low, overrun_high));
+    end
+    $display("counters: OVERRUNS %0d (expected %0d to %0d), WINDOW_CLAMPS %0d, ROW_CLAMPS %0d, AXI_ERRORS %0d",
+             value, overrun_low, overrun_high, case_meta[3], case_meta[4], u_axi.error_beats - axi_error_base);
+    expect_reg(STATUS, {29'h0, u_axi.error_beats != axi_error_base, value != 0, 1'b0}, "STATUS when idle after the case");
+  endtask
+
+  // Every slice of the pass with its checks, then the end checks
+  task automatic run_slices(input int first);
+    for (int k = first; k < pass_slices; k++) begin
+      wait_slice(k);
+      slice_checks(k);
+    end
+    end_checks();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Resets
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (40) @(posedge clk);
+    #0.31;
+    reg_rst_n = 1'b1;
+    repeat (7) @(posedge clk);
+    #0.23;
+    rst_n = 1'b1;
+    repeat (40) @(posedge clk);
+    powered = 1'b1;
+    axi_checks = 1'b1;
+  endtask
+
+  // Core reset asserted between clock edges; the pass in progress is dropped
+  task automatic core_reset_begin();
+    #0.27;
+    rst_n = 1'b0;
+    pass_id++;
+    lines_on = 1'b0;
+    u_pose.flush();
+    u_pixels.checking = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    #0.19;
+    rst_n = 1'b1;
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Runs
+
+  // A case through every slice; the workload adds the figure and a quiet stretch
+  task automatic test_stream(input bit workload, input bit limit_slices);
+    int quiet_after;
+    int activity;
+    realtime quiet_start;
+    quiet_after = workload ? (slice_count >= 4 ? 2 : slice_count - 2) : -1;
+    start_pass(slice_count, quiet_after >= 0 ? quiet_after + 1 : slice_count);
+    for (int k = 0; k < pass_slices; k++) begin
+      if (k == quiet_after + 1 && quiet_after >= 0) begin
+        // Quiet stretch for the idle share of the power figure
+        lines_hold = 1'b1;
+        due_allowed = slice_count;
+        step = "quiet stretch";
+        wait_axi_idle(300, 60000);
+        quiet_start = $realtime;
+        activity = u_axi.bursts_accepted + u_pixels.beats;
+        repeat (5000) @(posedge clk);
+        if (u_axi.bursts_accepted + u_pixels.beats != activity) begin
+          complain("reads or pixels during the quiet stretch");
+        end
+        $display("FIGURE quiet_start_ns %0.1f", quiet_start);
+        $display("FIGURE quiet_end_ns %0.1f", $realtime);
+        lines_hold = 1'b0;
+      end
+      wait_slice(k);
+      slice_checks(k);
+    end
+    end_checks();
+    if (workload) begin
+      $display("FIGURE slice_cycles %0d", worst_slice());
+    end else begin
+      $display("worst slice after slice 0: %0d cycles", worst_slice());
+    end
+    if (limit_slices && worst_slice() > SLICE_LIMIT) begin
+      complain($sformatf("a slice after slice 0 took %0d cycles, over %0d", worst_slice(), SLICE_LIMIT));
+    end
+  endtask
+
+  // Sticky STATUS bit and its counter: w1c, and a write clears the counter
+  task automatic status_clear_checks(input int bit_index, input logic [7:0] counter, input string name);
+    logic [31:0] value;
+    step = $sformatf("clearing %s", name);
+    reg_read(STATUS, value);
+    if (!value[bit_index]) begin
+      complain($sformatf("STATUS.%s is 0 after the case", name));
+    end
+    reg_write(STATUS, ~(32'h1 << bit_index));
+    reg_read(STATUS, value);
+    if (!value[bit_index]) begin
+      complain($sformatf("STATUS.%s cleared by a write of 0 to it", name));
+    end
+    reg_write(STATUS, 32'h1 << bit_index);
+    expect_reg(STATUS, 32'h0, $sformatf("STATUS after writing 1 to %s", name));
+    reg_read(counter, value);
+    if (value == 0) begin
+      complain($sformatf("the %s counter is 0 after the case", name));
+    end
+    reg_write(counter, 32'h1234_5678);
+    expect_reg(counter, 32'h0, $sformatf("the %s counter after a write", name));
+  endtask
+
+  // Core reset with reads outstanding and a request held on the address channel
+  task automatic test_reset_core();
+    logic [31:0] value;
+    bit completed;
+    int waited;
+    u_axi.set_latency(150, 150);
+    start_pass(slice_count, slice_count);
+    wait_slice(0);
+    slice_checks(0);
+    step = "slice 1, before the core reset";
+    wait (u_pixels.beats >= SLICE_BEATS + 600);
+    u_axi.hold_arready = 1'b1;
+    repeat (2) @(posedge clk);
+    waited = 0;
+    while (!axi_arvalid && waited < 20000) begin
+      @(posedge clk);
+      #0.1;
+      waited++;
+    end
+    @(posedge clk);
+    #0.1;
+    if (!axi_arvalid || u_axi.outstanding_bursts == 0) begin
+      complain($sformatf("no read request offered with bursts outstanding (arvalid %b, %0d bursts)",
+                         axi_arvalid, u_axi.outstanding_bursts));
+    end
+    $display("core reset at cycle %0d with %0d bursts outstanding, request at %h offered", cycle,
+             u_axi.outstanding_bursts, axi_araddr);
+    step = "core reset";
+    core_reset_begin();
+    repeat (30) @(posedge clk);
+    core_reset_end();
+    fork
+      begin
+        repeat (60) @(posedge clk);
+        u_axi.hold_arready = 1'b0;
+      end
+    join_none
+
+    // First reg_clk cycle after the release
+    step = "access after the core reset";
+    u_regs.access(1'b1, FOCAL, 32'h123, value, completed);
+    if (!completed) begin
+      complain("the write in the first reg_clk cycle after the core reset did not complete");
+    end
+    expect_reg(FOCAL, 32'h123, "write in the first reg_clk cycle after the core reset");
+    expect_reg(CTRL, reset_value(CTRL), "CTRL after the core reset");
+    expect_reg(SLICES, 32'h0, "SLICES after the core reset");
+    reg_write(FOCAL, image[FOCAL]);
+
+    // The case again from frame start, while the stale beats drain
+    start_pass(slice_count, slice_count);
+    run_slices(0);
+    if (u_axi.held_over_reset == 0) begin
+      complain("the request offered at the core reset was not accepted after it");
+    end
+    if (u_axi.stale_beats_after_reset == 0) begin
+      complain("no beats of reads issued before the core reset were delivered after it");
+    end
+    $display("core reset: %0d stale beats delivered after the reset, %0d request held over it",
+             u_axi.stale_beats_after_reset, u_axi.held_over_reset);
+  endtask
+
+  // Register port reset in mid-access while slices run; the stream must not notice
+  task automatic test_reset_reg();
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [31:0] data;
+    logic [31:0] ignored;
+    bit completed;
+    bit cut_completed;
+    int written;
+    start_pass(slice_count, slice_count);
+    wait_slice(0);
+    slice_checks(0);
+    step = "register port resets";
+    wait (u_pixels.slices_started >= 2);
+    written = 0;
+    held = image[L0_BASE_HI];
+    for (int delay = 0; delay < 8; delay++) begin
+      data = 32'h40 + delay;
+      fork
+        begin
+          u_regs.access(1'b1, L0_BASE_HI, data, ignored, cut_completed);
+        end
+        begin
+          wait (reg_req);
+          repeat (delay) @(posedge reg_clk);
+          #1.3;
+          reg_rst_n = 1'b0;
+        end
+      join
+      // A request raised while the port is in reset must be ignored
+      if (delay == 0) begin
+        @(posedge reg_clk);
+        #0.1;
+        u_regs.drive(1'b1, 1'b1, DISPLAY_CY, 32'h3AB);
+        repeat (3) @(posedge reg_clk);
+        #0.1;
+        u_regs.drive(1'b0, 1'b0, 8'h0, 32'h0);
+      end
+      repeat (3) @(posedge reg_clk);
+      #0.7;
+      reg_rst_n = 1'b1;
+
+      // First reg_clk cycle after the release
+      u_regs.access(1'b0, L0_BASE_HI, 32'h0, value, completed);
+      if (!completed) begin
+        complain("the read in the first reg_clk cycle after the register port reset did not complete");
+      end else if (cut_completed && value != data) begin
+        complain($sformatf("L0_BASE_HI reads %h after an acknowledged write of %h", value, data));
+      end else if (value != held && value != data) begin
+        complain($sformatf("L0_BASE_HI reads %h after a write of %h cut by the register port reset, expected %h or %h",
+                           value, data, held, data));
+      end
+      written += (value == data);
+      held = value;
+    end
+    $display("register port resets: %0d of 8 cut writes had been made", written);
+    expect_reg(DISPLAY_CY, image[DISPLAY_CY], "DISPLAY_CY after a request made during the register port reset");
+    reg_write(L0_BASE_HI, image[L0_BASE_HI]);
+    step = "slices";
+    for (int k = 1; k < pass_slices; k++) begin
+      wait_slice(k);
+      slice_checks(k);
+    end
+    end_checks();
+  endtask
+
+  // Core reset while every unit is idle and gated, then the case again
+  task automatic test_reset_gated();
+    logic [31:0] value;
+    bit completed;
+    int idle_slices;
+    idle_slices = slice_count > 2 ? 2 : 1;
+    start_pass(idle_slices, idle_slices);
+    for (int k = 0; k < idle_slices; k++) begin
+      wait_slice(k);
+      slice_checks(k);
+    end
+    step = "idle before the core reset";
+    wait_axi_idle(300, 60000);
+    repeat (300) @(posedge clk);
+    step = "core reset while idle";
+    core_reset_begin();
+    fork
+      begin
+        // A read made during the core reset waits for its end
+        u_regs.access(1'b0, SLICES, 32'h0, value, completed);
+        if (!completed) begin
+          complain("a read raised during the core reset did not complete");
+        end else if (value != 0) begin
+          complain($sformatf("SLICES reads %0d after the core reset, expected 0", value));
+        end
+      end
+      begin
+        repeat (30) @(posedge clk);
+        core_reset_end();
+      end
+    join
+    expect_reg(CTRL, reset_value(CTRL), "CTRL after the core reset");
+    start_pass(slice_count, slice_count);
+    run_slices(0);
+  endtask
+
+  // The register map, then a few slices with the pose and status rules
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] patterns [3];
+    logic [7:0]  unlisted [12];
+    int slices;
+
+    step = "reset values";
+    for (int a = 0; a < 256; a++) begin
+      expect_reg(8'(a), reset_value(8'(a)), "reset value");
+    end
+
+    step = "read/write registers";
+    patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    for (int a = 0; a < 256; a++) begin
+      mask = rw_mask(8'(a));
+      if (mask != 0) begin
+        for (int p = 0; p < 3; p++) begin
+          reg_write(8'(a), patterns[p]);
+          expect_reg(8'(a), patterns[p] & mask, "read back");
+        end
+        reg_write(8'(a), reset_value(8'(a)));
+      end
+    end
+
+    step = "read-only and unlisted registers";
+    unlisted = '{8'h08, 8'h0F, 8'h1E, 8'h1F, 8'h2E, 8'h2F, 8'h39, 8'h3F, 8'h40, 8'h80, 8'hC5, 8'hFF};
+    for (int i = 0; i < 12; i++) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      expect_reg(unlisted[i], 32'h0, "unlisted address after a write");
+    end
+    for (int a = 8'h35; a <= 8'h38; a++) begin
+      reg_write(8'(a), 32'hFFFF_FFFF);
+    end
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    for (int a = 0; a < 256; a++) begin
+      expect_reg(8'(a), reset_value(8'(a)), "after writes to read-only and unlisted addresses");
+    end
+
+    // Slices: the newest pose accepted before the latch is used, later ones are not
+    step = "slices";
+    slices = slice_count > 3 ? 3 : slice_count;
+    stamped_poses = 1'b1;
+    skip_first_pose = case_poses[0][63:0] == 64'h0000_0000_0000_4000;
+    start_pass(slices, 1);
+    for (int k = 0; k < slices; k++) begin
+      logic [63:0] time_stamp;
+      if (k == 1) begin
+        wait (u_pixels.slices_started >= 2);
+        reg_read(STATUS, value);
+        if (value[0] !== 1'b1) begin
+          complain($sformatf("STATUS reads %h while slice 1 runs, expected BUSY", value));
+        end
+      end
+      wait_slice(k);
+      slice_checks(k);
+      wait (poses_done > k + 1 || k + 1 == slices);
+      time_stamp = (k == 0 && skip_first_pose) ? 64'h0 : pose_for(k, 2)[127:64];
+      expect_reg(POSE_TIME_LO, time_stamp[31:0], $sformatf("POSE_TIME_LO after slice %0d", k));
+      expect_reg(POSE_TIME_HI, time_stamp[63:32], $sformatf("POSE_TIME_HI after slice %0d", k));
+      due_allowed = k + 2;
+    end
+    if (!skip_first_pose) begin
+      $display("note: pose 0 of the case is not the identity, so the held pose after reset was not observed");
+    end
+    end_checks();
+
+    step = "line count and counter clears";
+    lines_on = 1'b0;
+    repeat (50) @(posedge clk);
+    expect_reg(LINE, 32'(int'((edges - 1) % lines_total)), "LINE after the slices");
+    for (int a = 8'h30; a <= 8'h34; a++) begin
+      reg_write(8'(a), 32'h0);
+      expect_reg(8'(a), 32'h0, "counter after a write");
+    end
+    reg_write(CTRL, case_meta[6]);
+    expect_reg(LINE, 32'h0, "LINE once disabled");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Main sequence
+
+  initial begin
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    line_toggle = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    errors = 0;
+    prints = 0;
+    powered = 1'b0;
+    axi_checks = 1'b0;
+    lines_on = 1'b0;
+    lines_hold = 1'b0;
+    edges = 0;
+    pass_id = 0;
+    pass_slices = 0;
+    due_allowed = 0;
+    poses_done = 0;
+    slices_made_due = 0;
+    next_frame_slice = 0;
+    pass_start_cycle = 0;
+    stamped_poses = 1'b0;
+    skip_first_pose = 1'b0;
+    axi_error_base = 0;
+    lines_total = 2000;
+    active_lines = 1920;
+    lead = 8;
+    frame_slices = 240;
+    line_period = 1000;
+    for (int k = 0; k < MAX_SLICES; k++) begin
+      due_cycle[k] = 0;
+      measured[k] = 0;
+    end
+    step = "setup";
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("slices=%d", slice_limit)) begin
+      slice_limit = 0;
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case (test_name)
+        "aniso", "roll10", "roll15", "lastrows", "limits", "overrun": case_name = test_name;
+        // Its first pose is the identity, so the pose held after reset can be seen
+        "regs": case_name = "aniso";
+        default: case_name = "workload";
+      endcase
+    end
+    $display("test %s, case %s, clk period %0.3f ns, seed %0d", test_name, case_name, period_ns, seed);
+    load_case();
+
+    step = "power-up reset";
+    power_up();
+
+    case (test_name)
+      "workload": begin
+        u_axi.set_latency(80, 80);
+        test_stream(1'b1, 1'b1);
+      end
+      "aniso", "lastrows", "roll15": begin
+        test_stream(1'b0, 1'b0);
+      end
+      "stalls": begin
+        u_axi.set_latency(10, 120);
+        u_axi.set_traffic(75, 10, 32'(seed) * 32'h9E37_79B9);
+        u_pixels.set_backpressure(70, 8, 32'(seed) * 32'h85EB_CA6B);
+        test_stream(1'b0, 1'b0);
+      end
+      "roll10": begin
+        u_axi.set_latency(200, 200);
+        test_stream(1'b0, 1'b1);
+      end
+      "limits": begin
+        if (case_meta[8] == 0 || case_meta[5] == 0) begin
+          complain("the limits case injects no AXI error");
+        end
+        test_stream(1'b0, 1'b0);
+        status_clear_checks(2, AXI_ERRORS, "AXI_ERROR");
+      end
+      "overrun": begin
+        test_stream(1'b0, 1'b0);
+        status_clear_checks(1, OVERRUNS, "OVERRUN");
+      end
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_gated": test_reset_gated();
+      "regs": test_regs();
+      default: complain($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (test_name == "roll15") begin
+      logic [31:0] value;
+      reg_read(ROW_CLAMPS, value);
+      $display("roll15: ROW_CLAMPS %0d", value);
+    end
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,368 @@
+// AXI4 read slave holding the two test images, with latency control and protocol checks
+module slc_tb_axi (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reg_rst_n,
+  input  longint       cycle,
+  input  logic         check_enable,
+  input  logic         axi_arvalid,
+  output logic         axi_arready,
+  input  logic [3:0]   axi_arid,
+  input  logic [39:0]  axi_araddr,
+  input  logic [7:0]   axi_arlen,
+  input  logic [2:0]   axi_arsize,
+  input  logic [1:0]   axi_arburst,
+  output logic         axi_rvalid,
+  input  logic         axi_rready,
+  output logic [3:0]   axi_rid,
+  output logic [255:0] axi_rdata,
+  output logic [1:0]   axi_rresp,
+  output logic         axi_rlast,
+  output int           errors
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int QUEUE = 1024;
+  localparam int MOST_BEATS = 256;
+  localparam int MOST_PRINTS = 12;
+
+  // Settings, changed by the bench through the tasks below
+  int     latency_min;
+  int     latency_max;
+  int     arready_percent;
+  int     gap_percent;
+  bit     hold_arready;
+  bit     error_enable;
+  logic [31:0] error_address;
+  longint base [2];
+  longint stride [2];
+  longint height [2];
+  longint width [2];
+  logic [31:0] random_state;
+
+  // Accepted bursts, oldest first
+  longint      queue_address [QUEUE];
+  int          queue_length [QUEUE];
+  logic [3:0]  queue_id [QUEUE];
+  longint      queue_ready [QUEUE];
+  int          head;
+  int          tail;
+  int          beat;
+
+  // Status seen by the bench
+  int     outstanding_bursts;
+  int     bursts_accepted;
+  int     error_beats;
+  int     stale_beats_after_reset;
+  int     held_over_reset;
+  longint last_ar_cycle;
+  longint last_beat_cycle;
+  int     outstanding_beats [2];
+
+  // Epoch and the request offered when a core reset came
+  bit          epoch_known;
+  logic        epoch;
+  bit          held_pending;
+  logic [56:0] held_request;
+  bit          released_once;
+
+  // Previous edge, for the handshake rules
+  logic        rst_previous;
+  logic        arvalid_previous;
+  logic        arready_previous;
+  logic [56:0] request_previous;
+  int          reset_edges;
+  int          prints;
+
+  initial begin
+    latency_min = 40;
+    latency_max = 40;
+    arready_percent = 100;
+    gap_percent = 0;
+    hold_arready = 1'b0;
+    error_enable = 1'b0;
+    error_address = '0;
+    base = '{0, 0};
+    stride = '{8192, 8192};
+    height = '{1920, 1920};
+    width = '{1920, 1920};
+    random_state = 32'h1234_5678;
+    head = 0;
+    tail = 0;
+    beat = 0;
+    outstanding_bursts = 0;
+    bursts_accepted = 0;
+    error_beats = 0;
+    stale_beats_after_reset = 0;
+    held_over_reset = 0;
+    last_ar_cycle = 0;
+    last_beat_cycle = 0;
+    outstanding_beats = '{0, 0};
+    epoch_known = 1'b0;
+    epoch = 1'b0;
+    held_pending = 1'b0;
+    held_request = '0;
+    released_once = 1'b0;
+    rst_previous = 1'b0;
+    arvalid_previous = 1'b0;
+    arready_previous = 1'b0;
+    request_previous = '0;
+    reset_edges = 0;
+    prints = 0;
+    errors = 0;
+    axi_arready = 1'b0;
+    axi_rvalid = 1'b0;
+    axi_rid = '0;
+    axi_rdata = '0;
+    axi_rresp = '0;
+    axi_rlast = 1'b0;
+  end
+
+  task automatic set_latency(input int low, input int high);
+    latency_min = low;
+    latency_max = high;
+  endtask
+
+  task automatic set_traffic(input int ready_percent, input int gaps, input logic [31:0] seed);
+    arready_percent = ready_percent;
+    gap_percent = gaps;
+    random_state = seed | 32'h1;
+  endtask
+
+  task automatic set_error(input bit enable, input logic [31:0] address);
+    error_enable = enable;
+    error_address = address;
+  endtask
+
+  task automatic set_layer(input int layer, input longint layer_base, input longint layer_stride,
+                           input longint layer_width, input longint layer_height);
+    base[layer] = layer_base;
+    stride[layer] = layer_stride;
+    width[layer] = layer_width;
+    height[layer] = layer_height;
+  endtask
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic void complain(input string text);
+    errors++;
+    if (prints < MOST_PRINTS) begin
+      prints++;
+      $display("ERROR axi: cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  // Test texel, the same formula as the reference model
+  function automatic logic [31:0] texel(input int layer, input int x, input int y);
+    int alpha;
+    int red;
+    int green;
+    int blue;
+    alpha = (layer == 0) ? 255 : 128 + ((x + 2 * y) & 127);
+    red = (3 * x + y + 40 * layer) & 255;
+    green = (x + 5 * y) & 255;
+    blue = ((x >> 1) ^ (2 * y) ^ (90 * layer)) & 255;
+    return {8'(alpha), 8'((blue * alpha) >> 8), 8'((green * alpha) >> 8), 8'((red * alpha) >> 8)};
+  endfunction
+
+  // Layer and texel position of a byte address; layer -1 outside both buffers
+  function automatic void locate(input longint address, output int layer, output int x, output int y);
+    longint offset;
+    layer = -1;
+    x = 0;
+    y = 0;
+    for (int l = 0; l < 2; l++) begin
+      if (layer < 0 && address >= base[l] && address < base[l] + height[l] * stride[l]) begin
+        offset = address - base[l];
+        layer = l;
+        y = int'(offset / stride[l]);
+        x = int'((offset % stride[l]) / 4);
+      end
+    end
+  endfunction
+
+  function automatic logic [255:0] beat_data(input longint address);
+    int layer;
+    int x;
+    int y;
+    logic [255:0] data;
+    locate(address, layer, x, y);
+    data = {8{32'hDEAD_BEEF}};
+    if (layer >= 0) begin
+      for (int t = 0; t < 8; t++) begin
+        data[32 * t +: 32] = texel(layer, x + t, y);
+      end
+    end
+    return data;
+  endfunction
+
+  // Port rules of one accepted request
+  function automatic void check_request(input longint address, input int length, input logic [2:0] size,
+                                        input logic [1:0] burst);
+    int layer;
+    int x;
+    int y;
+    if (size != 3'd5) begin
+      complain($sformatf("ARSIZE %0d, expected 5", size));
+    end
+    if (burst != 2'd1) begin
+      complain($sformatf("ARBURST %0d, expected INCR", burst));
+    end
+    if (length > 7) begin
+      complain($sformatf("ARLEN %0d, at most 7", length));
+    end
+    if (address[4:0] != 0) begin
+      complain($sformatf("ARADDR %h not 32-byte aligned", address));
+    end
+    if ((address & 4095) + 32 * (length + 1) > 4096) begin
+      complain($sformatf("burst at %h of %0d beats crosses a 4 KB boundary", address, length + 1));
+    end
+    for (int b = 0; b <= length; b++) begin
+      locate(address + 32 * b, layer, x, y);
+      if (layer < 0) begin
+        complain($sformatf("read at %h lies outside both layers' buffers", address + 32 * b));
+      end else if (x + 8 > width[layer]) begin
+        complain($sformatf("read at %h is texel %0d of row %0d in layer %0d, beyond its width %0d",
+                           address + 32 * b, x, y, layer, width[layer]));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    logic [56:0] request;
+    logic        accepted;
+    logic        present;
+    longint      address;
+
+    request = {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst};
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+
+    // Both resets together clear the epoch and the offered request
+    if (!rst_n && !reg_rst_n) begin
+      epoch_known = 1'b0;
+      held_pending = 1'b0;
+    end
+
+    // Core reset: note the request offered as it came, flip the epoch at release
+    if (check_enable && !rst_n && rst_previous && axi_arvalid && !axi_arready) begin
+      held_pending = 1'b1;
+      held_request = request;
+    end
+    if (check_enable && rst_n && !rst_previous) begin
+      released_once = 1'b1;
+      if (epoch_known) begin
+        epoch = !epoch;
+      end
+    end
+
+    // Read data handshake
+    if (axi_rvalid && axi_rready) begin
+      if (check_enable && !rst_n && reset_edges > 1) begin
+        complain("read beat accepted during core reset");
+      end
+      last_beat_cycle = cycle;
+      outstanding_beats[axi_rid[0]]--;
+      if (epoch_known && axi_rid[0] != epoch) begin
+        if (released_once) begin
+          stale_beats_after_reset++;
+        end
+      end else if (axi_rresp != 2'b00) begin
+        error_beats++;
+      end
+      beat++;
+      if (beat > queue_length[head % QUEUE]) begin
+        beat = 0;
+        head++;
+      end
+    end
+
+    // Address handshake rules: never withdrawn, stable while offered
+    if (check_enable && arvalid_previous && !arready_previous) begin
+      if (!axi_arvalid) begin
+        complain("ARVALID withdrawn before ARREADY");
+      end else if (request != request_previous) begin
+        complain($sformatf("request changed while offered: addr %h len %0d id %0d, was addr %h len %0d id %0d",
+                           axi_araddr, axi_arlen, axi_arid, request_previous[52:13], request_previous[12:5],
+                           request_previous[56:53]));
+      end
+    end
+
+    // Address handshake
+    if (axi_arvalid && axi_arready) begin
+      address = longint'(axi_araddr);
+      if (check_enable) begin
+        check_request(address, axi_arlen, axi_arsize, axi_arburst);
+        if (axi_arid[3:1] != 3'b000) begin
+          complain($sformatf("ARID %h, bits 3:1 must be 0", axi_arid));
+        end
+        if (held_pending && request == held_request) begin
+          held_pending = 1'b0;
+          if (rst_n) begin
+            held_over_reset++;
+          end
+        end else if (!rst_n) begin
+          complain("new read request accepted during core reset");
+        end else if (!epoch_known) begin
+          epoch_known = 1'b1;
+          epoch = axi_arid[0];
+        end else if (axi_arid[0] != epoch) begin
+          complain($sformatf("ARID epoch %0d, expected %0d", axi_arid[0], epoch));
+        end
+      end
+      if (tail - head >= QUEUE) begin
+        complain("more than 1024 bursts outstanding");
+      end else begin
+        queue_address[tail % QUEUE] = address;
+        queue_length[tail % QUEUE] = axi_arlen;
+        queue_id[tail % QUEUE] = axi_arid;
+        queue_ready[tail % QUEUE] = cycle + latency_min
+                                    + ((latency_max > latency_min) ? int'(next_random() % (latency_max - latency_min + 1)) : 0);
+        tail++;
+      end
+      bursts_accepted++;
+      last_ar_cycle = cycle;
+      outstanding_beats[axi_arid[0]] += axi_arlen + 1;
+      if (check_enable && outstanding_beats[axi_arid[0]] > MOST_BEATS) begin
+        complain($sformatf("%0d beats outstanding, at most %0d", outstanding_beats[axi_arid[0]], MOST_BEATS));
+      end
+    end
+    outstanding_bursts = tail - head;
+
+    // Next read beat
+    accepted = axi_rvalid && axi_rready;
+    present = axi_rvalid && !accepted;
+    if (!present) begin
+      if (tail != head && cycle + 1 >= queue_ready[head % QUEUE]
+          && (gap_percent == 0 || next_random() % 100 >= gap_percent)) begin
+        address = queue_address[head % QUEUE] + 32 * beat;
+        axi_rvalid <= 1'b1;
+        axi_rid <= queue_id[head % QUEUE];
+        axi_rlast <= (beat == queue_length[head % QUEUE]);
+        if (error_enable && address[31:0] == error_address) begin
+          axi_rresp <= 2'b10;
+          axi_rdata <= ~beat_data(address);
+        end else begin
+          axi_rresp <= 2'b00;
+          axi_rdata <= beat_data(address);
+        end
+      end else begin
+        axi_rvalid <= 1'b0;
+      end
+    end
+
+    axi_arready <= !hold_arready && (arready_percent >= 100 || next_random() % 100 < arready_percent);
+
+    rst_previous = rst_n;
+    arvalid_previous = axi_arvalid;
+    arready_previous = axi_arready;
+    request_previous = request;
+  end
+
+endmodule

@@ -226,6 +226,16 @@ Blend, per channel including alpha, layer 1 over layer 0 (``a1`` is layer 1's al
 
 When layer 1 is disabled the pixel is the layer 0 sample.
 
+Partition: lane
+---------------
+
+Finished pixels wait in a 32-pixel FIFO for the pixel unit, which takes one pixel from every
+lane for each beat. The walker issues a pixel only while fewer than 32 are issued and not yet
+taken, so the FIFO never overflows. The depth covers the partition's pipeline (about 28 cycles
+from issue to the FIFO) and the slip between partitions that fill bubbles cause. With 16
+pixels a two-layer slice took 6,480 cycles, since every partition waited on the one whose fill
+bubbles had come last. With 32 it takes about 5,250 (bench run ``workload``).
+
 Partition: ring, residency and release
 --------------------------------------
 

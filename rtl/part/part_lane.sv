@@ -1,6 +1,6 @@
-// Output FIFO of 16 pixels towards the top's pixel unit
+// Output FIFO of 32 pixels towards the top's pixel unit
 //
-// Pixels from the blend are written without backpressure; the walker never has more than 16
+// Pixels from the blend are written without backpressure; the walker never has more than 32
 // pixels issued and not yet popped, so the FIFO cannot overflow. A pixel is sent when the
 // registered copy of lane_ready is high and leaves from the port register. Because lane_ready
 // is registered on both sides, up to two pixels follow its fall, which the pixel unit holds.
@@ -19,43 +19,43 @@ module part_lane (
   output logic        lane_busy
 );
 
-  logic [31:0] entry [16];
-  logic [4:0]  write_pointer;
-  logic [4:0]  read_pointer;
+  logic [31:0] entry [32];
+  logic [5:0]  write_pointer;
+  logic [5:0]  read_pointer;
   logic        ready;
   logic        empty;
   logic        full;
   logic        send;
 
   assign empty = write_pointer == read_pointer;
-  assign full = write_pointer == (read_pointer ^ 5'b10000);
+  assign full = write_pointer == (read_pointer ^ 6'b100000);
   assign send = ready && !empty;
 
   always_ff @(posedge clk) begin
     if (pix_valid)
-      entry[write_pointer[3:0]] <= pix_rgba;
+      entry[write_pointer[4:0]] <= pix_rgba;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
-      write_pointer <= 5'd0;
-      read_pointer <= 5'd0;
+      write_pointer <= 6'd0;
+      read_pointer <= 6'd0;
       lane_valid <= 1'b0;
       lane_data <= 32'd0;
     end else begin
       ready <= lane_ready;
 
       if (pix_valid)
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= write_pointer + 6'd1;
 
       if (send)
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= read_pointer + 6'd1;
 
       lane_valid <= send;
 
       if (send)
-        lane_data <= entry[read_pointer[3:0]];
+        lane_data <= entry[read_pointer[4:0]];
     end
   end
 

@@ -4,7 +4,7 @@
 // to the row while it scans the v levels for the row range, waits until no tap is left in the
 // front or the fetch, clamps each layer's range to the resident rows, releases the rows below it
 // and waits for the rows it needs. The row is then walked in columns, layer 0 then layer 1 for
-// each pixel, with at most 16 pixels between issue and the lane's pop.
+// each pixel, with no more pixels between issue and the lane's pop than the lane holds.
 module part_walk (
   input  logic             clk,
   input  logic             rst_n,
@@ -68,6 +68,9 @@ module part_walk (
     WALK
   } state_t;
 
+  // Pixels the lane holds, so at most this many are issued and not yet popped
+  localparam int LANE_DEPTH = 32;
+
   state_t      state;
 
   // Input registers
@@ -83,7 +86,7 @@ module part_walk (
   logic [3:0] step_index;
   logic [7:0] walk_column;
   logic       walk_layer;
-  logic [4:0] outstanding;
+  logic [$clog2(LANE_DEPTH + 1) - 1:0] outstanding;
 
   // Row start, per layer
   logic [10:0] base [2];
@@ -145,7 +148,7 @@ module part_walk (
                  && (!need[1] || filled[1] > 12'(range_max[1]) + 12'd1);
 
   // Column walk
-  assign issue = state == WALK && (walk_layer || !outstanding[4]);
+  assign issue = state == WALK && (walk_layer || outstanding < $bits(outstanding)'(LANE_DEPTH));
   assign pixel_issue = advance && issue && !walk_layer;
   assign row_end = walk_column == 8'd239 && (walk_layer || !layer1_enable);
 
@@ -171,7 +174,7 @@ module part_walk (
       release_layer <= 1'b0;
       clamp_pending <= 2'b00;
       clamp_row <= 1'b0;
-      outstanding <= 5'd0;
+      outstanding <= '0;
     end else begin
       release_valid <= 1'b0;
 
@@ -248,7 +251,7 @@ module part_walk (
       if (advance)
         sample_valid <= issue;
 
-      outstanding <= outstanding + 5'(pixel_issue) - 5'(lane_pop);
+      outstanding <= outstanding + $bits(outstanding)'(pixel_issue) - $bits(outstanding)'(lane_pop);
 
       // One pulse per clamped layer, layer 0 first
       clamp_row <= clamp_pending != 2'b00;

@@ -67,8 +67,8 @@ def slice_time(slice_index):
     return 0x10000 + 46296 * slice_index
 
 
-def config(layer0, layer1, aniso=True):
-    return Config(layer1=True, aniso=aniso, lines_total=LINES_TOTAL,
+def config(layer0, layer1, aniso=True, layer1_enabled=True):
+    return Config(layer1=layer1_enabled, aniso=aniso, lines_total=LINES_TOTAL,
                   active_lines=1920, lead=LINES_TOTAL - FIRST_DUE_LINE,
                   layers=(layer0, layer1))
 
@@ -79,10 +79,12 @@ LAYER1_BASE = 0x0200_0000
 
 def workload(slices=4, line_period=1000):
     layer0 = Layer(LAYER0_BASE, 8192, 1920, 1920, unit_projection(963.5, 961.25))
-    layer1 = Layer(LAYER1_BASE, 7744, 1920, 1920, unit_projection(967.75, 955.5))
+    # Layer 1 starts 300 rows down its image, so its first rows lie past row 256
+    layer1 = Layer(LAYER1_BASE, 7744, 1920, 1920, unit_projection(967.75, 1255.5))
     poses = [pose(yaw=0.25 + 0.03 * s, pitch=-0.15 - 0.02 * s, time=slice_time(s))
              for s in range(slices)]
     return Case(config(layer0, layer1), poses, line_period)
+
 
 
 def aniso():
@@ -99,8 +101,9 @@ def aniso():
             (h20, 0, 1))
     layer0 = Layer(LAYER0_BASE, 8192, 1920, 1920, transform(rows))
     layer1 = Layer(LAYER1_BASE, 7744, 1920, 1920, unit_projection(963.5, 49.5 + 960))
+    # Layer 1 is off, so every layer 0 sample is a pixel of its own
     poses = [pose(time=slice_time(s)) for s in range(2)]
-    return Case(config(layer0, layer1), poses, 3000)
+    return Case(config(layer0, layer1, layer1_enabled=False), poses, 3000)
 
 
 def roll(degrees, slices, line_period):
@@ -111,10 +114,10 @@ def roll(degrees, slices, line_period):
 
 
 def lastrows():
-    # About 3.5 source rows per output row: slice 0 lies above row 0, and slice 3 runs
-    # past the bottom of both layers
-    layer0 = Layer(LAYER0_BASE, 2048, 512, 64, unit_projection(244.0, 3360.25, 0.25, 3.5))
-    layer1 = Layer(LAYER1_BASE, 2080, 480, 48, unit_projection(236.5, 3362.75, 0.25, 3.5))
+    # Five source rows per output row: slice 0 lies above row 0, and slice 3 runs past the
+    # bottom of both layers, whose heights have bit 7 set
+    layer0 = Layer(LAYER0_BASE, 2048, 512, 136, unit_projection(244.0, 4835.25, 0.25, 5.0))
+    layer1 = Layer(LAYER1_BASE, 2080, 480, 140, unit_projection(236.5, 4837.75, 0.25, 5.0))
     poses = [pose(pitch=0.3, time=slice_time(s)) for s in range(4)]
     return Case(config(layer0, layer1, aniso=False), poses, 1200)
 

@@ -9,6 +9,8 @@ module slc_tb;
   localparam int SLICE_BEATS = 1920;
   localparam int FAST_LINE = 16;
   localparam int SLICE_LIMIT = 6000;
+  // First slice of a frame: eight rows per strip and layer (4,096 beats) come before it
+  localparam int FRAME_START_LIMIT = 12000;
   localparam int LATCH_SLACK = 16;
   localparam int STALL_LIMIT = 40000;
   localparam longint RUN_LIMIT = 6000000;
@@ -837,6 +839,9 @@ module slc_tb;
     end
     if (limit_slices && worst_slice() > SLICE_LIMIT) begin
       complain($sformatf("a slice after slice 0 took %0d cycles, over %0d", worst_slice(), SLICE_LIMIT));
+    end
+    if (limit_slices && measured[0] > FRAME_START_LIMIT) begin
+      complain($sformatf("slice 0 took %0d cycles, over %0d", measured[0], FRAME_START_LIMIT));
     end
   endtask
 

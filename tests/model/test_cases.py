@@ -64,7 +64,7 @@ def test_overrun_repeats_the_workload(generated):
 
 def test_aniso(generated):
     case, result = generated["aniso"]
-    assert result.tap_counts[1][1] > 0
+    assert not case.config.layer1 and result.tap_counts[1][1] == 0
     assert all(result.tap_counts[0][n] > 0 for n in (2, 3, 4))
     for s in range(len(case.poses)):
         u, _, ok = grid_points(case, s, 0)

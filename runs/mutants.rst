@@ -1,0 +1,35 @@
+Mutants
+=======
+
+``signoff run signoff/slc_top.toml --only bench,mutants`` first caught 24 of 30 mutants over
+all modules (the bar is 26) and 19 of 20 in control logic. Four survivors pointed at weak
+cases.
+
+========  ==============================================  =======================================
+survivor  mutant                                          why no run saw it
+========  ==============================================  =======================================
+6, 27     ``tap_last`` stuck at 1 in the filter of         every partial sum went out as a sample,
+          partition 1 and the tap generator of             but the blend keeps the newest layer 0
+          partition 0                                      sample, so layer 1 hid the extras
+25        bit 8 of the first row of a strip and layer     no case started a frame below row 256
+30        bit 7 of the layer height                       no case had a height with bit 7 set
+========  ==============================================  =======================================
+
+The ``aniso`` case now runs layer 0 alone, ``lastrows`` uses heights of 136 and 140 rows at five
+source rows per output row, layer 1 of ``workload`` starts 300 rows down its image, and the
+bench bounds a frame's first slice at 12,000 cycles (a wrong first row makes the walker release
+and refetch hundreds of rows). The second run caught 28 of 30 and 19 of 20.
+
+Survivors that remain, and why:
+
+- Top 11: a lost reset of ``tex_count`` in partition 2's fetch. The register is only read with
+  ``tex_valid``, so no output can change; the equivalence proof did not finish on the full top.
+- Top 26: channel order of the ``5 x sum`` term of the filter in partition 7, used only for
+  three-tap samples. No case gives partition 7 three-tap samples.
+- Top 100 (control): ``grid_busy`` stuck at 1 in a walker's busy term. It only keeps the
+  partition's clock on.
+- Partition 17: bit 20 of a layer 1 across-slope register, which no case reaches.
+- Partition 28: bit 7 of a window origin in a window compare, which needs an origin of 1,024
+  texels or more at the window edge.
+- Partition 98 and 100 (control): ``fetch_busy`` stuck at 1 (clock kept on), and the lower grid
+  row's ok bit stuck at 1, which needs a grid where only the lower row of a cell is invalid.

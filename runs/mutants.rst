@@ -18,7 +18,9 @@ survivor  mutant                                          why no run saw it
 The ``aniso`` case now runs layer 0 alone, ``lastrows`` uses heights of 136 and 140 rows at five
 source rows per output row, layer 1 of ``workload`` starts 300 rows down its image, and the
 bench bounds a frame's first slice at 12,000 cycles (a wrong first row makes the walker release
-and refetch hundreds of rows). The second run caught 28 of 30 and 19 of 20.
+and refetch hundreds of rows). The second run caught 28 of 30 and 19 of 20 at the top, and
+``signoff run signoff/slc_part.toml --only lock,design,bench,mutants`` caught 28 of 30 and 18
+of 20 in the partition (its own draw).
 
 Survivors that remain, and why:
 

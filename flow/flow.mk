@@ -1,0 +1,117 @@
+# Physical design: platform release, both levels through placement, CI flow
+
+# The including Makefile keeps its own default goal
+pd_default_goal := $(.DEFAULT_GOAL)
+
+PD_ROOT := $(abspath .)
+PD_BUILD := $(PD_ROOT)/build
+PD_FLOW := $(or $(FLOW_HOME),/opt/orfs/flow)
+PD_PLATFORM := $(PD_BUILD)/platform/asap7
+PD_VIEWS := $(PD_BUILD)/flow/views
+PD_PICTURES := $(PD_BUILD)/flow/pictures
+PD_CORES ?= 4
+# Sources of a run: the work tree, or a copy that holds still while it runs (rtl-snapshot)
+PD_RTL ?= $(PD_ROOT)/rtl
+
+# DFFHQx4 has no scan twin; the platform would overwrite a setting in config.mk
+PD_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ORFS for one level: $(1) level, $(2) flow variant
+pd_orfs = $(MAKE) --no-print-directory -C $(PD_FLOW) -f $(PD_FLOW)/Makefile \
+	DESIGN_CONFIG=$(PD_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(PD_BUILD)/flow/$(1) \
+	FLOW_VARIANT=$(or $(2),base) \
+	PLATFORM_DIR=$(PD_PLATFORM) \
+	PROJECT_ROOT=$(PD_ROOT) \
+	RTL_ROOT=$(PD_RTL) \
+	NUM_CORES=$(PD_CORES) \
+	DONT_USE_CELLS='$(PD_DONT_USE)'
+
+# Results of one level and variant
+pd_results = $(PD_BUILD)/flow/$(1)/results/asap7/$(1)/$(or $(2),base)
+pd_logs = $(PD_BUILD)/flow/$(1)/logs/asap7/$(1)/$(or $(2),base)
+pd_reports = $(PD_BUILD)/flow/$(1)/reports/asap7/$(1)/$(or $(2),base)
+
+# One of our own scripts in a level's flow environment: $(1) level, $(2) variant, $(3) script
+pd_run = $(call pd_orfs,$(1),$(2)) run RUN_SCRIPT=$(PD_ROOT)/flow/scripts/$(3).tcl RUN_LOG_NAME_STEM=$(3)$(4)
+
+# A copy of the RTL for a recorded run, with the checksums of its files
+.PHONY: rtl-snapshot
+rtl-snapshot:
+	rm -rf $(PD_BUILD)/flow/rtl
+	cp -r rtl $(PD_BUILD)/flow/rtl
+	cd $(PD_BUILD)/flow/rtl && sha1sum */*.sv > SHA1SUMS
+
+# Memory release
+$(PD_PLATFORM)/RELEASE: flow/release/make_platform.py
+	python3 flow/release/make_platform.py --output $(PD_PLATFORM)
+
+.PHONY: platform
+platform: $(PD_PLATFORM)/RELEASE
+
+# The release passes when synthesis stops at the instance of the withdrawn shape
+.PHONY: release-check
+release-check: platform
+	rm -rf $(PD_BUILD)/flow/release
+	mkdir -p $(PD_BUILD)/flow/release
+	if $(call pd_orfs,release) YOSYS_FLAGS= synth >$(PD_BUILD)/flow/release/synth.log 2>&1; then \
+		echo "release-check: synthesis accepted fakeram_256x128"; exit 1; fi
+	grep -E "unknown module 'fakeram_256x128'" $(PD_BUILD)/flow/release/synth.log
+	@echo "release-check: synthesis rejects fakeram_256x128"
+
+# Partition
+.PHONY: part-synth part-place part-report part-views
+part-synth: platform
+	$(call pd_orfs,slc_part) synth
+	grep -E "Number of cells|Chip area" $(call pd_reports,slc_part)/synth_stat.txt | tail -2
+
+part-place: part-synth
+	$(call pd_orfs,slc_part) place
+
+part-report: part-place
+	mkdir -p $(PD_PICTURES)
+	$(call pd_run,slc_part,,report_place) PICTURE=$(PD_PICTURES)/slc_part_place.png
+
+# Timing views and abstract of the placed partition, rewritten only when it changes
+$(PD_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/3_place.odb
+	$(call pd_run,slc_part,,write_views,_slow) VIEW_CORNER=slow VIEWS=$(PD_VIEWS)
+	$(call pd_run,slc_part,,write_views,_fast) VIEW_CORNER=fast VIEWS=$(PD_VIEWS)
+
+part-views: part-place $(PD_VIEWS)/slc_part.lef
+
+# Top, with the partition as its abstract
+.PHONY: top-synth top-place top-report
+top-synth: part-views
+	$(call pd_orfs,slc_top) synth
+	grep -E "Number of cells|Chip area" $(call pd_reports,slc_top)/synth_stat.txt | tail -2
+
+top-place: top-synth
+	$(call pd_orfs,slc_top) place
+
+top-report: top-place
+	mkdir -p $(PD_PICTURES)
+	$(call pd_run,slc_top,,report_place) PICTURE=$(PD_PICTURES)/slc_top_place.png
+
+# Global route of each placed level, for its overflow
+.PHONY: part-route-check top-route-check
+part-route-check: part-place
+	$(call pd_run,slc_part,,route_check)
+
+top-route-check: top-place
+	$(call pd_run,slc_top,,route_check)
+
+# Floorplan and scan targets of both placed levels
+.PHONY: check-floorplan
+check-floorplan: part-place top-place
+	openroad -python -exit flow/check_floorplan.py slc_part $(call pd_results,slc_part)
+	openroad -python -exit flow/check_floorplan.py slc_top $(call pd_results,slc_top)
+
+# CI: the partition through global placement, then its constraint, macro, supply and
+# floorplan gates
+.PHONY: ci-place
+ci-place: platform
+	$(call pd_orfs,slc_part,ci) 3_3_place_gp
+	$(call pd_run,slc_part,ci,ci_check)
+	openroad -python -exit flow/check_floorplan.py slc_part $(call pd_results,slc_part,ci) 3_3_place_gp.odb
+
+.DEFAULT_GOAL := $(pd_default_goal)

@@ -1,0 +1,45 @@
+# slc_part: one strip compositor, hardened once and placed eight times
+export DESIGN_NAME = slc_part
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(sort $(wildcard $(RTL_ROOT)/lib/*.sv)) \
+                       $(sort $(wildcard $(RTL_ROOT)/part/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/slc_part.func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+# LVT gives the flops and clock buffers; SLVT stays off under its 25% cap
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Corners for repair; the SRAM has one typical view for both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan: 53% of cells and SRAMs at synthesis, in the proportions of 150 by 122 um
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.813
+export CORE_MARGIN = 1.08
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/slc_part/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/slc_part/macros.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/slc_part/pdn.tcl
+
+# Routing layers: signals up to M5, whose straps are also the supply pins
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement; margins in ps
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 10

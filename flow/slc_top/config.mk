@@ -1,0 +1,53 @@
+# slc_top: spine logic and the eight partitions
+export DESIGN_NAME = slc_top
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(sort $(wildcard $(RTL_ROOT)/lib/*.sv)) \
+                       $(sort $(wildcard $(RTL_ROOT)/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/slc_top.func.sdc
+
+# The partition is a black box: its abstract LEF and one timing view per corner
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/views
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/slc_part.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/slc_part_slow.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+# LVT gives the flops and clock buffers; SLVT stays off under its 25% cap
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/slc_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/slc_part_fast.lib
+
+# Floorplan: a 2:1 outline around two rows of four partitions with 12 um channels and a
+# 2.16 um margin; the spine is what the height leaves between the rows
+export DIE_AREA = $(shell awk '$$1 == "SIZE" { \
+  width = 4 * $$2 + 3 * 12 + 2 * 2.16; print 0, 0, width, width / 2; exit }' $(PARTITION_VIEWS)/slc_part.lef)
+export CORE_AREA = $(shell awk '$$1 == "SIZE" { \
+  width = 4 * $$2 + 3 * 12 + 2 * 2.16; print 2.16, 2.16, width - 2.16, width / 2 - 2.16; exit }' \
+  $(PARTITION_VIEWS)/slc_part.lef)
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/slc_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/slc_top/macros.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/slc_top/pdn.tcl
+
+# Routing layers: signals up to M7, so M6 and M7 cross the partitions; M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M7
+
+# Placement: spine units in the order of the data flow
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/slc_top/place.tcl
+export PLACE_DENSITY = 0.60
+# In ps
+export HOLD_SLACK_MARGIN = 10

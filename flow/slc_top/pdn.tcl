@@ -1,0 +1,24 @@
+# Top supply: an M8 and M9 grid over the whole block, joined by via stacks to the
+# partitions' M5 strap pins and to the spine's own M5 straps over its M1 and M2 rails, so
+# M6 and M7 over the partitions stay free for signals
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# Wider cut pitches than pdngen's own, which break the deck's via spacing above M6
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M5 strap pins under the M8 straps
+define_pdn_grid -name partition -macro -cells slc_part -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.114

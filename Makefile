@@ -7,7 +7,16 @@ include flow/flow.mk
 
 # The test command of the README, run by CI
 .PHONY: test
-test: lock function model-test unit
+test: lock function model-test unit ci-top-synth early
+
+# Constraints and taps of the partition after global placement, and of the top's netlist
+PART_CI_DB := build/flow/slc_part/results/asap7/slc_part/ci/3_3_place_gp.odb
+TOP_CI_NETLIST := build/flow/slc_top/results/asap7/slc_top/ci/1_2_yosys.v
+
+.PHONY: early
+early:
+	$(SIGNOFF) run signoff/slc_part.toml --early $(PART_CI_DB) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/slc_top.toml --early $(TOP_CI_NETLIST) -j $(SIGNOFF_JOBS)
 
 .PHONY: lock
 lock:

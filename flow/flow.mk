@@ -114,4 +114,13 @@ ci-place: platform
 	$(call pd_run,slc_part,ci,ci_check)
 	openroad -python -exit flow/check_floorplan.py slc_part $(call pd_results,slc_part,ci) 3_3_place_gp.odb
 
+# CI: the top synthesized against views of the partition after global placement, for the
+# early check of its constraints
+PD_CI_VIEWS := $(PD_BUILD)/flow/views-ci
+
+.PHONY: ci-top-synth
+ci-top-synth: ci-place
+	$(call pd_run,slc_part,ci,write_views,_slow) VIEW_CORNER=slow VIEWS=$(PD_CI_VIEWS) VIEW_DB=3_3_place_gp.odb
+	$(call pd_orfs,slc_top,ci) PARTITION_VIEWS=$(PD_CI_VIEWS) synth
+
 .DEFAULT_GOAL := $(pd_default_goal)

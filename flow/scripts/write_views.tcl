@@ -5,7 +5,12 @@ set corner $::env(VIEW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+# The placed database, or the one that VIEW_DB names (CI writes views after global placement)
+set database 3_place.odb
+if {[info exists ::env(VIEW_DB)]} {
+  set database $::env(VIEW_DB)
+}
+read_db $::env(RESULTS_DIR)/$database
 set ::env(SLC_TIMING_VIEW) 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

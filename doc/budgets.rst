@@ -131,16 +131,18 @@ Slice cycles
 ============================================  ======  =====================================
 step                                          cycles  source
 ============================================  ======  =====================================
-pose latch and transform                      70      specification, slice sequence
-grid, 484 points at one per cycle, pipeline   500     specification, slice sequence
+pose latch and transform                      114     ``slc_xform``, first grid point
+grid, 484 points at one per cycle             484     specification, slice sequence
 filtering, 240 x 8 pixels x 2 layers          3,840   one sample per cycle, requirements
 fill bubbles, 2 layers x 8 rows x 32 beats    512     at most, one per beat for the strip
-row starts, 8 x about 20                      160     estimate, drain and row range states
+row starts, 8 x about 28                      224     ``part_walk``, 16-cycle row step
 last beat, through blend, lane, pixel unit    20      estimate
-total                                         5,102   against 6,000
+total                                         5,194   against 6,000
 ============================================  ======  =====================================
 
-This leaves about 900 cycles for a slice with resident rows, in which the walker never waits.
+This leaves about 800 cycles for a slice with resident rows, in which the walker never waits.
+The bench measures 5,296 cycles from the line edge that makes the slice due, which adds the
+line synchronizer and the wait for all eight lanes to the sum above.
 Slice 0 of a frame is not one, because its rows come in the frame's first fill of 16 strip and
 layer pairs x 8 rows x 32 beats = 4,096 beats. An output row at unit scale touches
 240 tan(roll) + 2 source rows, and one of a layer's eight slots must stay free for the next

@@ -10,46 +10,46 @@ Top-level ports
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF (AXI
 outputs 8 fF). Budgets are input and output delays against the named clock.
 
-================  ===  =====  =========  ======  =================================================
-port              dir  width  clock      budget  meaning
-================  ===  =====  =========  ======  =================================================
-clk               in   1      \-         \-      core clock, 943 ps
-rst_n             in   1      async      \-      core reset, active low
-reg_clk           in   1      \-         \-      register port clock, 5 ns
-reg_rst_n         in   1      async      \-      register port reset, active low
-test_mode         in   1      static     \-      bypasses the reset synchronizers
-scan_en           in   1      \-         3 ns    scan shift enable, every clock gate's test enable
-scan_in           in   36     \-         3 ns    scan chain inputs (shift mode)
-scan_out          out  36     \-         3 ns    scan chain outputs (shift mode)
-axi_arvalid       out  1      clk        470 ps  AXI4 read address valid
+================  ===  =====  =========  =======  =================================================
+port              dir  width  clock      budget   meaning
+================  ===  =====  =========  =======  =================================================
+clk               in   1      \-         \-       core clock, 943 ps
+rst_n             in   1      async      \-       core reset, active low
+reg_clk           in   1      \-         \-       register port clock, 5 ns
+reg_rst_n         in   1      async      \-       register port reset, active low
+test_mode         in   1      static     \-       bypasses the reset synchronizers
+scan_en           in   1      \-         3 ns     scan shift enable, every clock gate's test enable
+scan_in           in   36     \-         3 ns     scan chain inputs (shift mode)
+scan_out          out  36     \-         3 ns     scan chain outputs (shift mode)
+axi_arvalid       out  1      clk        470 ps   AXI4 read address valid
 axi_arready       in   1      clk        470 ps
-axi_arid          out  4      clk        470 ps  ``{3'b000, epoch}``
-axi_araddr        out  40     clk        470 ps  byte address, 32-byte aligned
-axi_arlen         out  8      clk        470 ps  beats minus one, at most 7
-axi_arsize        out  3      clk        470 ps  always 5 (32 bytes)
-axi_arburst       out  2      clk        470 ps  always INCR (1)
+axi_arid          out  4      clk        470 ps   ``{3'b000, epoch}``
+axi_araddr        out  40     clk        470 ps   byte address, 32-byte aligned
+axi_arlen         out  8      clk        470 ps   beats minus one, at most 7
+axi_arsize        out  3      clk        470 ps   always 5 (32 bytes)
+axi_arburst       out  2      clk        470 ps   always INCR (1)
 axi_rvalid        in   1      clk        470 ps
-axi_rready        out  1      clk        470 ps  high except during core reset
+axi_rready        out  1      clk        470 ps   high except during core reset
 axi_rid           in   4      clk        470 ps
 axi_rdata         in   256    clk        470 ps
 axi_rresp         in   2      clk        470 ps
-axi_rlast         in   1      clk        470 ps  not used: the beat count is known
+axi_rlast         in   1      clk        470 ps   not used: the beat count is known
 pose_valid        in   1      clk        380 ps
-pose_ready        out  1      clk        380 ps  high except during core reset
-pose_data         in   128    clk        380 ps  quaternion and time stamp
+pose_ready        out  1      clk        380 ps   high except during core reset
+pose_data         in   128    clk        380 ps   quaternion and time stamp
 pix_valid         out  1      clk        380 ps
 pix_ready         in   1      clk        380 ps
-pix_data          out  256    clk        380 ps  lane p (bits 32p+31:32p) is strip p
-pix_eol           out  1      clk        380 ps  beat 239 of a row
-pix_eos           out  1      clk        380 ps  last beat of a slice
-line_toggle       in   1      async      \-      toggles at each scanline, both edges count
-reg_req           in   1      reg_clk    2.25 ns four-phase request
+pix_data          out  256    clk        380 ps   lane p (bits 32p+31:32p) is strip p
+pix_eol           out  1      clk        380 ps   beat 239 of a row
+pix_eos           out  1      clk        380 ps   last beat of a slice
+line_toggle       in   1      async      \-       toggles at each scanline, both edges count
+reg_req           in   1      reg_clk    2.25 ns  four-phase request
 reg_we            in   1      reg_clk    2.25 ns
-reg_addr          in   8      reg_clk    2.25 ns word address
+reg_addr          in   8      reg_clk    2.25 ns  word address
 reg_wdata         in   32     reg_clk    2.25 ns
 reg_ack           out  1      reg_clk    2.25 ns
-reg_rdata         out  32     reg_clk    2.25 ns valid while ``reg_ack`` is high
-================  ===  =====  =========  ======  =================================================
+reg_rdata         out  32     reg_clk    2.25 ns  valid while ``reg_ack`` is high
+================  ===  =====  =========  =======  =================================================
 
 Register port
 -------------
@@ -82,8 +82,8 @@ address  name                access  reset         fields
 0x12     L0_STRIDE           rw      8192          [19:5] frame, bytes per row
 0x13     L0_WIDTH            rw      1920          [11:0] frame, 256 to 2048
 0x14     L0_HEIGHT           rw      1920          [11:0] frame, 2 to 2048
-0x15     L0_T00 .. L0_T22    rw      see below     nine words 0x15 to 0x1D, s32 Q16.16, slice
-0x20     L1_BASE_LO .. L1_T22  rw    as layer 0    same layout as 0x10 to 0x1D
+0x15     L0_T00              rw      see below     T00 to T22 in 0x15 to 0x1D, s32 Q16.16, slice
+0x20     L1_BASE_LO          rw      as layer 0    layer 1 from 0x20 to 0x2D, laid out as 0x10 to 0x1D
 0x30     WINDOW_CLAMPS       ro/wc   0             counter
 0x31     ROW_CLAMPS          ro/wc   0             counter
 0x32     OVERRUNS            ro/wc   0             counter

@@ -83,7 +83,7 @@ The display has ``ACTIVE_LINES`` output rows (1,920 after reset), so a frame has
    the prefetcher has no read outstanding, then pulses ``frame_start`` to the partitions and
    the prefetcher.
 4. The transform unit builds ``R`` from the pose and ``H0 = T0 x R`` and ``H1 = T1 x R`` on one
-   shared multiplier (about 70 cycles).
+   shared multiplier (about 100 cycles until the first grid row can start).
 5. The grid unit evaluates 484 points (two layers, two grid rows of 121) at one per cycle,
    broadcasts them to the partitions, and ends with ``grid_done``.
 6. ``slice_go`` starts the partitions' walkers. Each walks its 8 x 240 pixels, layer 0 then
@@ -114,7 +114,7 @@ Each sum is formed at full width (s33) before the shift. For each layer ``l`` an
 
     H[l][i][j] = (T[l][i][0] * r0j + T[l][i][1] * r1j + T[l][i][2] * r2j) >>> 14
 
-formed at full width (s54), then kept as s40 (the value always fits for |T| below 2^31).
+formed at full width (s54), then kept as s40 (the value always fits while every T entry is an s32).
 
 The warp maps an output pixel to a source texel through the display ray
 ``d = (px - DISPLAY_CX, py - DISPLAY_CY, FOCAL)``: ``(X, Y, W) = H x d``, ``u = X / W`` and
@@ -143,11 +143,21 @@ For each point the reciprocal unit (``slc_recip``, one result per cycle) gives::
         e   = index of the leading one of W  # 12 .. 54
         m   = W >> (e - 15)  if e >= 15  else  W << (15 - e)     # 2^15 <= m < 2^16
         rcp = floor(2^32 / m)                                    # u18, 2^16 < rcp <= 2^17
-        u   = clamp((X * rcp) >>> (e + 9), -2^19, 2^19 - 1)
-        v   = clamp((Y * rcp) >>> (e + 9), -2^19, 2^19 - 1)
+        Xn  = X >>> (e - 15)  if e >= 15  else  X << (15 - e)    # the shift of m
+        Yn  = Y >>> (e - 15)  if e >= 15  else  Y << (15 - e)
+        Xs  = clamp(Xn, -2^27, 2^27 - 1)                         # s28
+        Ys  = clamp(Yn, -2^27, 2^27 - 1)
+        u   = clamp((Xs * rcp) >>> 24, -2^19, 2^19 - 1)
+        v   = clamp((Ys * rcp) >>> 24, -2^19, 2^19 - 1)
         ok  = 1
 
 ``u`` and ``v`` are in source texels, Q12.8.
+
+X and Y are scaled by the same power of two as W before the product, so the product is 28 x 18
+bits rather than 56 x 18 and needs no shift after it. Because rcp is at least 2^16 + 1, an Xn of
+2^27 - 1 or more gives at least 2^19 before the clamp of u, and one of -2^27 or less gives less
+than -2^19, so the clamp of Xn changes no result. Scaling X first drops its bits below the
+shift, which can make u one step (1/256 texel) lower than the product with the full X would.
 
 Partition: interpolation
 ------------------------

@@ -55,7 +55,7 @@ reason = "held stable by the requester from before reg_req rises until reg_ack r
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.read_data"]
+from = ["u_regs.core_rdata"]
 reason = "held by the core from before the acknowledge level rises until the request falls"
 
 [[inserted]]

@@ -4,10 +4,16 @@ import numpy as np
 
 POINTS = 121
 W_LIMIT = 4096
+SCALED_LIMIT = 1 << 27
 
 
 def clamp(value, low, high):
     return min(max(value, low), high)
+
+
+def normalise(value, e):
+    """value scaled by 2^(15 - e), rounded down."""
+    return value >> (e - 15) if e >= 15 else value << (15 - e)
 
 
 def reciprocal(x, y, w):
@@ -15,10 +21,12 @@ def reciprocal(x, y, w):
     if w <= W_LIMIT:
         return 0, 0, 0
     e = w.bit_length() - 1
-    m = w >> (e - 15) if e >= 15 else w << (15 - e)
+    m = normalise(w, e)
     rcp = (1 << 32) // m
-    u = clamp((x * rcp) >> (e + 9), -(1 << 19), (1 << 19) - 1)
-    v = clamp((y * rcp) >> (e + 9), -(1 << 19), (1 << 19) - 1)
+    xs = clamp(normalise(x, e), -SCALED_LIMIT, SCALED_LIMIT - 1)
+    ys = clamp(normalise(y, e), -SCALED_LIMIT, SCALED_LIMIT - 1)
+    u = clamp((xs * rcp) >> 24, -(1 << 19), (1 << 19) - 1)
+    v = clamp((ys * rcp) >> 24, -(1 << 19), (1 << 19) - 1)
     return u, v, 1
 
 

@@ -1,8 +1,9 @@
 // Warp grid: the 484 points of a slice, one per cycle
 // W of each point is summed first, from the row's first point plus 16 times the step per point,
-// and goes through the reciprocal unit. X and Y are summed the same way ten cycles later, so
-// they meet their reciprocal without passing through the divider. X * rcp and Y * rcp are formed
-// in carry-save form, added in the next cycle, then shifted by the exponent of W and clamped.
+// and goes through the reciprocal unit. X and Y are summed the same way nine cycles later, so
+// they meet the exponent of their W without passing through the divider, and are scaled by it
+// and clamped to 28 bits while the last quotient bits form. Xs * rcp and Ys * rcp are formed in
+// carry-save form, added in the next cycle, then clamped.
 module slc_grid (
   input  logic               clk,
   input  logic               rst_n,
@@ -26,28 +27,33 @@ module slc_grid (
 
   localparam logic [6:0] LastIndex = 7'd120;
 
-  // Each Booth row is kept with its sign bit inverted; this constant removes the 2^(52 + 2i)
+  // Scaled X and Y are clamped to s28
+  localparam logic signed [54:0] ScaledMax = 55'sd134217727;
+  localparam logic signed [54:0] ScaledMin = -55'sd134217728;
+
+  // Each Booth row is kept with its sign bit inverted; this constant removes the 2^(28 + 2i)
   // that the inversion adds to row i
-  localparam logic [68:0] BoothCorrection = 69'(-(70'd349525 << 52));
+  localparam logic [44:0] BoothCorrection = 45'(-(46'd349525 << 28));
 
   // Full adders across three words: {carry, sum}
-  function automatic logic [137:0] compress(input logic [68:0] a, input logic [68:0] b, input logic [68:0] c);
+  function automatic logic [89:0] compress(input logic [44:0] a, input logic [44:0] b, input logic [44:0] c);
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
-  // Radix-4 Booth product of x and the unsigned r, as a carry-save pair modulo 2^69
-  function automatic logic [137:0] booth_product(input logic signed [51:0] x, input logic [17:0] r);
+  // Radix-4 Booth product of x and the unsigned r, as a carry-save pair modulo 2^45; every
+  // product of an s28 and a u18 up to 2^17 fits s45
+  function automatic logic [89:0] booth_product(input logic signed [27:0] x, input logic [17:0] r);
     logic [19:0] digits;
-    logic [68:0] row [11];
-    logic [68:0] level1 [6];
-    logic [68:0] level2 [4];
-    logic [68:0] level3 [4];
-    logic [68:0] level4 [2];
+    logic [44:0] row [11];
+    logic [44:0] level1 [6];
+    logic [44:0] level2 [4];
+    logic [44:0] level3 [4];
+    logic [44:0] level4 [2];
     logic        lower;
     logic        one;
     logic        two;
     logic        negative;
-    logic [52:0] multiple;
+    logic [28:0] multiple;
 
     digits = {2'b00, r};
     row[10] = BoothCorrection;
@@ -57,7 +63,7 @@ module slc_grid (
       two = (digits[2 * i + 1] && !digits[2 * i] && !lower) || (!digits[2 * i + 1] && digits[2 * i] && lower);
       negative = digits[2 * i + 1];
       if (one) begin
-        multiple = {x[51], x};
+        multiple = {x[27], x};
       end else if (two) begin
         multiple = {x, 1'b0};
       end else begin
@@ -66,7 +72,7 @@ module slc_grid (
       if (negative) begin
         multiple = ~multiple;
       end
-      row[i] = 69'({!multiple[52], multiple[51:0]}) << (2 * i);
+      row[i] = 45'({!multiple[28], multiple[27:0]}) << (2 * i);
       row[10][2 * i] = negative;
     end
 
@@ -116,7 +122,7 @@ module slc_grid (
   end
 
   // Reciprocal; a point's control enters one cycle ahead of its W, so it leaves one cycle
-  // ahead of the reciprocal, in time to sum X and Y
+  // ahead of the exponent, in time to sum X and Y
   logic [17:0] reciprocal;
   logic [5:0]  exponent;
   logic        ok;
@@ -162,41 +168,86 @@ module slc_grid (
     end
   end
 
-  // X * rcp and Y * rcp in carry-save form
-  logic [68:0] partial_sum_x;
-  logic [68:0] partial_carry_x;
-  logic [68:0] partial_sum_y;
-  logic [68:0] partial_carry_y;
-  logic [5:0]  partial_exponent;
+  // Scale by 2^(15 - e), the shift of W's mantissa, and clamp to s28
+  logic signed [54:0] normal_x;
+  logic signed [54:0] normal_y;
+  logic signed [27:0] clamped_normal_x;
+  logic signed [27:0] clamped_normal_y;
+
+  // Three zeros below bit 0 give the left shift for e = 12 to 14
+  assign normal_x = $signed({sum_x, 3'b000}) >>> exponent;
+  assign normal_y = $signed({sum_y, 3'b000}) >>> exponent;
+
+  always_comb begin
+    if (normal_x > ScaledMax) begin
+      clamped_normal_x = 28'(ScaledMax);
+    end else if (normal_x < ScaledMin) begin
+      clamped_normal_x = 28'(ScaledMin);
+    end else begin
+      clamped_normal_x = normal_x[27:0];
+    end
+  end
+
+  always_comb begin
+    if (normal_y > ScaledMax) begin
+      clamped_normal_y = 28'(ScaledMax);
+    end else if (normal_y < ScaledMin) begin
+      clamped_normal_y = 28'(ScaledMin);
+    end else begin
+      clamped_normal_y = normal_y[27:0];
+    end
+  end
+
+  logic signed [27:0] scaled_x;
+  logic signed [27:0] scaled_y;
+  logic               scaled_ok;
+  logic               scaled_valid;
+
+  always_ff @(posedge clk) begin
+    scaled_x <= clamped_normal_x;
+    scaled_y <= clamped_normal_y;
+    scaled_ok <= ok;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scaled_valid <= 1'b0;
+    end else begin
+      scaled_valid <= sum_valid;
+    end
+  end
+
+  // Xs * rcp and Ys * rcp in carry-save form
+  logic [44:0] partial_sum_x;
+  logic [44:0] partial_carry_x;
+  logic [44:0] partial_sum_y;
+  logic [44:0] partial_carry_y;
   logic        partial_ok;
   logic        partial_valid;
 
   always_ff @(posedge clk) begin
-    {partial_carry_x, partial_sum_x} <= booth_product(sum_x, reciprocal);
-    {partial_carry_y, partial_sum_y} <= booth_product(sum_y, reciprocal);
-    partial_exponent <= exponent;
-    partial_ok <= ok;
+    {partial_carry_x, partial_sum_x} <= booth_product(scaled_x, reciprocal);
+    {partial_carry_y, partial_sum_y} <= booth_product(scaled_y, reciprocal);
+    partial_ok <= scaled_ok;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
     end else begin
-      partial_valid <= sum_valid;
+      partial_valid <= scaled_valid;
     end
   end
 
-  // Full products, less the 21 bits that every shift drops (e + 9 >= 21)
-  logic signed [47:0] product_x;
-  logic signed [47:0] product_y;
-  logic [5:0]         product_exponent;
+  // Full products, shifted right by 24
+  logic signed [20:0] product_x;
+  logic signed [20:0] product_y;
   logic               product_ok;
   logic               product_valid;
 
   always_ff @(posedge clk) begin
-    product_x <= 48'((partial_sum_x + partial_carry_x) >> 21);
-    product_y <= 48'((partial_sum_y + partial_carry_y) >> 21);
-    product_exponent <= partial_exponent;
+    product_x <= 21'((partial_sum_x + partial_carry_x) >> 24);
+    product_y <= 21'((partial_sum_y + partial_carry_y) >> 24);
     product_ok <= partial_ok;
   end
 
@@ -208,32 +259,27 @@ module slc_grid (
     end
   end
 
-  // Shift by e - 12 and clamp to s20
-  logic signed [47:0] shifted_x;
-  logic signed [47:0] shifted_y;
+  // Clamp to s20
   logic signed [19:0] clamped_x;
   logic signed [19:0] clamped_y;
 
-  assign shifted_x = product_x >>> product_exponent;
-  assign shifted_y = product_y >>> product_exponent;
-
   always_comb begin
-    if (shifted_x > 48'sd524287) begin
+    if (product_x > 21'sd524287) begin
       clamped_x = 20'sd524287;
-    end else if (shifted_x < -48'sd524288) begin
+    end else if (product_x < -21'sd524288) begin
       clamped_x = -20'sd524288;
     end else begin
-      clamped_x = shifted_x[19:0];
+      clamped_x = product_x[19:0];
     end
   end
 
   always_comb begin
-    if (shifted_y > 48'sd524287) begin
+    if (product_y > 21'sd524287) begin
       clamped_y = 20'sd524287;
-    end else if (shifted_y < -48'sd524288) begin
+    end else if (product_y < -21'sd524288) begin
       clamped_y = -20'sd524288;
     end else begin
-      clamped_y = shifted_y[19:0];
+      clamped_y = product_y[19:0];
     end
   end
 

@@ -4,10 +4,11 @@
 // output beat, which is valid while every lane holds a pixel. An accepted beat pops one pixel
 // from each lane. lane_ready is a register and a partition may send two more pixels after it
 // falls, so lane_ready stays high only while the buffer has room for every pixel that may
-// still come.
+// still come. Each buffer entry loads through its own clock gate.
 module slc_pixout (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         lane_valid [8],
   input  logic [31:0]  lane_data [8],
@@ -72,9 +73,22 @@ module slc_pixout (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (lane_valid[p])
-        buffer[p][write_pointer[p]] <= lane_data[p];
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic        entry_clk;
+      logic [31:0] entry;
+
+      slc_icg u_gate (
+        .clk         (clk),
+        .enable      (lane_valid[p] && write_pointer[p] == 2'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= lane_data[p];
+      end
+
+      assign buffer[p][e] = entry;
     end
 
     assign pix_data[32 * p +: 32] = buffer[p][read_pointer[p]];

@@ -2,6 +2,7 @@
 module slc_pose (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         pose_valid,
   output logic         pose_ready,
@@ -19,21 +20,46 @@ module slc_pose (
   // Identity quaternion, time stamp zero
   localparam logic [127:0] IDENTITY = {64'd0, 16'd0, 16'd0, 16'd0, 16'd16384};
 
+  logic         held_clk;
+  logic         latched_clk;
   logic [127:0] held;
   logic [127:0] latched;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       pose_ready <= 1'b0;
-      held <= IDENTITY;
-      latched <= IDENTITY;
-    end else begin
+    else
       pose_ready <= 1'b1;
-      if (pose_valid && pose_ready)
-        held <= pose_data;
-      if (latch)
-        latched <= held;
-    end
+  end
+
+  // Newest accepted pose
+  slc_icg u_held_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (pose_valid && pose_ready)),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (!rst_n)
+      held <= IDENTITY;
+    else
+      held <= pose_data;
+  end
+
+  // Pose of the running slice
+  slc_icg u_latched_gate (
+    .clk         (clk),
+    .enable      (!rst_n || latch),
+    .test_enable (scan_en),
+    .gated_clk   (latched_clk)
+  );
+
+  always_ff @(posedge latched_clk) begin
+    if (!rst_n)
+      latched <= IDENTITY;
+    else
+      latched <= held;
   end
 
   assign pose_w = latched[15:0];

@@ -7,11 +7,13 @@
 // outstanding queue and goes out as four 8-beat bursts, each split where it would cross 4 KB.
 // Read data returns in order and goes out on the fill bus with the head descriptor. Bit 0 of
 // the read ID is an epoch that flips at each release of the core reset, so beats of reads
-// issued before a reset are told apart and dropped.
+// issued before a reset are told apart and dropped. Register groups that hold between their
+// loads run on clock gates, and a gate of a group with a reset is also enabled by that reset.
 module slc_prefetch (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cold_rst_n,
+  input  logic         scan_en,
 
   // Frame geometry, base and stride in 32-byte units
   input  logic [34:0]  base [2],
@@ -101,14 +103,6 @@ module slc_prefetch (
   // State per strip and layer, index 8l + p
   logic [7:0]   pair_x0 [16];
   logic [11:0]  pair_next_y [16];
-  // Free slots can pass 8 when a walker releases rows that were never fetched, which it does
-  // when its rows jump ahead, and every such row is still fetched in turn
-  logic [11:0]  pair_free [16];
-  logic         pair_more [16];
-  logic [7:0]   pair_u_min [16];
-  logic         pair_u_ok [16];
-  logic [10:0]  pair_v_min [16];
-  logic         pair_v_ok [16];
   logic [15:0]  eligible;
 
   // Round robin
@@ -126,7 +120,6 @@ module slc_prefetch (
   logic [7:0]   row_x0;
   logic [34:0]  row_base;
   logic [14:0]  multiplicand;
-  logic [10:0]  multiplier;
   logic [3:0]   multiply_count;
   logic [25:0]  product;
   logic [25:0]  offset;
@@ -134,16 +127,26 @@ module slc_prefetch (
   logic [1:0]   burst_number;
   logic         second_part;
   logic         crossing;
+  logic         burst_step;
   logic         ar_free;
   logic         ar_load;
   logic [34:0]  ar_address_next;
   logic [7:0]   ar_length_next;
+
+  // Row engine clocks
+  logic         read_clk;
+  logic         row_y_clk;
+  logic         row_x0_clk;
+  logic         multiply_clk;
+  logic         offset_clk;
+  logic         burst_clk;
 
   // Epoch and address channel
   logic         epoch;
   logic         core_running;
   logic         ar_epoch;
   logic [34:0]  ar_address;
+  logic         ar_clk;
 
   // Outstanding rows
   logic [2:0]   queue_strip [8];
@@ -227,59 +230,124 @@ module slc_prefetch (
     localparam logic [3:0] STRIP = 4'(k % 8);
     localparam logic       LAYER = 1'(k / 8);
 
-    logic hit;
-    logic released;
-    logic served;
+    logic        hit;
+    logic        released;
+    logic        served;
+    logic        first_row;
+    logic        u_clk;
+    logic        v_clk;
+    logic        x0_clk;
+    logic        next_y_clk;
+    logic        free_clk;
+    logic [7:0]  u_min;
+    logic        u_ok;
+    logic [10:0] v_min;
+    logic        v_ok;
+    logic [7:0]  x0;
+    logic [11:0] next_y;
+    // Free slots can pass 8 when a walker releases rows that were never fetched, which it does
+    // when its rows jump ahead, and every such row is still fetched in turn
+    logic [11:0] free;
+    logic        more;
 
     assign hit = watch_valid && watch_layer == LAYER
                  && (watch_strip == STRIP || (watch_shared && watch_strip == STRIP + 4'd1));
     assign released = rel_valid[k % 8] && rel_layer[k % 8] == LAYER;
     assign served = serve[k];
-    assign eligible[k] = pair_free[k] != 12'd0 && pair_more[k] && (LAYER == 1'b0 || layer1_enable);
+    assign eligible[k] = free != 12'd0 && more && (LAYER == 1'b0 || layer1_enable);
 
-    // Least clamped u of all points, least clamped v of grid row 0
-    always_ff @(posedge clk) begin
+    assign first_row = commit && slice_first;
+
+    // Least clamped u of all points, least clamped v of grid row 0. A minimum is loaded only
+    // when it falls, or at the first point after a clear, when it still holds its clear value.
+    slc_icg u_u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || grid_clear || (hit && (watch_u < u_min || !u_ok))),
+      .test_enable (scan_en),
+      .gated_clk   (u_clk)
+    );
+
+    always_ff @(posedge u_clk) begin
       if (!rst_n || grid_clear) begin
-        pair_u_min[k] <= 8'hFF;
-        pair_u_ok[k] <= 1'b0;
-        pair_v_min[k] <= 11'h7FF;
-        pair_v_ok[k] <= 1'b0;
-      end else if (hit) begin
-        pair_u_ok[k] <= 1'b1;
-        if (watch_u < pair_u_min[k])
-          pair_u_min[k] <= watch_u;
-        if (!watch_row) begin
-          pair_v_ok[k] <= 1'b1;
-          if (watch_v < pair_v_min[k])
-            pair_v_min[k] <= watch_v;
-        end
+        u_min <= 8'hFF;
+        u_ok <= 1'b0;
+      end else begin
+        u_min <= watch_u;
+        u_ok <= 1'b1;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pair_x0[k] <= 8'd0;
-        pair_next_y[k] <= 12'd0;
-        pair_free[k] <= 12'd0;
-        pair_more[k] <= 1'b0;
-      end else if (frame_start) begin
-        pair_free[k] <= 12'd0;
-        pair_more[k] <= 1'b0;
-      end else begin
-        if (commit && pair_u_ok[k])
-          pair_x0[k] <= pair_u_min[k];
+    slc_icg u_v_gate (
+      .clk         (clk),
+      .enable      (!rst_n || grid_clear
+                    || (hit && !watch_row && (watch_v < v_min || !v_ok))),
+      .test_enable (scan_en),
+      .gated_clk   (v_clk)
+    );
 
-        if (commit && slice_first) begin
-          pair_next_y[k] <= pair_v_ok[k] ? {1'b0, pair_v_min[k]} : 12'd0;
-          pair_free[k] <= 12'd8;
-          pair_more[k] <= 1'b1;
-        end else begin
-          pair_free[k] <= pair_free[k] + {11'd0, released} - {11'd0, served};
-          if (served) begin
-            pair_next_y[k] <= row_y + 12'd1;
-            pair_more[k] <= row_y + 12'd1 != height[LAYER];
-          end
-        end
+    always_ff @(posedge v_clk) begin
+      if (!rst_n || grid_clear) begin
+        v_min <= 11'h7FF;
+        v_ok <= 1'b0;
+      end else begin
+        v_min <= watch_v;
+        v_ok <= 1'b1;
+      end
+    end
+
+    // Window origin and next row, both held through a frame start
+    slc_icg u_x0_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (!frame_start && commit && u_ok)),
+      .test_enable (scan_en),
+      .gated_clk   (x0_clk)
+    );
+
+    always_ff @(posedge x0_clk) begin
+      if (!rst_n)
+        x0 <= 8'd0;
+      else
+        x0 <= u_min;
+    end
+
+    slc_icg u_next_y_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (!frame_start && (first_row || served))),
+      .test_enable (scan_en),
+      .gated_clk   (next_y_clk)
+    );
+
+    always_ff @(posedge next_y_clk) begin
+      if (!rst_n)
+        next_y <= 12'd0;
+      else if (first_row)
+        next_y <= v_ok ? {1'b0, v_min} : 12'd0;
+      else
+        next_y <= row_y + 12'd1;
+    end
+
+    assign pair_x0[k] = x0;
+    assign pair_next_y[k] = next_y;
+
+    // Free slots, which a release or a request moves
+    slc_icg u_free_gate (
+      .clk         (clk),
+      .enable      (!rst_n || frame_start || first_row || released || served),
+      .test_enable (scan_en),
+      .gated_clk   (free_clk)
+    );
+
+    always_ff @(posedge free_clk) begin
+      if (!rst_n || frame_start) begin
+        free <= 12'd0;
+        more <= 1'b0;
+      end else if (first_row) begin
+        free <= 12'd8;
+        more <= 1'b1;
+      end else begin
+        free <= free + {11'd0, released} - {11'd0, served};
+        if (served)
+          more <= row_y + 12'd1 != height[LAYER];
       end
     end
   end
@@ -361,50 +429,108 @@ module slc_prefetch (
     end
   end
 
+  // The pair index holds from the pick until the engine is idle again
+  assign row_strip = pick_index[2:0];
+  assign row_layer = pick_index[3];
+
+  // Row, origin, base and stride of the picked pair
+  slc_icg u_read_gate (
+    .clk         (clk),
+    .enable      (state == ENGINE_READ),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    row_base <= base[row_layer];
+    multiplicand <= stride[row_layer];
+  end
+
+  // The row is queued in the cycle after the read, so the multiply then shifts it out as the
+  // multiplier
+  slc_icg u_row_y_gate (
+    .clk         (clk),
+    .enable      (state == ENGINE_READ || state == ENGINE_MULTIPLY),
+    .test_enable (scan_en),
+    .gated_clk   (row_y_clk)
+  );
+
+  always_ff @(posedge row_y_clk) begin
+    if (state == ENGINE_READ)
+      row_y <= pair_next_y[pick_index];
+    else
+      row_y <= row_y << 1;
+  end
+
+  // An origin from an earlier frame may lie past a narrower layer
+  slc_icg u_row_x0_gate (
+    .clk         (clk),
+    .enable      (state == ENGINE_READ || (state == ENGINE_LOAD && row_x0 > x0_limit[row_layer])),
+    .test_enable (scan_en),
+    .gated_clk   (row_x0_clk)
+  );
+
+  always_ff @(posedge row_x0_clk) begin
+    if (state == ENGINE_READ)
+      row_x0 <= pair_x0[pick_index];
+    else
+      row_x0 <= x0_limit[row_layer];
+  end
+
+  // Shift and add, one multiplier bit per cycle from the top
+  slc_icg u_multiply_gate (
+    .clk         (clk),
+    .enable      (state == ENGINE_LOAD || state == ENGINE_MULTIPLY),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
+    if (state == ENGINE_LOAD) begin
+      multiply_count <= 4'd0;
+      product <= 26'd0;
+    end else begin
+      product <= {product[24:0], 1'b0} + (row_y[10] ? {11'd0, multiplicand} : 26'd0);
+      multiply_count <= multiply_count + 4'd1;
+    end
+  end
+
+  slc_icg u_offset_gate (
+    .clk         (clk),
+    .enable      (state == ENGINE_OFFSET),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    offset <= product + {18'd0, row_x0};
+  end
+
+  // Bursts: the first part of a split burst leaves the address for the second
+  assign burst_step = state == ENGINE_ISSUE && ar_free && !(crossing && !second_part);
+
+  slc_icg u_burst_gate (
+    .clk         (clk),
+    .enable      (state == ENGINE_BASE || burst_step),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk) begin
+    if (state == ENGINE_BASE) begin
+      burst_address <= row_base + {9'd0, offset};
+      burst_number <= 2'd0;
+    end else begin
+      burst_address <= burst_address + 35'd8;
+      burst_number <= burst_number + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    case (state)
-      ENGINE_READ: begin
-        row_strip <= pick_index[2:0];
-        row_layer <= pick_index[3];
-        row_y <= pair_next_y[pick_index];
-        row_x0 <= pair_x0[pick_index];
-        row_base <= base[pick_index[3]];
-        multiplicand <= stride[pick_index[3]];
-      end
-      ENGINE_LOAD: begin
-        // An origin from an earlier frame may lie past a narrower layer
-        if (row_x0 > x0_limit[row_layer])
-          row_x0 <= x0_limit[row_layer];
-        multiplier <= row_y[10:0];
-        multiply_count <= 4'd0;
-        product <= 26'd0;
-      end
-      ENGINE_MULTIPLY: begin
-        product <= {product[24:0], 1'b0} + (multiplier[10] ? {11'd0, multiplicand} : 26'd0);
-        multiplier <= {multiplier[9:0], 1'b0};
-        multiply_count <= multiply_count + 4'd1;
-      end
-      ENGINE_OFFSET: begin
-        offset <= product + {18'd0, row_x0};
-      end
-      ENGINE_BASE: begin
-        burst_address <= row_base + {9'd0, offset};
-        burst_number <= 2'd0;
-        second_part <= 1'b0;
-      end
-      ENGINE_ISSUE: begin
-        if (ar_free) begin
-          if (crossing && !second_part) begin
-            second_part <= 1'b1;
-          end else begin
-            second_part <= 1'b0;
-            burst_address <= burst_address + 35'd8;
-            burst_number <= burst_number + 2'd1;
-          end
-        end
-      end
-      default: ;
-    endcase
+    if (state == ENGINE_BASE)
+      second_part <= 1'b0;
+    else if (state == ENGINE_ISSUE && ar_free)
+      second_part <= crossing && !second_part;
   end
 
   // Epoch: flips at each release of the core reset, cleared only at a cold start
@@ -421,18 +547,30 @@ module slc_prefetch (
 
   // Address channel: a request being offered survives a core reset until it is accepted
   always_ff @(posedge clk) begin
-    if (!cold_rst_n) begin
+    if (!cold_rst_n)
       axi_arvalid <= 1'b0;
+    else if (ar_load)
+      axi_arvalid <= 1'b1;
+    else if (axi_arready)
+      axi_arvalid <= 1'b0;
+  end
+
+  slc_icg u_ar_gate (
+    .clk         (clk),
+    .enable      (!cold_rst_n || ar_load),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    if (!cold_rst_n) begin
       ar_epoch <= 1'b0;
       ar_address <= 35'd0;
       axi_arlen <= 8'd0;
-    end else if (ar_load) begin
-      axi_arvalid <= 1'b1;
+    end else begin
       ar_epoch <= epoch;
       ar_address <= ar_address_next;
       axi_arlen <= ar_length_next;
-    end else if (axi_arready) begin
-      axi_arvalid <= 1'b0;
     end
   end
 
@@ -474,19 +612,34 @@ module slc_prefetch (
   end
 
   for (genvar e = 0; e < 8; e++) begin : g_entry
-    logic [2:0] position;
+    logic [2:0]  position;
+    logic        entry_clk;
+    logic [2:0]  entry_strip;
+    logic        entry_layer;
+    logic [10:0] entry_row;
+    logic [7:0]  entry_x0;
 
     assign position = 3'(e) - read_pointer;
     assign queue_valid[e] = {1'b0, position} < queue_count;
-  end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_strip[write_pointer] <= row_strip;
-      queue_layer[write_pointer] <= row_layer;
-      queue_row[write_pointer] <= row_y[10:0];
-      queue_x0[write_pointer] <= row_x0;
+    slc_icg u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 3'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_strip <= row_strip;
+      entry_layer <= row_layer;
+      entry_row <= row_y[10:0];
+      entry_x0 <= row_x0;
     end
+
+    assign queue_strip[e] = entry_strip;
+    assign queue_layer[e] = entry_layer;
+    assign queue_row[e] = entry_row;
+    assign queue_x0[e] = entry_x0;
   end
 
   for (genvar p = 0; p < 8; p++) begin : g_strip_pending

@@ -1,8 +1,9 @@
 // Reciprocal of the grid's W, one result per cycle
 // W is normalised to a 16-bit mantissa m (2^15 <= m < 2^16), and 2^32 is divided by m in a
 // radix-4 restoring divider: each stage compares four times the remainder with m, 2m and 3m
-// at once and keeps two quotient bits. A result leaves ten cycles after its W enters, and the
-// caller's tag travels alongside with the same delay.
+// at once and keeps two quotient bits. A result leaves ten cycles after its W enters. The
+// exponent, the ok flag and the caller's tag leave one cycle earlier, nine cycles after their
+// inputs, so that the caller can scale its numerators by the exponent meanwhile.
 module slc_recip #(
   parameter int unsigned TagWidth = 1
 ) (
@@ -45,9 +46,9 @@ module slc_recip #(
   logic [14:0]         stage_fraction [Stages];
   logic [17:0]         stage_triple [1:Stages-1];
   logic [17:0]         stage_quotient [1:Stages];
-  logic [5:0]          stage_exponent [Stages + 1];
-  logic                stage_ok [Stages + 1];
-  logic [TagWidth-1:0] stage_tag [Stages + 1];
+  logic [5:0]          stage_exponent [Stages];
+  logic                stage_ok [Stages];
+  logic [TagWidth-1:0] stage_tag [Stages];
 
   always_ff @(posedge clk) begin
     stage_fraction[0] <= fraction;
@@ -108,7 +109,7 @@ module slc_recip #(
     end
 
     // 4R - q m stays below m, so 16 bits of it are kept
-    if (s + 1 < Stages) begin : g_carry
+    if (s + 1 < Stages) begin : g_pass
       logic [15:0] remainder;
 
       always_comb begin
@@ -127,27 +128,27 @@ module slc_recip #(
         stage_remainder[s + 1] <= remainder;
         stage_fraction[s + 1] <= stage_fraction[s];
         stage_triple[s + 1] <= triple_in;
+        stage_exponent[s + 1] <= stage_exponent[s];
+        stage_ok[s + 1] <= stage_ok[s];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          stage_tag[s + 1] <= '0;
+        end else begin
+          stage_tag[s + 1] <= stage_tag[s];
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       stage_quotient[s + 1] <= {quotient_in, digit};
-      stage_exponent[s + 1] <= stage_exponent[s];
-      stage_ok[s + 1] <= stage_ok[s];
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stage_tag[s + 1] <= '0;
-      end else begin
-        stage_tag[s + 1] <= stage_tag[s];
-      end
     end
   end
 
   assign reciprocal = stage_quotient[Stages];
-  assign exponent = stage_exponent[Stages];
-  assign ok = stage_ok[Stages];
-  assign tag_out = stage_tag[Stages];
+  assign exponent = stage_exponent[Stages - 1];
+  assign ok = stage_ok[Stages - 1];
+  assign tag_out = stage_tag[Stages - 1];
 
 endmodule

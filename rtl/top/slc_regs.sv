@@ -5,10 +5,13 @@
 // decodes its address into a one-hot select in the next cycle, makes the access in the cycle
 // after and raises its done level, which the port side synchronizes to load the read data and
 // raise reg_ack. Slice registers are copied into shadows at every latch and frame registers at
-// the latch of slice 0. The counters saturate and clear on a write of any value.
+// the latch of slice 0. The counters saturate and clear on a write of any value. Every word,
+// shadow set and handshake register group loads through its own clock gate, which the reset
+// also enables.
 module slc_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        port_active,
 
   // Register port
@@ -68,9 +71,23 @@ module slc_regs (
     endcase
   endfunction
 
+  // Words 0x02 to 0x07
+  function automatic logic [11:0] field_reset(input int address);
+    case (address)
+      2: return 12'd2000;
+      3: return 12'd1920;
+      4: return 12'd8;
+      7: return 12'd1024;
+      default: return 12'd960;
+    endcase
+  endfunction
+
   // Port side
   logic        request;
   logic        done_sync;
+  logic        hold_load;
+  logic        hold_clk;
+  logic        port_data_clk;
   logic        hold_we;
   logic [7:0]  hold_addr;
   logic [31:0] hold_wdata;
@@ -82,6 +99,8 @@ module slc_regs (
   logic        access;
   logic        done;
   logic        write;
+  logic        capture_clk;
+  logic        read_clk;
   logic        access_we;
   logic [7:0]  access_addr;
   logic [31:0] access_wdata;
@@ -94,6 +113,7 @@ module slc_regs (
   logic        ctrl_enable;
   logic        ctrl_layer1;
   logic        ctrl_aniso;
+  logic [11:0] field [2:7];
   logic [11:0] active_lines;
   logic        status_overrun;
   logic        status_axi_error;
@@ -106,6 +126,10 @@ module slc_regs (
   logic [11:0] live_width [2];
   logic [11:0] live_height [2];
   logic [31:0] live_transform [2][9];
+
+  // Shadow clocks
+  logic        slice_clk;
+  logic        frame_clk;
 
   // Counters
   logic [3:0]  window_add;
@@ -151,29 +175,48 @@ module slc_regs (
     if (!port_rst_n) begin
       request <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
     end else begin
-      if (!request && !reg_ack && reg_req && !done_sync)
+      if (hold_load)
         request <= 1'b1;
       else if (request && done_sync)
         request <= 1'b0;
 
-      if (request && done_sync) begin
+      if (request && done_sync)
         reg_ack <= 1'b1;
-        reg_rdata <= core_rdata;
-      end else if (reg_ack && !reg_req) begin
+      else if (reg_ack && !reg_req)
         reg_ack <= 1'b0;
-      end
     end
   end
 
+  // Read data, loaded with the acknowledge
+  slc_icg u_port_data_gate (
+    .clk         (reg_clk),
+    .enable      (!port_rst_n || (request && done_sync)),
+    .test_enable (scan_en),
+    .gated_clk   (port_data_clk)
+  );
+
+  always_ff @(posedge port_data_clk) begin
+    if (!port_rst_n)
+      reg_rdata <= 32'd0;
+    else
+      reg_rdata <= core_rdata;
+  end
+
   // Held until the core has answered, so the core may capture it at any time
-  always_ff @(posedge reg_clk) begin
-    if (!request && !reg_ack && reg_req && !done_sync) begin
-      hold_we <= reg_we;
-      hold_addr <= reg_addr;
-      hold_wdata <= reg_wdata;
-    end
+  assign hold_load = !request && !reg_ack && reg_req && !done_sync;
+
+  slc_icg u_hold_gate (
+    .clk         (reg_clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_we <= reg_we;
+    hold_addr <= reg_addr;
+    hold_wdata <= reg_wdata;
   end
 
   // Core side handshake
@@ -201,12 +244,17 @@ module slc_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      access_we <= hold_we;
-      access_addr <= hold_addr;
-      access_wdata <= hold_wdata;
-    end
+  slc_icg u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    access_we <= hold_we;
+    access_addr <= hold_addr;
+    access_wdata <= hold_wdata;
   end
 
   // One-hot select of the 64 word addresses below 0x40, high in the access cycle only
@@ -259,66 +307,168 @@ module slc_regs (
       read_value = read_value | ({32{select[a]}} & words[a]);
   end
 
-  always_ff @(posedge clk) begin
-    if (access)
-      core_rdata <= access_we ? 32'd0 : read_value;
+  slc_icg u_read_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    core_rdata <= access_we ? 32'd0 : read_value;
   end
 
-  // Control, display and layer registers
+  // Control register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
       ctrl_layer1 <= 1'b1;
       ctrl_aniso <= 1'b1;
-      lines_total <= 12'd2000;
-      active_lines <= 12'd1920;
-      lead <= 12'd8;
-      live_cx <= 12'd960;
-      live_cy <= 12'd960;
-      live_focal <= 12'd1024;
-      for (int l = 0; l < 2; l++) begin
-        live_base_lo[l] <= 27'd0;
-        live_base_hi[l] <= 8'd0;
-        live_stride[l] <= 15'd256;
-        live_width[l] <= 12'd1920;
-        live_height[l] <= 12'd1920;
-        for (int i = 0; i < 9; i++)
-          live_transform[l][i] <= transform_reset(i);
+    end else if (write && select[6'h00]) begin
+      ctrl_enable <= access_wdata[0];
+      ctrl_layer1 <= access_wdata[1];
+      ctrl_aniso <= access_wdata[2];
+    end
+  end
+
+  // Line, display and layer words, one clock gate each
+  for (genvar a = 2; a < 8; a++) begin : g_field
+    logic        field_clk;
+    logic [11:0] word;
+
+    slc_icg u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write && select[a])),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      if (!rst_n)
+        word <= field_reset(a);
+      else
+        word <= access_wdata[11:0];
+    end
+
+    assign field[a] = word;
+  end
+
+  assign lines_total = field[2];
+  assign active_lines = field[3];
+  assign lead = field[4];
+  assign live_cx = field[5];
+  assign live_cy = field[6];
+  assign live_focal = field[7];
+
+  for (genvar l = 0; l < 2; l++) begin : g_layer
+    localparam int ADDRESS = 'h10 + 16 * l;
+
+    logic        base_lo_clk;
+    logic        base_hi_clk;
+    logic        stride_clk;
+    logic        width_clk;
+    logic        height_clk;
+    logic [26:0] base_lo_word;
+    logic [7:0]  base_hi_word;
+    logic [14:0] stride_word;
+    logic [11:0] width_word;
+    logic [11:0] height_word;
+
+    slc_icg u_base_lo_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write && select[ADDRESS])),
+      .test_enable (scan_en),
+      .gated_clk   (base_lo_clk)
+    );
+
+    slc_icg u_base_hi_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write && select[ADDRESS + 1])),
+      .test_enable (scan_en),
+      .gated_clk   (base_hi_clk)
+    );
+
+    slc_icg u_stride_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write && select[ADDRESS + 2])),
+      .test_enable (scan_en),
+      .gated_clk   (stride_clk)
+    );
+
+    slc_icg u_width_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write && select[ADDRESS + 3])),
+      .test_enable (scan_en),
+      .gated_clk   (width_clk)
+    );
+
+    slc_icg u_height_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write && select[ADDRESS + 4])),
+      .test_enable (scan_en),
+      .gated_clk   (height_clk)
+    );
+
+    always_ff @(posedge base_lo_clk) begin
+      if (!rst_n)
+        base_lo_word <= 27'd0;
+      else
+        base_lo_word <= access_wdata[31:5];
+    end
+
+    always_ff @(posedge base_hi_clk) begin
+      if (!rst_n)
+        base_hi_word <= 8'd0;
+      else
+        base_hi_word <= access_wdata[7:0];
+    end
+
+    always_ff @(posedge stride_clk) begin
+      if (!rst_n)
+        stride_word <= 15'd256;
+      else
+        stride_word <= access_wdata[19:5];
+    end
+
+    always_ff @(posedge width_clk) begin
+      if (!rst_n)
+        width_word <= 12'd1920;
+      else
+        width_word <= access_wdata[11:0];
+    end
+
+    always_ff @(posedge height_clk) begin
+      if (!rst_n)
+        height_word <= 12'd1920;
+      else
+        height_word <= access_wdata[11:0];
+    end
+
+    assign live_base_lo[l] = base_lo_word;
+    assign live_base_hi[l] = base_hi_word;
+    assign live_stride[l] = stride_word;
+    assign live_width[l] = width_word;
+    assign live_height[l] = height_word;
+
+    for (genvar i = 0; i < 9; i++) begin : g_transform
+      logic        transform_clk;
+      logic [31:0] word;
+
+      slc_icg u_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (write && select[ADDRESS + 5 + i])),
+        .test_enable (scan_en),
+        .gated_clk   (transform_clk)
+      );
+
+      always_ff @(posedge transform_clk) begin
+        if (!rst_n)
+          word <= transform_reset(i);
+        else
+          word <= access_wdata;
       end
-    end else if (write) begin
-      if (select[6'h00]) begin
-        ctrl_enable <= access_wdata[0];
-        ctrl_layer1 <= access_wdata[1];
-        ctrl_aniso <= access_wdata[2];
-      end
-      if (select[6'h02])
-        lines_total <= access_wdata[11:0];
-      if (select[6'h03])
-        active_lines <= access_wdata[11:0];
-      if (select[6'h04])
-        lead <= access_wdata[11:0];
-      if (select[6'h05])
-        live_cx <= access_wdata[11:0];
-      if (select[6'h06])
-        live_cy <= access_wdata[11:0];
-      if (select[6'h07])
-        live_focal <= access_wdata[11:0];
-      for (int l = 0; l < 2; l++) begin
-        if (select['h10 + 16 * l])
-          live_base_lo[l] <= access_wdata[31:5];
-        if (select['h11 + 16 * l])
-          live_base_hi[l] <= access_wdata[7:0];
-        if (select['h12 + 16 * l])
-          live_stride[l] <= access_wdata[19:5];
-        if (select['h13 + 16 * l])
-          live_width[l] <= access_wdata[11:0];
-        if (select['h14 + 16 * l])
-          live_height[l] <= access_wdata[11:0];
-        for (int i = 0; i < 9; i++) begin
-          if (select['h15 + 16 * l + i])
-            live_transform[l][i] <= access_wdata;
-        end
-      end
+
+      assign live_transform[l][i] = word;
     end
   end
 
@@ -326,7 +476,14 @@ module slc_regs (
   assign slices_per_frame = active_lines[11:3];
 
   // Slice shadows
-  always_ff @(posedge clk) begin
+  slc_icg u_slice_gate (
+    .clk         (clk),
+    .enable      (!rst_n || latch),
+    .test_enable (scan_en),
+    .gated_clk   (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk) begin
     if (!rst_n) begin
       layer1_enable <= 1'b1;
       aniso_enable <= 1'b1;
@@ -337,7 +494,7 @@ module slc_regs (
         t0[i] <= transform_reset(i);
         t1[i] <= transform_reset(i);
       end
-    end else if (latch) begin
+    end else begin
       layer1_enable <= ctrl_layer1;
       aniso_enable <= ctrl_aniso;
       display_cx <= live_cx;
@@ -351,7 +508,14 @@ module slc_regs (
   end
 
   // Frame shadows
-  always_ff @(posedge clk) begin
+  slc_icg u_frame_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_latch),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       for (int l = 0; l < 2; l++) begin
         base[l] <= 35'd0;
@@ -359,7 +523,7 @@ module slc_regs (
         width[l] <= 12'd1920;
         height[l] <= 12'd1920;
       end
-    end else if (frame_latch) begin
+    end else begin
       for (int l = 0; l < 2; l++) begin
         base[l] <= {live_base_hi[l], live_base_lo[l]};
         stride[l] <= live_stride[l];

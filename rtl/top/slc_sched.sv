@@ -5,10 +5,12 @@
 // order, one at a time, so a slice that becomes due while its predecessor runs is counted as
 // an overrun and starts when the predecessor ends. A start latches the shadows, waits at
 // slice 0 until the prefetcher is idle and restarts the frame, runs the transform and the
-// grid, releases the walkers and ends when the last beat of the slice is accepted.
+// grid, releases the walkers and ends when the last beat of the slice is accepted. Counters
+// and indices that hold between their updates run on clock gates, which the reset also enables.
 module slc_sched (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        line_toggle,
 
@@ -67,6 +69,15 @@ module slc_sched (
   logic        start;
   logic [31:0] cycle_count;
 
+  // Gated clocks
+  logic        line_clk;
+  logic        due_clk;
+  logic        start_clk;
+  logic        pending_clk;
+  logic        index_clk;
+  logic        cycles_clk;
+  logic        count_clk;
+
   // Scanline toggle, both edges
   slc_sync u_toggle_sync (
     .clk     (clk),
@@ -85,16 +96,26 @@ module slc_sched (
   assign line_next = !started || line + 12'd1 == lines_total ? 12'd0 : line + 12'd1;
 
   always_ff @(posedge clk) begin
+    if (!rst_n || !enable)
+      line_event <= 1'b0;
+    else
+      line_event <= toggle_edge;
+  end
+
+  slc_icg u_line_gate (
+    .clk         (clk),
+    .enable      (!rst_n || !enable || toggle_edge),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     if (!rst_n || !enable) begin
       started <= 1'b0;
       line <= 12'd0;
-      line_event <= 1'b0;
     end else begin
-      line_event <= toggle_edge;
-      if (toggle_edge) begin
-        started <= 1'b1;
-        line <= line_next;
-      end
+      started <= 1'b1;
+      line <= line_next;
     end
   end
 
@@ -113,21 +134,49 @@ module slc_sched (
   assign due_index_next = due_index + 9'd1 == slices_per_frame ? 9'd0 : due_index + 9'd1;
   assign start_index_next = start_index + 9'd1 == slices_per_frame ? 9'd0 : start_index + 9'd1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !enable) begin
+  slc_icg u_due_gate (
+    .clk         (clk),
+    .enable      (!rst_n || !enable || due),
+    .test_enable (scan_en),
+    .gated_clk   (due_clk)
+  );
+
+  always_ff @(posedge due_clk) begin
+    if (!rst_n || !enable)
       due_index <= 9'd0;
+    else
+      due_index <= due_index_next;
+  end
+
+  slc_icg u_start_gate (
+    .clk         (clk),
+    .enable      (!rst_n || !enable || start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    if (!rst_n || !enable)
       start_index <= 9'd0;
+    else
+      start_index <= start_index_next;
+  end
+
+  // Pending slices count up on a due slice and down on a start, and hold when both come
+  slc_icg u_pending_gate (
+    .clk         (clk),
+    .enable      (!rst_n || !enable || (due && !start && pending != 9'h1FF) || (start && !due)),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (!rst_n || !enable)
       pending <= 9'd0;
-    end else begin
-      if (due)
-        due_index <= due_index_next;
-      if (start)
-        start_index <= start_index_next;
-      if (due && !start && pending != 9'h1FF)
-        pending <= pending + 9'd1;
-      else if (start && !due)
-        pending <= pending - 9'd1;
-    end
+    else if (start)
+      pending <= pending - 9'd1;
+    else
+      pending <= pending + 9'd1;
   end
 
   // Slice sequence
@@ -141,9 +190,6 @@ module slc_sched (
       xform_start <= 1'b0;
       slice_go <= 1'b0;
       slice_done <= 1'b0;
-      slice_index <= 8'd0;
-      slice_first <= 1'b0;
-      last_slice_cycles <= 32'd0;
     end else begin
       latch <= 1'b0;
       frame_latch <= 1'b0;
@@ -154,8 +200,6 @@ module slc_sched (
 
       if (start) begin
         latch <= 1'b1;
-        slice_index <= start_index[7:0];
-        slice_first <= start_index == 9'd0;
         if (start_index == 9'd0) begin
           frame_latch <= 1'b1;
           frame_hold <= 1'b1;
@@ -190,7 +234,6 @@ module slc_sched (
         WALK: begin
           if (slice_end) begin
             slice_done <= 1'b1;
-            last_slice_cycles <= cycle_count;
             if (start && start_index == 9'd0)
               state <= FRAME_WAIT;
             else if (start)
@@ -204,12 +247,51 @@ module slc_sched (
     end
   end
 
+  // Index of the running slice
+  slc_icg u_index_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    if (!rst_n) begin
+      slice_index <= 8'd0;
+      slice_first <= 1'b0;
+    end else begin
+      slice_index <= start_index[7:0];
+      slice_first <= start_index == 9'd0;
+    end
+  end
+
   // Cycles from the latch; the end pulse comes one cycle after the accepted beat
-  always_ff @(posedge clk) begin
+  slc_icg u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || latch || (state != IDLE && cycle_count != 32'hFFFF_FFFF)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n || latch)
       cycle_count <= 32'd0;
-    else if (state != IDLE && cycle_count != 32'hFFFF_FFFF)
+    else
       cycle_count <= cycle_count + 32'd1;
+  end
+
+  slc_icg u_cycles_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (state == WALK && slice_end)),
+    .test_enable (scan_en),
+    .gated_clk   (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk) begin
+    if (!rst_n)
+      last_slice_cycles <= 32'd0;
+    else
+      last_slice_cycles <= cycle_count;
   end
 
   always_ff @(posedge clk) begin

@@ -263,6 +263,7 @@ module slc_top (
   slc_regs u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .port_active       (port_active),
     .reg_clk           (reg_clk),
     .port_rst_n        (port_rst_n),
@@ -304,6 +305,7 @@ module slc_top (
   slc_sched u_sched (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .line_toggle       (line_toggle),
     .enable            (enable),
     .lines_total       (lines_total),
@@ -333,6 +335,7 @@ module slc_top (
   slc_pose u_pose (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .pose_valid (pose_valid),
     .pose_ready (pose_ready),
     .pose_data  (pose_data),
@@ -397,6 +400,7 @@ module slc_top (
     .clk           (prefetch_clk),
     .rst_n         (core_rst_n),
     .cold_rst_n    (cold_rst_n),
+    .scan_en       (scan_en),
     .base          (base),
     .stride        (stride),
     .width         (width),
@@ -446,6 +450,7 @@ module slc_top (
   slc_pixout u_pixout (
     .clk        (pixel_clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .lane_valid (lane_valid),
     .lane_data  (lane_data),
     .lane_ready (lane_ready),

@@ -2,8 +2,10 @@
 // At xform_start we form the rotation R from the latched quaternion. Then, for each grid row in
 // turn, we rebuild the layer's H = T x R entry by entry and multiply every finished entry by the
 // row's display ray, which sums the X, Y and W of the row's first point. H is rebuilt for each
-// row, so only its first column, the step along a row, is kept. The multiplier is a radix-4
-// Booth array in carry-save form, and its two words are added in the next stage.
+// row, so only its first column, the step along a row, is kept. The multiplier is a 20 x 20
+// radix-4 Booth array in carry-save form, and its two words are added in the next stage. A
+// transform entry or a warp entry is wider than 20 bits, so each product of the row program
+// takes two passes: the entry's bits 17:0, then its bits 37:18, added 18 bits up.
 module slc_xform (
   input  logic               clk,
   input  logic               rst_n,
@@ -40,9 +42,9 @@ module slc_xform (
   // sum here and subtracts both products.
   localparam logic signed [51:0] DiagonalBias = 52'sd134225919;
 
-  // Each Booth row is kept with its sign bit inverted; this constant removes the 2^(38 + 2i)
+  // Each Booth row is kept with its sign bit inverted; this constant removes the 2^(20 + 2i)
   // that the inversion adds to row i
-  localparam logic [51:0] BoothCorrection = 52'(-(53'd349525 << 38));
+  localparam logic [39:0] BoothCorrection = 40'(-(41'd349525 << 20));
 
   localparam logic [1:0] ComponentW = 2'd0;
   localparam logic [1:0] ComponentX = 2'd1;
@@ -52,23 +54,23 @@ module slc_xform (
   localparam logic [1:0] TargetEntry = 2'd0;
 
   // Full adders across three words: {carry, sum}
-  function automatic logic [103:0] compress(input logic [51:0] a, input logic [51:0] b, input logic [51:0] c);
+  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
-  // Radix-4 Booth product of a and b, negated on request, as a carry-save pair modulo 2^52
-  function automatic logic [103:0] booth_product(input logic signed [37:0] a, input logic signed [19:0] b,
-                                                 input logic negate);
-    logic [51:0] row [11];
-    logic [51:0] level1 [6];
-    logic [51:0] level2 [4];
-    logic [51:0] level3 [4];
-    logic [51:0] level4 [2];
+  // Radix-4 Booth product of a and b, negated on request, as a carry-save pair modulo 2^40
+  function automatic logic [79:0] booth_product(input logic signed [19:0] a, input logic signed [19:0] b,
+                                                input logic negate);
+    logic [39:0] row [11];
+    logic [39:0] level1 [6];
+    logic [39:0] level2 [4];
+    logic [39:0] level3 [4];
+    logic [39:0] level4 [2];
     logic        lower;
     logic        one;
     logic        two;
     logic        negative;
-    logic [38:0] multiple;
+    logic [20:0] multiple;
 
     row[10] = BoothCorrection;
     for (int i = 0; i < 10; i++) begin
@@ -77,7 +79,7 @@ module slc_xform (
       two = (b[2 * i + 1] && !b[2 * i] && !lower) || (!b[2 * i + 1] && b[2 * i] && lower);
       negative = b[2 * i + 1] ^ negate;
       if (one) begin
-        multiple = {a[37], a};
+        multiple = {a[19], a};
       end else if (two) begin
         multiple = {a, 1'b0};
       end else begin
@@ -86,7 +88,7 @@ module slc_xform (
       if (negative) begin
         multiple = ~multiple;
       end
-      row[i] = 52'({!multiple[38], multiple[37:0]}) << (2 * i);
+      row[i] = 40'({!multiple[20], multiple[19:0]}) << (2 * i);
       row[10][2 * i] = negative;
     end
 
@@ -109,11 +111,14 @@ module slc_xform (
   logic [1:0] entry_column;
   logic [1:0] position;
   logic [1:0] program_row;
+  logic       pass;
+  logic       slot_done;
   logic       entry_done;
 
-  // Rotation program: two products per entry; row program: three products, then the
-  // forward of the entry before
-  assign entry_done = rotation_phase ? position[0] : (position == 2'd3);
+  // Rotation program: two products per entry, one pass each; row program: three products,
+  // then the forward of the entry before, two passes each
+  assign slot_done = rotation_phase || pass;
+  assign entry_done = rotation_phase ? position[0] : ((position == 2'd3) && pass);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,6 +128,7 @@ module slc_xform (
       entry_column <= '0;
       position <= '0;
       program_row <= '0;
+      pass <= 1'b0;
     end else if (xform_start) begin
       active <= 1'b1;
       rotation_phase <= 1'b1;
@@ -130,16 +136,20 @@ module slc_xform (
       entry_column <= '0;
       position <= '0;
       program_row <= '0;
+      pass <= 1'b0;
     end else if (row_taken && (program_row != 2'd3)) begin
       active <= 1'b1;
       entry_row <= '0;
       entry_column <= '0;
       position <= '0;
       program_row <= program_row + 2'd1;
+      pass <= 1'b0;
     end else if (active) begin
+      pass <= !rotation_phase && !pass;
+
       if (entry_done) begin
         position <= '0;
-      end else begin
+      end else if (slot_done) begin
         position <= position + 2'd1;
       end
 
@@ -157,7 +167,7 @@ module slc_xform (
       end
 
       // The forward of the last entry ends the row program
-      if (!rotation_phase && (entry_row == 2'd3) && (position == 2'd3)) begin
+      if (!rotation_phase && (entry_row == 2'd3) && (position == 2'd3) && pass) begin
         active <= 1'b0;
       end
     end
@@ -176,7 +186,7 @@ module slc_xform (
   assign product_index = position;
   assign forward_slot = !rotation_phase && (position == 2'd3);
 
-  // A forward multiplies the previous entry, which stays in the accumulator for this cycle
+  // A forward multiplies the previous entry
   always_comb begin
     if (entry_column == 2'd0) begin
       forward_row = entry_row - 2'd1;
@@ -270,8 +280,10 @@ module slc_xform (
 
   // Operands
   logic signed [51:0] entry_sum;
+  logic signed [37:0] finished_entry;
   logic signed [19:0] rotation [3][3];
   logic signed [37:0] issue_a;
+  logic signed [19:0] issue_part;
   logic signed [19:0] issue_b;
   logic [1:0]         issue_target;
   logic               issue_first;
@@ -281,7 +293,7 @@ module slc_xform (
       issue_a = 38'(quaternion_a);
       issue_b = 20'(quaternion_b);
     end else if (forward_slot) begin
-      issue_a = entry_sum[51:14];
+      issue_a = finished_entry;
       issue_b = 20'(ray[forward_column]);
     end else begin
       issue_a = 38'($signed(transform_entry));
@@ -289,21 +301,34 @@ module slc_xform (
     end
   end
 
+  // The low part goes in as a positive number
+  always_comb begin
+    if (rotation_phase) begin
+      issue_part = issue_a[19:0];
+    end else if (pass) begin
+      issue_part = issue_a[37:18];
+    end else begin
+      issue_part = {2'b00, issue_a[17:0]};
+    end
+  end
+
   always_comb begin
     if (rotation_phase) begin
       issue_first = !position[0];
     end else if (forward_slot) begin
-      issue_first = (forward_column == 2'd0);
+      issue_first = (forward_column == 2'd0) && !pass;
     end else begin
-      issue_first = (product_index == 2'd0);
+      issue_first = (product_index == 2'd0) && !pass;
     end
   end
 
   assign issue_target = forward_slot ? (forward_row + 2'd1) : TargetEntry;
 
   // Operand stage
-  logic signed [37:0] operand_a;
+  logic signed [19:0] operand_a;
   logic signed [19:0] operand_b;
+  logic               operand_high;
+  logic               operand_finish;
   logic               operand_negate;
   logic               operand_valid;
   logic [1:0]         operand_target;
@@ -323,8 +348,10 @@ module slc_xform (
   end
 
   always_ff @(posedge clk) begin
-    operand_a <= issue_a;
+    operand_a <= issue_part;
     operand_b <= issue_b;
+    operand_high <= pass;
+    operand_finish <= issue_product && pass && (product_index == 2'd2);
     operand_negate <= rotation_phase && negate_b;
     operand_target <= issue_target;
     operand_first <= issue_first;
@@ -332,13 +359,15 @@ module slc_xform (
     operand_rotation <= rotation_phase && position[0];
     operand_row <= entry_row;
     operand_column <= entry_column;
-    operand_last <= forward_slot && (entry_row == 2'd3);
+    operand_last <= forward_slot && (entry_row == 2'd3) && pass;
   end
 
   // Carry-save stage
-  logic [51:0] partial_sum;
-  logic [51:0] partial_carry;
+  logic [39:0] partial_sum;
+  logic [39:0] partial_carry;
   logic        partial_valid;
+  logic        partial_high;
+  logic        partial_finish;
   logic [1:0]  partial_target;
   logic        partial_first;
   logic        partial_bias;
@@ -357,6 +386,8 @@ module slc_xform (
 
   always_ff @(posedge clk) begin
     {partial_carry, partial_sum} <= booth_product(operand_a, operand_b, operand_negate);
+    partial_high <= operand_high;
+    partial_finish <= operand_finish;
     partial_target <= operand_target;
     partial_first <= operand_first;
     partial_bias <= operand_bias;
@@ -367,8 +398,10 @@ module slc_xform (
   end
 
   // Product stage
-  logic signed [51:0] product;
+  logic signed [39:0] product;
   logic               product_valid;
+  logic               product_high;
+  logic               product_finish;
   logic [1:0]         product_target;
   logic               product_first;
   logic               product_bias;
@@ -387,6 +420,8 @@ module slc_xform (
 
   always_ff @(posedge clk) begin
     product <= partial_sum + partial_carry;
+    product_high <= partial_high;
+    product_finish <= partial_finish;
     product_target <= partial_target;
     product_first <= partial_first;
     product_bias <= partial_bias;
@@ -399,6 +434,7 @@ module slc_xform (
   // Accumulate stage
   logic signed [51:0] row_start [3];
   logic signed [51:0] base;
+  logic signed [51:0] addend;
   logic signed [51:0] sum;
 
   always_comb begin
@@ -413,11 +449,19 @@ module slc_xform (
     end
   end
 
-  assign sum = base + product;
+  assign addend = product_high ? (52'(product) <<< 18) : 52'(product);
+  assign sum = base + addend;
 
   always_ff @(posedge clk) begin
     if (product_valid && (product_target == TargetEntry)) begin
       entry_sum <= sum;
+    end
+  end
+
+  // The next entry's products overwrite the accumulator before the forward of this one issues
+  always_ff @(posedge clk) begin
+    if (product_valid && product_finish) begin
+      finished_entry <= sum[51:14];
     end
   end
 
@@ -442,13 +486,13 @@ module slc_xform (
 
   always_ff @(posedge clk) begin
     if (write_step && (forward_row == 2'd0)) begin
-      step_x[layer] <= entry_sum[51:14];
+      step_x[layer] <= finished_entry;
     end
     if (write_step && (forward_row == 2'd1)) begin
-      step_y[layer] <= entry_sum[51:14];
+      step_y[layer] <= finished_entry;
     end
     if (write_step && (forward_row == 2'd2)) begin
-      step_w[layer] <= entry_sum[51:14];
+      step_w[layer] <= finished_entry;
     end
   end
 

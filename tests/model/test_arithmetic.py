@@ -69,6 +69,36 @@ def test_reciprocal_values():
     assert reciprocal(1 << 54, -(1 << 54), 1 << 26) == (2**19 - 1, -(2**19), 1)
 
 
+def test_reciprocal_normalises_before_the_product():
+    # W = 3 * 2^24 shifts X right by 10, so 192 * 1024 + 1023 becomes 192, and
+    # 192 * 87381 = 2^24 - 64 gives 0, where X / W itself is 1.005 in Q.8
+    assert reciprocal(192 * 1024 + 1023, 0, 3 << 24) == (0, 0, 1)
+    # W = 65535 * 2^11: e = 26, m = 65535, rcp = 65537, the smallest reciprocal.
+    # Xn = 2^27 - 2^11 gives (2^43 - 2^11) >>> 24 = 2^19 - 1 without a clamp (its negative
+    # rounds down to -2^19), one more reaches 2^19 and clamps, and 2^27 - 1 is the largest
+    # Xn kept
+    w = 65535 << 11
+    assert reciprocal((2**27 - 2**11) << 11, -(2**27 - 2**11) << 11, w) == (2**19 - 1, -(2**19), 1)
+    assert reciprocal((2**27 - 2**11 + 1) << 11, (2**27 - 1) << 11, w) == (2**19 - 1, 2**19 - 1, 1)
+    # -2^27 is kept: -2^43 - 2^27 gives -2^19 - 8, which clamps
+    assert reciprocal(-(2**27) << 11, -(2**27 + 1) << 11, w) == (-(2**19), -(2**19), 1)
+
+
+def test_scaled_clamp_changes_no_result():
+    rng = np.random.default_rng(5)
+    for _ in range(20000):
+        w = int(rng.integers(4097, 1 << int(rng.integers(13, 52))))
+        x = int(rng.integers(-(1 << 51), 1 << 51)) >> int(rng.integers(0, 48))
+        e = w.bit_length() - 1
+        xn = x >> (e - 15) if e >= 15 else x << (15 - e)
+        rcp = (1 << 32) // (w >> (e - 15) if e >= 15 else w << (15 - e))
+        unclamped = min(max((xn * rcp) >> 24, -(2**19)), 2**19 - 1)
+        # and at most one step below the product before normalisation
+        before = min(max((x * rcp) >> (e + 9), -(2**19)), 2**19 - 1)
+        assert reciprocal(x, 0, w)[0] == unclamped
+        assert before - unclamped in (0, 1)
+
+
 def tap_count(dudx, dvdx, dudy, dvdy, enabled=True):
     values = [np.array([value], dtype=np.int64) for value in (dudx, dvdx, dudy, dvdy)]
     n, mu, mv = sample.anisotropy(*values, enabled)

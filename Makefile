@@ -47,3 +47,18 @@ unit:
 .PHONY: bench
 bench:
 	bash tests/bench/run_bench.sh
+
+# Netlists that sign-off reads, from the flow's results
+build/slc_part/synth.v: build/flow/slc_part/results/asap7/slc_part/base/1_2_yosys.v
+	mkdir -p $(@D)
+	cp $< $@
+
+build/slc_top/synth.v: build/flow/slc_top/results/asap7/slc_top/base/1_2_yosys.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# Synthesized size of each level against its ceiling
+.PHONY: size
+size: build/slc_part/synth.v build/slc_top/synth.v
+	$(SIGNOFF) run signoff/slc_part.toml --only size --out build/signoff/slc_part.size
+	$(SIGNOFF) run signoff/slc_top.toml --only size --out build/signoff/slc_top.size

@@ -3,7 +3,7 @@
 // and goes through the reciprocal unit. X and Y are summed the same way nine cycles later, so
 // they meet the exponent of their W without passing through the divider, and are scaled by it
 // and clamped to 28 bits while the last quotient bits form. Xs * rcp and Ys * rcp are formed in
-// carry-save form, added in the next cycle, then clamped.
+// carry-save form over two cycles, added in the next cycle, then clamped.
 module slc_grid (
   input  logic               clk,
   input  logic               rst_n,
@@ -27,6 +27,13 @@ module slc_grid (
 
   localparam logic [6:0] LastIndex = 7'd120;
 
+  // Core reset registered again next to the unit
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Scaled X and Y are clamped to s28
   localparam logic signed [54:0] ScaledMax = 55'sd134217727;
   localparam logic signed [54:0] ScaledMin = -55'sd134217728;
@@ -40,15 +47,14 @@ module slc_grid (
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
-  // Radix-4 Booth product of x and the unsigned r, as a carry-save pair modulo 2^45; every
-  // product of an s28 and a u18 up to 2^17 fits s45
-  function automatic logic [89:0] booth_product(input logic signed [27:0] x, input logic [17:0] r);
+  // Radix-4 Booth rows of x and the unsigned r, reduced to four words; every product of an s28
+  // and a u18 up to 2^17 fits s45
+  function automatic logic [179:0] booth_reduce(input logic signed [27:0] x, input logic [17:0] r);
     logic [19:0] digits;
     logic [44:0] row [11];
     logic [44:0] level1 [6];
     logic [44:0] level2 [4];
     logic [44:0] level3 [4];
-    logic [44:0] level4 [2];
     logic        lower;
     logic        one;
     logic        two;
@@ -76,7 +82,7 @@ module slc_grid (
       row[10][2 * i] = negative;
     end
 
-    // Wallace tree, eleven rows to two
+    // Wallace tree, eleven rows to four
     {level1[1], level1[0]} = compress(row[0], row[1], row[2]);
     {level1[3], level1[2]} = compress(row[3], row[4], row[5]);
     {level1[5], level1[4]} = compress(row[6], row[7], row[8]);
@@ -84,8 +90,15 @@ module slc_grid (
     {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
     {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
     {level3[3], level3[2]} = compress(level2[3], row[9], row[10]);
-    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
-    return compress(level4[0], level4[1], level3[3]);
+    return {level3[3], level3[2], level3[1], level3[0]};
+  endfunction
+
+  // Four words to a carry-save pair modulo 2^45
+  function automatic logic [89:0] booth_finish(input logic [179:0] words);
+    logic [44:0] level4 [2];
+
+    {level4[1], level4[0]} = compress(words[44:0], words[89:45], words[134:90]);
+    return compress(level4[0], level4[1], words[179:135]);
   endfunction
 
   // W side
@@ -99,7 +112,7 @@ module slc_grid (
   assign lead_issue = !lead_first || row_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       lead_index <= '0;
       lead_row <= '0;
     end else if (lead_issue && (lead_index == LastIndex)) begin
@@ -134,7 +147,7 @@ module slc_grid (
     .TagWidth (3)
   ) u_recip (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (local_rst_n),
     .divisor    (sum_w),
     .tag_in     ({lead_issue, lead_first, lead_row[1]}),
     .reciprocal (reciprocal),
@@ -161,7 +174,7 @@ module slc_grid (
   assign row_taken = trail_issue && trail_first;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       sum_valid <= 1'b0;
     end else begin
       sum_valid <= trail_issue;
@@ -210,14 +223,35 @@ module slc_grid (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       scaled_valid <= 1'b0;
     end else begin
       scaled_valid <= sum_valid;
     end
   end
 
-  // Xs * rcp and Ys * rcp in carry-save form
+  // Xs * rcp and Ys * rcp, first as four words, then as a carry-save pair. The reciprocal
+  // selects every Booth row, so the tree is split to keep its fanout and the adder levels
+  // within one cycle.
+  logic [179:0] tree_x;
+  logic [179:0] tree_y;
+  logic         tree_ok;
+  logic         tree_valid;
+
+  always_ff @(posedge clk) begin
+    tree_x <= booth_reduce(scaled_x, reciprocal);
+    tree_y <= booth_reduce(scaled_y, reciprocal);
+    tree_ok <= scaled_ok;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      tree_valid <= 1'b0;
+    end else begin
+      tree_valid <= scaled_valid;
+    end
+  end
+
   logic [44:0] partial_sum_x;
   logic [44:0] partial_carry_x;
   logic [44:0] partial_sum_y;
@@ -226,16 +260,16 @@ module slc_grid (
   logic        partial_valid;
 
   always_ff @(posedge clk) begin
-    {partial_carry_x, partial_sum_x} <= booth_product(scaled_x, reciprocal);
-    {partial_carry_y, partial_sum_y} <= booth_product(scaled_y, reciprocal);
-    partial_ok <= scaled_ok;
+    {partial_carry_x, partial_sum_x} <= booth_finish(tree_x);
+    {partial_carry_y, partial_sum_y} <= booth_finish(tree_y);
+    partial_ok <= tree_ok;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       partial_valid <= 1'b0;
     end else begin
-      partial_valid <= scaled_valid;
+      partial_valid <= tree_valid;
     end
   end
 
@@ -252,7 +286,7 @@ module slc_grid (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       product_valid <= 1'b0;
     end else begin
       product_valid <= partial_valid;
@@ -299,7 +333,7 @@ module slc_grid (
   // The point count rests on the last point of a slice, so the next point is layer 0, row 0,
   // index 0
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       grid_valid <= 1'b0;
       grid_done <= 1'b0;
       grid_layer <= 1'b1;

@@ -1,10 +1,11 @@
 // Pixel unit
 //
-// Each partition lane feeds a three-entry buffer, and the heads of the eight buffers form the
-// output beat, which is valid while every lane holds a pixel. An accepted beat pops one pixel
-// from each lane. lane_ready is a register and a partition may send two more pixels after it
-// falls, so lane_ready stays high only while the buffer has room for every pixel that may
-// still come. Each buffer entry loads through its own clock gate.
+// Each partition lane feeds a three-pixel buffer: a head register, which drives the lane of
+// the output beat, and two entries behind it. The beat is valid while every head holds a
+// pixel, and an accepted beat refills each head from its entries or straight from the lane.
+// lane_ready is a register and a partition may send two more pixels after it falls, so
+// lane_ready stays high only while the buffer has room for every pixel that may still come.
+// Every head and entry loads through its own clock gate.
 module slc_pixout (
   input  logic         clk,
   input  logic         rst_n,
@@ -26,83 +27,113 @@ module slc_pixout (
 
   localparam int DEPTH = 3;
 
-  logic [31:0] buffer [8][DEPTH];
-  logic [1:0]  write_pointer [8];
-  logic [1:0]  read_pointer [8];
+  logic        local_rst_n;
+  logic        live;
   logic [1:0]  count [8];
   logic [1:0]  count_next [8];
   logic        ready_previous [8];
   logic [7:0]  lane_filled;
-  logic [7:0]  lane_active;
   logic        pop;
   logic [7:0]  column;
   logic [2:0]  row;
 
-  function automatic logic [1:0] advance(input logic [1:0] pointer);
-    return pointer == 2'(DEPTH - 1) ? 2'd0 : pointer + 2'd1;
-  endfunction
+  // Core reset registered again next to the unit. pix_valid is gated by a register on the
+  // unregistered reset, so it falls at the first edge of a reset.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
-  assign pix_valid = &lane_filled;
+  always_ff @(posedge clk) begin
+    if (!rst_n || !local_rst_n)
+      live <= 1'b0;
+    else
+      live <= 1'b1;
+  end
+
+  assign pix_valid = live && &lane_filled;
   assign pop = pix_valid && pix_ready;
 
   for (genvar p = 0; p < 8; p++) begin : g_lane
-    logic [2:0] committed;
+    logic [2:0]  committed;
+    logic        write_pointer;
+    logic        read_pointer;
+    logic        head_load;
+    logic        head_from_entry;
+    logic        entry_write;
+    logic        head_clk;
+    logic [31:0] head;
+    logic [31:0] entry [DEPTH - 1];
 
     assign lane_filled[p] = count[p] != 2'd0;
-    assign lane_active[p] = lane_filled[p] || lane_valid[p];
     assign count_next[p] = count[p] + {1'b0, lane_valid[p]} - {1'b0, pop};
 
     // Room for the stored pixels, the two that may be on their way and one more
     assign committed = {1'b0, count_next[p]} + {2'd0, lane_ready[p]} + {2'd0, ready_previous[p]};
 
+    // The head takes the oldest entry after a pop, else a pixel arriving at an empty head
+    assign head_from_entry = count[p] >= 2'd2;
+    assign head_load = (count[p] == 2'd0 || pop) && (head_from_entry || lane_valid[p]);
+    assign entry_write = lane_valid[p] && !(count[p] == 2'd0 || (pop && count[p] == 2'd1));
+
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_pointer[p] <= 2'd0;
-        read_pointer[p] <= 2'd0;
+      if (!local_rst_n) begin
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
         count[p] <= 2'd0;
         lane_ready[p] <= 1'b0;
         ready_previous[p] <= 1'b0;
       end else begin
-        if (lane_valid[p])
-          write_pointer[p] <= advance(write_pointer[p]);
-        if (pop)
-          read_pointer[p] <= advance(read_pointer[p]);
+        if (entry_write)
+          write_pointer <= !write_pointer;
+        if (head_load && head_from_entry)
+          read_pointer <= !read_pointer;
         count[p] <= count_next[p];
         lane_ready[p] <= committed <= 3'(DEPTH - 1);
         ready_previous[p] <= lane_ready[p];
       end
     end
 
-    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    slc_icg u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= head_from_entry ? entry[read_pointer] : lane_data[p];
+    end
+
+    for (genvar e = 0; e < DEPTH - 1; e++) begin : g_entry
       logic        entry_clk;
-      logic [31:0] entry;
+      logic [31:0] stored;
 
       slc_icg u_gate (
         .clk         (clk),
-        .enable      (lane_valid[p] && write_pointer[p] == 2'(e)),
+        .enable      (entry_write && write_pointer == 1'(e)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry <= lane_data[p];
+        stored <= lane_data[p];
       end
 
-      assign buffer[p][e] = entry;
+      assign entry[e] = stored;
     end
 
-    assign pix_data[32 * p +: 32] = buffer[p][read_pointer[p]];
+    assign pix_data[32 * p +: 32] = head;
 
     // lane_ready keeps the buffer from overflowing
     always_ff @(posedge clk) begin
-      if (rst_n && lane_valid[p])
+      if (local_rst_n && lane_valid[p])
         assert (count[p] != 2'(DEPTH) || pop);
     end
   end
 
   // Beat position
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       column <= 8'd0;
       row <= 3'd0;
       pix_eol <= 1'b0;
@@ -125,6 +156,8 @@ module slc_pixout (
     end
   end
 
-  assign busy = |lane_active;
+  // A lane pixel reaches count in the cycle after it arrives, so the wake follows registers
+  // only. The scheduler's walk state enables the clock before the first pixel of a slice.
+  assign busy = |lane_filled;
 
 endmodule

@@ -25,8 +25,15 @@ module slc_pose (
   logic [127:0] held;
   logic [127:0] latched;
 
+  logic         local_rst_n;
+
+  // Core reset registered again next to the unit; pose_ready falls at the first edge of a reset
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    local_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !local_rst_n)
       pose_ready <= 1'b0;
     else
       pose_ready <= 1'b1;
@@ -35,13 +42,13 @@ module slc_pose (
   // Newest accepted pose
   slc_icg u_held_gate (
     .clk         (clk),
-    .enable      (!rst_n || (pose_valid && pose_ready)),
+    .enable      (!local_rst_n || (pose_valid && pose_ready)),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       held <= IDENTITY;
     else
       held <= pose_data;
@@ -50,13 +57,13 @@ module slc_pose (
   // Pose of the running slice
   slc_icg u_latched_gate (
     .clk         (clk),
-    .enable      (!rst_n || latch),
+    .enable      (!local_rst_n || latch),
     .test_enable (scan_en),
     .gated_clk   (latched_clk)
   );
 
   always_ff @(posedge latched_clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       latched <= IDENTITY;
     else
       latched <= held;

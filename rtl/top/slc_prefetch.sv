@@ -16,17 +16,17 @@ module slc_prefetch (
   input  logic         scan_en,
 
   // Frame geometry, base and stride in 32-byte units
-  input  logic [34:0]  base [2],
-  input  logic [14:0]  stride [2],
-  input  logic [11:0]  width [2],
-  input  logic [11:0]  height [2],
+  input  logic [34:0]  frame_base [2],
+  input  logic [14:0]  frame_stride [2],
+  input  logic [11:0]  frame_width [2],
+  input  logic [11:0]  frame_height [2],
 
   // Slice control
-  input  logic         layer1_enable,
-  input  logic         frame_hold,
-  input  logic         frame_start,
-  input  logic         grid_clear,
-  input  logic         slice_first,
+  input  logic         slice_layer1_enable,
+  input  logic         slice_frame_hold,
+  input  logic         slice_frame_start,
+  input  logic         slice_latch,
+  input  logic         slice_is_first,
 
   // Grid bus, u and v as floor(u) and floor(v) in texels
   input  logic         grid_valid,
@@ -78,6 +78,20 @@ module slc_prefetch (
     ENGINE_BASE,
     ENGINE_ISSUE
   } engine_t;
+
+  // Local copies of the core reset, the slice control and the frame geometry
+  logic         local_rst_n;
+  logic         frame_clk;
+  logic [34:0]  base [2];
+  logic [14:0]  stride [2];
+  logic [11:0]  width [2];
+  logic [11:0]  height [2];
+  logic         layer1_enable;
+  logic         frame_hold;
+  logic         frame_start;
+  logic         grid_clear;
+  logic         slice_first;
+  logic         engine_idle;
 
   // Limits per layer
   logic [7:0]   x0_limit [2];
@@ -164,6 +178,55 @@ module slc_prefetch (
   logic         beat;
   logic         queue_open;
 
+  // The scheduler and the register file sit far along the spine, so their pulses and
+  // settings are registered here and act one cycle later. Grid points come many cycles after
+  // a latch or a frame start. The geometry is taken at the frame start, when the engine is
+  // held and idle, so every row of a frame is fetched with that frame's geometry.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      layer1_enable <= 1'b1;
+      frame_hold <= 1'b0;
+      frame_start <= 1'b0;
+      grid_clear <= 1'b0;
+      slice_first <= 1'b0;
+    end else begin
+      layer1_enable <= slice_layer1_enable;
+      frame_hold <= slice_frame_hold;
+      frame_start <= slice_frame_start;
+      grid_clear <= slice_latch;
+      slice_first <= slice_is_first;
+    end
+  end
+
+  slc_icg u_frame_gate (
+    .clk         (clk),
+    .enable      (!local_rst_n || frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (!local_rst_n) begin
+      for (int l = 0; l < 2; l++) begin
+        base[l] <= 35'd0;
+        stride[l] <= 15'd256;
+        width[l] <= 12'd1920;
+        height[l] <= 12'd1920;
+      end
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        base[l] <= frame_base[l];
+        stride[l] <= frame_stride[l];
+        width[l] <= frame_width[l];
+        height[l] <= frame_height[l];
+      end
+    end
+  end
+
   // Limits of the window origin (8-texel units) and of the first row
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -193,7 +256,7 @@ module slc_prefetch (
   assign point_v_floor = grid_v_row[10:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       watch_valid <= 1'b0;
       done_delay <= 1'b0;
       commit <= 1'b0;
@@ -262,13 +325,13 @@ module slc_prefetch (
     // when it falls, or at the first point after a clear, when it still holds its clear value.
     slc_icg u_u_gate (
       .clk         (clk),
-      .enable      (!rst_n || grid_clear || (hit && (watch_u < u_min || !u_ok))),
+      .enable      (!local_rst_n || grid_clear || (hit && (watch_u < u_min || !u_ok))),
       .test_enable (scan_en),
       .gated_clk   (u_clk)
     );
 
     always_ff @(posedge u_clk) begin
-      if (!rst_n || grid_clear) begin
+      if (!local_rst_n || grid_clear) begin
         u_min <= 8'hFF;
         u_ok <= 1'b0;
       end else begin
@@ -279,14 +342,14 @@ module slc_prefetch (
 
     slc_icg u_v_gate (
       .clk         (clk),
-      .enable      (!rst_n || grid_clear
+      .enable      (!local_rst_n || grid_clear
                     || (hit && !watch_row && (watch_v < v_min || !v_ok))),
       .test_enable (scan_en),
       .gated_clk   (v_clk)
     );
 
     always_ff @(posedge v_clk) begin
-      if (!rst_n || grid_clear) begin
+      if (!local_rst_n || grid_clear) begin
         v_min <= 11'h7FF;
         v_ok <= 1'b0;
       end else begin
@@ -298,13 +361,13 @@ module slc_prefetch (
     // Window origin and next row, both held through a frame start
     slc_icg u_x0_gate (
       .clk         (clk),
-      .enable      (!rst_n || (!frame_start && commit && u_ok)),
+      .enable      (!local_rst_n || (!frame_start && commit && u_ok)),
       .test_enable (scan_en),
       .gated_clk   (x0_clk)
     );
 
     always_ff @(posedge x0_clk) begin
-      if (!rst_n)
+      if (!local_rst_n)
         x0 <= 8'd0;
       else
         x0 <= u_min;
@@ -312,13 +375,13 @@ module slc_prefetch (
 
     slc_icg u_next_y_gate (
       .clk         (clk),
-      .enable      (!rst_n || (!frame_start && (first_row || served))),
+      .enable      (!local_rst_n || (!frame_start && (first_row || served))),
       .test_enable (scan_en),
       .gated_clk   (next_y_clk)
     );
 
     always_ff @(posedge next_y_clk) begin
-      if (!rst_n)
+      if (!local_rst_n)
         next_y <= 12'd0;
       else if (first_row)
         next_y <= v_ok ? {1'b0, v_min} : 12'd0;
@@ -332,13 +395,13 @@ module slc_prefetch (
     // Free slots, which a release or a request moves
     slc_icg u_free_gate (
       .clk         (clk),
-      .enable      (!rst_n || frame_start || first_row || released || served),
+      .enable      (!local_rst_n || frame_start || first_row || released || served),
       .test_enable (scan_en),
       .gated_clk   (free_clk)
     );
 
     always_ff @(posedge free_clk) begin
-      if (!rst_n || frame_start) begin
+      if (!local_rst_n || frame_start) begin
         free <= 12'd0;
         more <= 1'b0;
       end else if (first_row) begin
@@ -389,7 +452,7 @@ module slc_prefetch (
 
   // Row engine: pick, read the pair, form base + y * stride + x0, issue the bursts
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       state <= ENGINE_IDLE;
       last_pick <= 4'd15;
       serve <= 16'd0;
@@ -397,7 +460,7 @@ module slc_prefetch (
       serve <= 16'd0;
       case (state)
         ENGINE_IDLE: begin
-          if (!frame_hold && eligible != 16'd0 && queue_count != 4'd8) begin
+          if (!frame_hold && !frame_start && eligible != 16'd0 && queue_count != 4'd8) begin
             pick_index <= pick;
             last_pick <= pick;
             state <= ENGINE_READ;
@@ -539,8 +602,8 @@ module slc_prefetch (
       epoch <= 1'b0;
       core_running <= 1'b0;
     end else begin
-      core_running <= rst_n;
-      if (rst_n && !core_running)
+      core_running <= local_rst_n;
+      if (local_rst_n && !core_running)
         epoch <= !epoch;
     end
   end
@@ -595,7 +658,7 @@ module slc_prefetch (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       queue_count <= 4'd0;
@@ -654,15 +717,21 @@ module slc_prefetch (
 
   // Read data to the fill bus; beats with an error response are written as zeros
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_rready <= 1'b0;
+    if (!local_rst_n) begin
       fill_valid <= 1'b0;
       axi_error <= 1'b0;
     end else begin
-      axi_rready <= 1'b1;
       fill_valid <= beat;
       axi_error <= beat && axi_rresp != 2'b00;
     end
+  end
+
+  // Falls at the first edge of a core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n || !local_rst_n)
+      axi_rready <= 1'b0;
+    else
+      axi_rready <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -676,7 +745,10 @@ module slc_prefetch (
   assign fill_x0 = queue_x0[read_pointer];
   assign fill_beat = beat_count;
 
-  assign idle = state == ENGINE_IDLE && queue_count == 4'd0 && !axi_arvalid;
-  assign busy = !idle || eligible != 16'd0 || fill_valid || axi_error || watch_valid || done_delay || commit;
+  // The hold reaches the engine a cycle after the scheduler raised it, so the scheduler sees
+  // the engine idle only once the hold is in place here.
+  assign engine_idle = state == ENGINE_IDLE && queue_count == 4'd0 && !axi_arvalid;
+  assign idle = engine_idle && frame_hold;
+  assign busy = !engine_idle || eligible != 16'd0 || fill_valid || axi_error || watch_valid || done_delay || commit;
 
 endmodule

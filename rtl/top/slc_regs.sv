@@ -93,6 +93,7 @@ module slc_regs (
   logic [31:0] hold_wdata;
 
   // Core side
+  logic        local_rst_n;
   logic        request_sync;
   logic        capture;
   logic        decode;
@@ -219,6 +220,12 @@ module slc_regs (
     hold_wdata <= reg_wdata;
   end
 
+  // Core reset registered again next to the unit. The handshake also stops at the first edge
+  // of a reset, so no request is acknowledged once the reset has come.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Core side handshake
   slc_sync u_request_sync (
     .clk     (clk),
@@ -230,7 +237,7 @@ module slc_regs (
   assign capture = request_sync && !done && !decode && !access && port_active;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_active) begin
+    if (!rst_n || !local_rst_n || !port_active) begin
       decode <= 1'b0;
       access <= 1'b0;
       done <= 1'b0;
@@ -259,7 +266,7 @@ module slc_regs (
 
   // One-hot select of the 64 word addresses below 0x40, high in the access cycle only
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       select <= 64'd0;
     else if (decode && access_addr[7:6] == 2'b00)
       select <= 64'd1 << access_addr[5:0];
@@ -320,7 +327,7 @@ module slc_regs (
 
   // Control register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       ctrl_enable <= 1'b0;
       ctrl_layer1 <= 1'b1;
       ctrl_aniso <= 1'b1;
@@ -338,13 +345,13 @@ module slc_regs (
 
     slc_icg u_gate (
       .clk         (clk),
-      .enable      (!rst_n || (write && select[a])),
+      .enable      (!local_rst_n || (write && select[a])),
       .test_enable (scan_en),
       .gated_clk   (field_clk)
     );
 
     always_ff @(posedge field_clk) begin
-      if (!rst_n)
+      if (!local_rst_n)
         word <= field_reset(a);
       else
         word <= access_wdata[11:0];
@@ -376,69 +383,69 @@ module slc_regs (
 
     slc_icg u_base_lo_gate (
       .clk         (clk),
-      .enable      (!rst_n || (write && select[ADDRESS])),
+      .enable      (!local_rst_n || (write && select[ADDRESS])),
       .test_enable (scan_en),
       .gated_clk   (base_lo_clk)
     );
 
     slc_icg u_base_hi_gate (
       .clk         (clk),
-      .enable      (!rst_n || (write && select[ADDRESS + 1])),
+      .enable      (!local_rst_n || (write && select[ADDRESS + 1])),
       .test_enable (scan_en),
       .gated_clk   (base_hi_clk)
     );
 
     slc_icg u_stride_gate (
       .clk         (clk),
-      .enable      (!rst_n || (write && select[ADDRESS + 2])),
+      .enable      (!local_rst_n || (write && select[ADDRESS + 2])),
       .test_enable (scan_en),
       .gated_clk   (stride_clk)
     );
 
     slc_icg u_width_gate (
       .clk         (clk),
-      .enable      (!rst_n || (write && select[ADDRESS + 3])),
+      .enable      (!local_rst_n || (write && select[ADDRESS + 3])),
       .test_enable (scan_en),
       .gated_clk   (width_clk)
     );
 
     slc_icg u_height_gate (
       .clk         (clk),
-      .enable      (!rst_n || (write && select[ADDRESS + 4])),
+      .enable      (!local_rst_n || (write && select[ADDRESS + 4])),
       .test_enable (scan_en),
       .gated_clk   (height_clk)
     );
 
     always_ff @(posedge base_lo_clk) begin
-      if (!rst_n)
+      if (!local_rst_n)
         base_lo_word <= 27'd0;
       else
         base_lo_word <= access_wdata[31:5];
     end
 
     always_ff @(posedge base_hi_clk) begin
-      if (!rst_n)
+      if (!local_rst_n)
         base_hi_word <= 8'd0;
       else
         base_hi_word <= access_wdata[7:0];
     end
 
     always_ff @(posedge stride_clk) begin
-      if (!rst_n)
+      if (!local_rst_n)
         stride_word <= 15'd256;
       else
         stride_word <= access_wdata[19:5];
     end
 
     always_ff @(posedge width_clk) begin
-      if (!rst_n)
+      if (!local_rst_n)
         width_word <= 12'd1920;
       else
         width_word <= access_wdata[11:0];
     end
 
     always_ff @(posedge height_clk) begin
-      if (!rst_n)
+      if (!local_rst_n)
         height_word <= 12'd1920;
       else
         height_word <= access_wdata[11:0];
@@ -456,13 +463,13 @@ module slc_regs (
 
       slc_icg u_gate (
         .clk         (clk),
-        .enable      (!rst_n || (write && select[ADDRESS + 5 + i])),
+        .enable      (!local_rst_n || (write && select[ADDRESS + 5 + i])),
         .test_enable (scan_en),
         .gated_clk   (transform_clk)
       );
 
       always_ff @(posedge transform_clk) begin
-        if (!rst_n)
+        if (!local_rst_n)
           word <= transform_reset(i);
         else
           word <= access_wdata;
@@ -478,13 +485,13 @@ module slc_regs (
   // Slice shadows
   slc_icg u_slice_gate (
     .clk         (clk),
-    .enable      (!rst_n || latch),
+    .enable      (!local_rst_n || latch),
     .test_enable (scan_en),
     .gated_clk   (slice_clk)
   );
 
   always_ff @(posedge slice_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       layer1_enable <= 1'b1;
       aniso_enable <= 1'b1;
       display_cx <= 12'd960;
@@ -510,13 +517,13 @@ module slc_regs (
   // Frame shadows
   slc_icg u_frame_gate (
     .clk         (clk),
-    .enable      (!rst_n || frame_latch),
+    .enable      (!local_rst_n || frame_latch),
     .test_enable (scan_en),
     .gated_clk   (frame_clk)
   );
 
   always_ff @(posedge frame_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       for (int l = 0; l < 2; l++) begin
         base[l] <= 35'd0;
         stride[l] <= 15'd256;
@@ -535,7 +542,7 @@ module slc_regs (
 
   // Status flags: an event in the cycle of a clearing write stays set
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       status_overrun <= 1'b0;
       status_axi_error <= 1'b0;
     end else begin
@@ -553,7 +560,7 @@ module slc_regs (
 
   // Counter inputs
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       window_add <= 4'd0;
       row_add <= 4'd0;
       overrun_add <= 1'b0;
@@ -570,7 +577,7 @@ module slc_regs (
 
   // Counters: a clearing write wins over the events of its own cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       window_clamps <= 32'd0;
       row_clamps <= 32'd0;
       overruns <= 32'd0;

@@ -78,6 +78,13 @@ module slc_sched (
   logic        cycles_clk;
   logic        count_clk;
 
+  // Core reset registered again next to the unit
+  logic        local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Scanline toggle, both edges
   slc_sync u_toggle_sync (
     .clk     (clk),
@@ -96,7 +103,7 @@ module slc_sched (
   assign line_next = !started || line + 12'd1 == lines_total ? 12'd0 : line + 12'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !enable)
+    if (!local_rst_n || !enable)
       line_event <= 1'b0;
     else
       line_event <= toggle_edge;
@@ -104,13 +111,13 @@ module slc_sched (
 
   slc_icg u_line_gate (
     .clk         (clk),
-    .enable      (!rst_n || !enable || toggle_edge),
+    .enable      (!local_rst_n || !enable || toggle_edge),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
 
   always_ff @(posedge line_clk) begin
-    if (!rst_n || !enable) begin
+    if (!local_rst_n || !enable) begin
       started <= 1'b0;
       line <= 12'd0;
     end else begin
@@ -136,13 +143,13 @@ module slc_sched (
 
   slc_icg u_due_gate (
     .clk         (clk),
-    .enable      (!rst_n || !enable || due),
+    .enable      (!local_rst_n || !enable || due),
     .test_enable (scan_en),
     .gated_clk   (due_clk)
   );
 
   always_ff @(posedge due_clk) begin
-    if (!rst_n || !enable)
+    if (!local_rst_n || !enable)
       due_index <= 9'd0;
     else
       due_index <= due_index_next;
@@ -150,13 +157,13 @@ module slc_sched (
 
   slc_icg u_start_gate (
     .clk         (clk),
-    .enable      (!rst_n || !enable || start),
+    .enable      (!local_rst_n || !enable || start),
     .test_enable (scan_en),
     .gated_clk   (start_clk)
   );
 
   always_ff @(posedge start_clk) begin
-    if (!rst_n || !enable)
+    if (!local_rst_n || !enable)
       start_index <= 9'd0;
     else
       start_index <= start_index_next;
@@ -165,13 +172,13 @@ module slc_sched (
   // Pending slices count up on a due slice and down on a start, and hold when both come
   slc_icg u_pending_gate (
     .clk         (clk),
-    .enable      (!rst_n || !enable || (due && !start && pending != 9'h1FF) || (start && !due)),
+    .enable      (!local_rst_n || !enable || (due && !start && pending != 9'h1FF) || (start && !due)),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
 
   always_ff @(posedge pending_clk) begin
-    if (!rst_n || !enable)
+    if (!local_rst_n || !enable)
       pending <= 9'd0;
     else if (start)
       pending <= pending - 9'd1;
@@ -181,7 +188,7 @@ module slc_sched (
 
   // Slice sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       state <= IDLE;
       latch <= 1'b0;
       frame_latch <= 1'b0;
@@ -250,13 +257,13 @@ module slc_sched (
   // Index of the running slice
   slc_icg u_index_gate (
     .clk         (clk),
-    .enable      (!rst_n || start),
+    .enable      (!local_rst_n || start),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
   );
 
   always_ff @(posedge index_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       slice_index <= 8'd0;
       slice_first <= 1'b0;
     end else begin
@@ -268,13 +275,13 @@ module slc_sched (
   // Cycles from the latch; the end pulse comes one cycle after the accepted beat
   slc_icg u_count_gate (
     .clk         (clk),
-    .enable      (!rst_n || latch || (state != IDLE && cycle_count != 32'hFFFF_FFFF)),
+    .enable      (!local_rst_n || latch || (state != IDLE && cycle_count != 32'hFFFF_FFFF)),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
   always_ff @(posedge count_clk) begin
-    if (!rst_n || latch)
+    if (!local_rst_n || latch)
       cycle_count <= 32'd0;
     else
       cycle_count <= cycle_count + 32'd1;
@@ -282,20 +289,20 @@ module slc_sched (
 
   slc_icg u_cycles_gate (
     .clk         (clk),
-    .enable      (!rst_n || (state == WALK && slice_end)),
+    .enable      (!local_rst_n || (state == WALK && slice_end)),
     .test_enable (scan_en),
     .gated_clk   (cycles_clk)
   );
 
   always_ff @(posedge cycles_clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       last_slice_cycles <= 32'd0;
     else
       last_slice_cycles <= cycle_count;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       overrun <= 1'b0;
     else
       overrun <= due && (state != IDLE || pending != 9'd0);

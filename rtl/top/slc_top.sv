@@ -65,7 +65,7 @@ module slc_top (
   logic         cold_rst_n;
   logic         port_rst_n;
   logic         port_active;
-  logic         part_rst_stage_n;
+  logic         spine_rst_n;
   logic         part_rst_n;
 
   // Gated clocks
@@ -164,6 +164,11 @@ module slc_top (
   // Spine registers towards the partitions
   logic         spine_frame_start;
   logic         spine_slice_go;
+  logic         spine_slice_half;
+  logic         spine_layer1_enable;
+  logic         spine_aniso_enable;
+  logic [11:0]  spine_width [2];
+  logic [11:0]  spine_height [2];
   logic         spine_grid_valid;
   logic         spine_grid_layer;
   logic         spine_grid_row;
@@ -204,10 +209,14 @@ module slc_top (
     .port_active (port_active)
   );
 
-  // Partition reset pipeline
+  // Reset pipeline: every unit registers the core reset again next to itself, and the spine
+  // registers and the partitions take it from this stage near the middle of the spine. Only
+  // the clock gate enables and the gating of pose_ready, pix_valid and axi_rready use the
+  // unregistered reset, so each root clock gate is enabled a cycle ahead of its unit's reset
+  // and its wake holds it for four cycles after the release.
   always_ff @(posedge clk) begin
-    part_rst_stage_n <= core_rst_n;
-    part_rst_n <= part_rst_stage_n;
+    spine_rst_n <= core_rst_n;
+    part_rst_n <= spine_rst_n;
   end
 
   // Root clock gates, enabled in reset, by the scheduler and the release pulses, and for a few
@@ -401,15 +410,15 @@ module slc_top (
     .rst_n         (core_rst_n),
     .cold_rst_n    (cold_rst_n),
     .scan_en       (scan_en),
-    .base          (base),
-    .stride        (stride),
-    .width         (width),
-    .height        (height),
-    .layer1_enable (layer1_enable),
-    .frame_hold    (frame_hold),
-    .frame_start   (frame_start),
-    .grid_clear    (latch),
-    .slice_first   (slice_first),
+    .frame_base          (base),
+    .frame_stride        (stride),
+    .frame_width         (width),
+    .frame_height        (height),
+    .slice_layer1_enable (layer1_enable),
+    .slice_frame_hold    (frame_hold),
+    .slice_frame_start   (frame_start),
+    .slice_latch         (latch),
+    .slice_is_first      (slice_first),
     .grid_valid    (grid_valid),
     .grid_layer    (grid_layer),
     .grid_row      (grid_row),
@@ -463,9 +472,18 @@ module slc_top (
     .busy       (pixel_busy)
   );
 
+  // A lane pixel is captured on the gated clock, so its gate must already be enabled. The walk
+  // state opens it at slice_go, and pixels come only while a slice is walked.
+  for (genvar p = 0; p < 8; p++) begin : g_lane_check
+    always_ff @(posedge clk) begin
+      if (core_rst_n && lane_valid[p])
+        assert (pixel_start || pixel_hold);
+    end
+  end
+
   // Spine: slice pulses
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!spine_rst_n) begin
       spine_frame_start <= 1'b0;
       spine_slice_go <= 1'b0;
     end else begin
@@ -474,9 +492,20 @@ module slc_top (
     end
   end
 
+  // Spine: partition settings, which change only at a latch, long before they are used
+  always_ff @(posedge clk) begin
+    spine_slice_half <= slice_index[0];
+    spine_layer1_enable <= layer1_enable;
+    spine_aniso_enable <= aniso_enable;
+    for (int l = 0; l < 2; l++) begin
+      spine_width[l] <= width[l];
+      spine_height[l] <= height[l];
+    end
+  end
+
   // Spine: grid bus
   always_ff @(posedge math_clk) begin
-    if (!core_rst_n)
+    if (!spine_rst_n)
       spine_grid_valid <= 1'b0;
     else
       spine_grid_valid <= grid_valid;
@@ -493,7 +522,7 @@ module slc_top (
 
   // Spine: fill bus
   always_ff @(posedge prefetch_clk) begin
-    if (!core_rst_n)
+    if (!spine_rst_n)
       spine_fill_valid <= 1'b0;
     else
       spine_fill_valid <= fill_valid;
@@ -510,7 +539,7 @@ module slc_top (
 
   // Releases and clamp pulses from the partitions
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!spine_rst_n) begin
       rel_valid <= 8'd0;
       rel_layer <= 8'd0;
       clamp_window <= 8'd0;
@@ -532,7 +561,7 @@ module slc_top (
 
     slc_wake #(.HOLD(8)) u_wake (
       .clk      (clk),
-      .rst_n    (core_rst_n),
+      .rst_n    (spine_rst_n),
       .activity (traffic || strip_pending[p] || part_busy[p]),
       .wake     (wake[p])
     );
@@ -548,15 +577,15 @@ module slc_top (
     .scan_out      (scan_out[3:0]),
     .wake          (wake[0]),
     .strip_id      (3'd0),
-    .cfg_layer1_en (layer1_enable),
-    .cfg_aniso_en  (aniso_enable),
-    .cfg_width0    (width[0]),
-    .cfg_height0   (height[0]),
-    .cfg_width1    (width[1]),
-    .cfg_height1   (height[1]),
+    .cfg_layer1_en (spine_layer1_enable),
+    .cfg_aniso_en  (spine_aniso_enable),
+    .cfg_width0    (spine_width[0]),
+    .cfg_height0   (spine_height[0]),
+    .cfg_width1    (spine_width[1]),
+    .cfg_height1   (spine_height[1]),
     .frame_start   (spine_frame_start),
     .slice_go      (spine_slice_go),
-    .slice_half    (slice_index[0]),
+    .slice_half    (spine_slice_half),
     .grid_valid    (spine_grid_valid),
     .grid_layer    (spine_grid_layer),
     .grid_row      (spine_grid_row),
@@ -590,15 +619,15 @@ module slc_top (
     .scan_out      (scan_out[7:4]),
     .wake          (wake[1]),
     .strip_id      (3'd1),
-    .cfg_layer1_en (layer1_enable),
-    .cfg_aniso_en  (aniso_enable),
-    .cfg_width0    (width[0]),
-    .cfg_height0   (height[0]),
-    .cfg_width1    (width[1]),
-    .cfg_height1   (height[1]),
+    .cfg_layer1_en (spine_layer1_enable),
+    .cfg_aniso_en  (spine_aniso_enable),
+    .cfg_width0    (spine_width[0]),
+    .cfg_height0   (spine_height[0]),
+    .cfg_width1    (spine_width[1]),
+    .cfg_height1   (spine_height[1]),
     .frame_start   (spine_frame_start),
     .slice_go      (spine_slice_go),
-    .slice_half    (slice_index[0]),
+    .slice_half    (spine_slice_half),
     .grid_valid    (spine_grid_valid),
     .grid_layer    (spine_grid_layer),
     .grid_row      (spine_grid_row),
@@ -632,15 +661,15 @@ module slc_top (
     .scan_out      (scan_out[11:8]),
     .wake          (wake[2]),
     .strip_id      (3'd2),
-    .cfg_layer1_en (layer1_enable),
-    .cfg_aniso_en  (aniso_enable),
-    .cfg_width0    (width[0]),
-    .cfg_height0   (height[0]),
-    .cfg_width1    (width[1]),
-    .cfg_height1   (height[1]),
+    .cfg_layer1_en (spine_layer1_enable),
+    .cfg_aniso_en  (spine_aniso_enable),
+    .cfg_width0    (spine_width[0]),
+    .cfg_height0   (spine_height[0]),
+    .cfg_width1    (spine_width[1]),
+    .cfg_height1   (spine_height[1]),
     .frame_start   (spine_frame_start),
     .slice_go      (spine_slice_go),
-    .slice_half    (slice_index[0]),
+    .slice_half    (spine_slice_half),
     .grid_valid    (spine_grid_valid),
     .grid_layer    (spine_grid_layer),
     .grid_row      (spine_grid_row),
@@ -674,15 +703,15 @@ module slc_top (
     .scan_out      (scan_out[15:12]),
     .wake          (wake[3]),
     .strip_id      (3'd3),
-    .cfg_layer1_en (layer1_enable),
-    .cfg_aniso_en  (aniso_enable),
-    .cfg_width0    (width[0]),
-    .cfg_height0   (height[0]),
-    .cfg_width1    (width[1]),
-    .cfg_height1   (height[1]),
+    .cfg_layer1_en (spine_layer1_enable),
+    .cfg_aniso_en  (spine_aniso_enable),
+    .cfg_width0    (spine_width[0]),
+    .cfg_height0   (spine_height[0]),
+    .cfg_width1    (spine_width[1]),
+    .cfg_height1   (spine_height[1]),
     .frame_start   (spine_frame_start),
     .slice_go      (spine_slice_go),
-    .slice_half    (slice_index[0]),
+    .slice_half    (spine_slice_half),
     .grid_valid    (spine_grid_valid),
     .grid_layer    (spine_grid_layer),
     .grid_row      (spine_grid_row),
@@ -716,15 +745,15 @@ module slc_top (
     .scan_out      (scan_out[19:16]),
     .wake          (wake[4]),
     .strip_id      (3'd4),
-    .cfg_layer1_en (layer1_enable),
-    .cfg_aniso_en  (aniso_enable),
-    .cfg_width0    (width[0]),
-    .cfg_height0   (height[0]),
-    .cfg_width1    (width[1]),
-    .cfg_height1   (height[1]),
+    .cfg_layer1_en (spine_layer1_enable),
+    .cfg_aniso_en  (spine_aniso_enable),
+    .cfg_width0    (spine_width[0]),
+    .cfg_height0   (spine_height[0]),
+    .cfg_width1    (spine_width[1]),
+    .cfg_height1   (spine_height[1]),
     .frame_start   (spine_frame_start),
     .slice_go      (spine_slice_go),
-    .slice_half    (slice_index[0]),
+    .slice_half    (spine_slice_half),
     .grid_valid    (spine_grid_valid),
     .grid_layer    (spine_grid_layer),
     .grid_row      (spine_grid_row),
@@ -758,15 +787,15 @@ module slc_top (
     .scan_out      (scan_out[23:20]),
     .wake          (wake[5]),
     .strip_id      (3'd5),
-    .cfg_layer1_en (layer1_enable),
-    .cfg_aniso_en  (aniso_enable),
-    .cfg_width0    (width[0]),
-    .cfg_height0   (height[0]),
-    .cfg_width1    (width[1]),
-    .cfg_height1   (height[1]),
+    .cfg_layer1_en (spine_layer1_enable),
+    .cfg_aniso_en  (spine_aniso_enable),
+    .cfg_width0    (spine_width[0]),
+    .cfg_height0   (spine_height[0]),
+    .cfg_width1    (spine_width[1]),
+    .cfg_height1   (spine_height[1]),
     .frame_start   (spine_frame_start),
     .slice_go      (spine_slice_go),
-    .slice_half    (slice_index[0]),
+    .slice_half    (spine_slice_half),
     .grid_valid    (spine_grid_valid),
     .grid_layer    (spine_grid_layer),
     .grid_row      (spine_grid_row),
@@ -800,15 +829,15 @@ module slc_top (
     .scan_out      (scan_out[27:24]),
     .wake          (wake[6]),
     .strip_id      (3'd6),
-    .cfg_layer1_en (layer1_enable),
-    .cfg_aniso_en  (aniso_enable),
-    .cfg_width0    (width[0]),
-    .cfg_height0   (height[0]),
-    .cfg_width1    (width[1]),
-    .cfg_height1   (height[1]),
+    .cfg_layer1_en (spine_layer1_enable),
+    .cfg_aniso_en  (spine_aniso_enable),
+    .cfg_width0    (spine_width[0]),
+    .cfg_height0   (spine_height[0]),
+    .cfg_width1    (spine_width[1]),
+    .cfg_height1   (spine_height[1]),
     .frame_start   (spine_frame_start),
     .slice_go      (spine_slice_go),
-    .slice_half    (slice_index[0]),
+    .slice_half    (spine_slice_half),
     .grid_valid    (spine_grid_valid),
     .grid_layer    (spine_grid_layer),
     .grid_row      (spine_grid_row),
@@ -842,15 +871,15 @@ module slc_top (
     .scan_out      (scan_out[31:28]),
     .wake          (wake[7]),
     .strip_id      (3'd7),
-    .cfg_layer1_en (layer1_enable),
-    .cfg_aniso_en  (aniso_enable),
-    .cfg_width0    (width[0]),
-    .cfg_height0   (height[0]),
-    .cfg_width1    (width[1]),
-    .cfg_height1   (height[1]),
+    .cfg_layer1_en (spine_layer1_enable),
+    .cfg_aniso_en  (spine_aniso_enable),
+    .cfg_width0    (spine_width[0]),
+    .cfg_height0   (spine_height[0]),
+    .cfg_width1    (spine_width[1]),
+    .cfg_height1   (spine_height[1]),
     .frame_start   (spine_frame_start),
     .slice_go      (spine_slice_go),
-    .slice_half    (slice_index[0]),
+    .slice_half    (spine_slice_half),
     .grid_valid    (spine_grid_valid),
     .grid_layer    (spine_grid_layer),
     .grid_row      (spine_grid_row),

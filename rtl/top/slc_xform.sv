@@ -3,7 +3,8 @@
 // turn, we rebuild the layer's H = T x R entry by entry and multiply every finished entry by the
 // row's display ray, which sums the X, Y and W of the row's first point. H is rebuilt for each
 // row, so only its first column, the step along a row, is kept. The multiplier is a 20 x 20
-// radix-4 Booth array in carry-save form, and its two words are added in the next stage. A
+// radix-4 Booth array in carry-save form, and its two words are added in the next stage,
+// which also shifts a high pass and decodes the accumulator the product goes to. A
 // transform entry or a warp entry is wider than 20 bits, so each product of the row program
 // takes two passes: the entry's bits 17:0, then its bits 37:18, added 18 bits up.
 module slc_xform (
@@ -104,6 +105,13 @@ module slc_xform (
     return compress(level4[0], level4[1], level3[3]);
   endfunction
 
+  // Core reset registered again next to the unit
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Sequencer
   logic       active;
   logic       rotation_phase;
@@ -121,7 +129,7 @@ module slc_xform (
   assign entry_done = rotation_phase ? position[0] : ((position == 2'd3) && pass);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       active <= 1'b0;
       rotation_phase <= 1'b0;
       entry_row <= '0;
@@ -340,7 +348,7 @@ module slc_xform (
   logic               operand_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       operand_valid <= 1'b0;
     end else begin
       operand_valid <= issue_product || issue_forward;
@@ -377,7 +385,7 @@ module slc_xform (
   logic        partial_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       partial_valid <= 1'b0;
     end else begin
       partial_valid <= operand_valid;
@@ -397,34 +405,47 @@ module slc_xform (
     partial_last <= operand_last;
   end
 
-  // Product stage
-  logic signed [39:0] product;
+  // Product stage. The accumulate stage adds to its own result in the next cycle, so the
+  // product arrives here already shifted and with its base and target decoded, which leaves
+  // only a one-hot select and the 52-bit add in that loop.
+  logic signed [39:0] partial_total;
+  logic signed [51:0] product;
   logic               product_valid;
-  logic               product_high;
   logic               product_finish;
-  logic [1:0]         product_target;
-  logic               product_first;
-  logic               product_bias;
+  logic               product_from_bias;
+  logic               product_from_entry;
+  logic [2:0]         product_from_row;
+  logic               product_to_entry;
+  logic [2:0]         product_to_row;
   logic               product_rotation;
   logic [1:0]         product_row;
   logic [1:0]         product_column;
   logic               product_last;
 
+  assign partial_total = partial_sum + partial_carry;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       product_valid <= 1'b0;
+      product_to_entry <= 1'b0;
+      product_to_row <= '0;
     end else begin
       product_valid <= partial_valid;
+      product_to_entry <= partial_valid && (partial_target == TargetEntry);
+      for (int i = 0; i < 3; i++) begin
+        product_to_row[i] <= partial_valid && (partial_target == 2'(i + 1));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    product <= partial_sum + partial_carry;
-    product_high <= partial_high;
+    product <= partial_high ? (52'(partial_total) <<< 18) : 52'(partial_total);
     product_finish <= partial_finish;
-    product_target <= partial_target;
-    product_first <= partial_first;
-    product_bias <= partial_bias;
+    product_from_bias <= partial_first && partial_bias;
+    product_from_entry <= !partial_first && (partial_target == TargetEntry);
+    for (int i = 0; i < 3; i++) begin
+      product_from_row[i] <= !partial_first && (partial_target == 2'(i + 1));
+    end
     product_rotation <= partial_rotation;
     product_row <= partial_row;
     product_column <= partial_column;
@@ -434,26 +455,19 @@ module slc_xform (
   // Accumulate stage
   logic signed [51:0] row_start [3];
   logic signed [51:0] base;
-  logic signed [51:0] addend;
   logic signed [51:0] sum;
 
   always_comb begin
-    if (product_first && product_bias) begin
-      base = DiagonalBias;
-    end else if (product_first) begin
-      base = '0;
-    end else if (product_target == TargetEntry) begin
-      base = entry_sum;
-    end else begin
-      base = row_start[product_target - 2'd1];
+    base = ({52{product_from_bias}} & DiagonalBias) | ({52{product_from_entry}} & entry_sum);
+    for (int i = 0; i < 3; i++) begin
+      base = base | ({52{product_from_row[i]}} & row_start[i]);
     end
   end
 
-  assign addend = product_high ? (52'(product) <<< 18) : 52'(product);
-  assign sum = base + addend;
+  assign sum = base + product;
 
   always_ff @(posedge clk) begin
-    if (product_valid && (product_target == TargetEntry)) begin
+    if (product_to_entry) begin
       entry_sum <= sum;
     end
   end
@@ -467,7 +481,7 @@ module slc_xform (
 
   for (genvar i = 0; i < 3; i++) begin : g_row_start
     always_ff @(posedge clk) begin
-      if (product_valid && (product_target == 2'(i + 1))) begin
+      if (product_to_row[i]) begin
         row_start[i] <= sum;
       end
     end
@@ -502,7 +516,7 @@ module slc_xform (
 
   // Handshake with the grid and busy flag
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       row_ready <= 1'b0;
     end else if (xform_start || row_taken) begin
       row_ready <= 1'b0;
@@ -512,7 +526,7 @@ module slc_xform (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       math_busy <= 1'b0;
     end else if (xform_start) begin
       math_busy <= 1'b1;

@@ -364,16 +364,11 @@ module part_fetch (
   logic [7:0]      macro_write;
   logic [7:0][7:0] macro_address;
 
+  // A beat never meets a quad here, so the quad register's own valid selects the address and
+  // the ring's fill register reaches only the enables: its fanout spans every bank.
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
-      if (fill_write) begin
-        macro_enable[phase] = !fill_write_slot[0];
-        macro_enable[4 + phase] = fill_write_slot[0];
-        macro_write[phase] = 1'b1;
-        macro_write[4 + phase] = 1'b1;
-        macro_address[phase] = {fill_write_slot[3], fill_write_slot[2:1], fill_write_beat};
-        macro_address[4 + phase] = {fill_write_slot[3], fill_write_slot[2:1], fill_write_beat};
-      end else begin
+      if (quad_valid) begin
         macro_enable[phase] = quad_read && (phase_a == 2'(phase) || (quad_x[0] && phase_b == 2'(phase)));
         macro_enable[4 + phase] = macro_enable[phase];
         macro_write[phase] = 1'b0;
@@ -385,6 +380,13 @@ module part_fetch (
           macro_address[phase] = {quad_layer, quad_even_slot, even_word_b};
           macro_address[4 + phase] = {quad_layer, quad_odd_slot, odd_word_b};
         end
+      end else begin
+        macro_enable[phase] = fill_write && !fill_write_slot[0];
+        macro_enable[4 + phase] = fill_write && fill_write_slot[0];
+        macro_write[phase] = 1'b1;
+        macro_write[4 + phase] = 1'b1;
+        macro_address[phase] = {fill_write_slot[3], fill_write_slot[2:1], fill_write_beat};
+        macro_address[4 + phase] = {fill_write_slot[3], fill_write_slot[2:1], fill_write_beat};
       end
     end
   end

@@ -76,6 +76,7 @@ part-report: part-place
 $(PD_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/3_place.odb
 	$(call pd_run,slc_part,,write_views,_slow) VIEW_CORNER=slow VIEWS=$(PD_VIEWS)
 	$(call pd_run,slc_part,,write_views,_fast) VIEW_CORNER=fast VIEWS=$(PD_VIEWS)
+	$(call pd_run,slc_part,,write_views,_typical) VIEW_CORNER=typical VIEWS=$(PD_VIEWS)
 
 part-views: part-place $(PD_VIEWS)/slc_part.lef
 

@@ -69,3 +69,39 @@ pixel read pointer to ``pix_data``                       2          -58
 These need RTL changes: the reset registered again in each unit, the pixel unit's wake taken
 from registered lane valids, local copies of the latch and configuration in the prefetcher,
 and one more pipeline stage in the grid's product and the transform's sum.
+
+Second round
+------------
+
+The RTL then took the narrower grid products, clock-gated register groups, the 32-pixel lanes
+and registered spine paths (commits up to ``022d704``). Top and partition were placed again.
+
+=======================================  ================  ===============  =====================
+run                                      worst slack       TNS              worst path
+=======================================  ================  ===============  =====================
+partition, lanes of 32                   -123.9 ps         -1,374.9 ps      ``u_ring/fill_write``
+                                                                            to
+                                                                            ``u_fetch/bank_address``
+partition, address selected by the quad  -71.8 ps          -3,464.9 ps      ``u_filter/row_weight_y``
+register's valid                                                            to
+                                                                            ``u_filter/vertical_low``
+top, registered spine paths              -83.6 ps          -2,031.9 ps      ``u_part4/lane_valid``
+                                                                            to ``u_pixout``
+=======================================  ================  ===============  =====================
+
+In the partition the ring's second fill register selected the address of every bank, through
+about six gates and five buffers across the SRAM block (999 ps of arrival). A beat never meets
+a quad at the bank stage, so the quad register's valid now selects the address and the fill
+register reaches only the enables. The worst paths then moved into the filter's vertical
+weight products, which the first placement had at -11.6 ps.
+
+In the top every group of the first round is now inside the aim except the pixel lanes. The
+next worst path, ``u_grid/u_recip/stage_exponent`` to ``u_grid/scaled_y``, is at -41.6 ps. The
+lanes from the western partitions cross the whole spine to the pixel unit at its east end in
+one cycle.
+
+The top's own logic synthesizes to 40,216 cells, 37,508 of them logic cells by signoff's
+size check (at most 48,000). The partition synthesizes to 48,944 cells, 45,824 logic cells
+(at most 78,000). The global placer's routing estimate in the partition flags 23.9% of its
+tiles, while global route itself had no overflow in the first round; the routed congestion of
+this round is not yet measured.

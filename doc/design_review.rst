@@ -22,8 +22,8 @@ run that covers it.
      - high
      - Every root clock gate is also enabled while its domain's synchronized reset is
        asserted. The core reset is stretched to 16 cycles to pass the spine registers.
-     - Four-state Icarus run after reset (``scripts/xcheck``); bench run ``reset_gated``;
-       gate-level runs from random and all-ones starts (signoff ``gatesim``).
+     - Bench run ``reset_gated`` (passes). Still to come: the project's four-state Icarus run
+       after reset, and gate-level runs from random and all-ones starts (signoff ``gatesim``).
    * - 2
      - Clocking the SRAMs 50 ps after the bank request registers leaves their 50 ps input
        hold uncovered at FF, about 1,500 to 3,000 hold buffers per partition.
@@ -31,7 +31,8 @@ run that covers it.
      - The SRAMs are clocked about 50 ps before the bank request registers. The request stage
        has over 600 ps of setup slack and the read stage gains 50 ps.
      - Partition timing at FF after the clock tree, before hold repair: hold slack at the SRAM
-       inputs and the count of hold buffers on SRAM input nets, in a run record.
+       inputs and the count of hold buffers on SRAM input nets, in a run record. Not yet run:
+       no clock tree is built.
    * - 3
      - A window origin fixed for the frame leaves 15 texels of slack, and a 0.5 degree roll
        drifts the source columns by 16.8 texels over the frame.
@@ -39,7 +40,8 @@ run that covers it.
      - The origin is taken per strip and layer from the newest grid when a row is fetched and
        stored with its slot. The fetch subtracts the row's own origin.
      - Model over a full frame at 0.5 degree roll and at 60 degree/s yaw with zero window
-       clamps (``tests/model``); bench runs check the stream against the model.
+       clamps (``tests/model``, passes, run record ``window-guard``); bench runs check the
+       stream against the model.
    * - 4
      - At 1.5 degrees of roll an output row touches 8 to 9 source rows, so no slot is free for
        the next fetch and a slice takes about 8,600 cycles.
@@ -75,8 +77,9 @@ run that covers it.
      - Square partitions in a 2:1 outline leave an 18 um spine for about 490 long nets.
      - medium
      - Partitions are wider than tall (about 150 x 122 um), leaving a spine of 60 to 70 um.
-     - Top-level global route with the partition abstracts: overflow and congestion at the
-       spine centre, in a run record.
+     - Top-level global route with the partition abstracts: no overflow on any layer after the
+       first placement (run record ``placement``). A congestion map of the spine centre is not
+       yet made.
    * - 9
      - The locked cell ceilings are twice the estimates, so a partition of 70,000 cells would
        pass the size check.

@@ -3,10 +3,11 @@
 // Both bilinear steps are lerps, a * (256 - w) + b * w = 256 * a + (b - a) * w, computed per
 // channel from texel differences: the horizontal lerp of the even row and of the difference of
 // the rows, then the vertical lerp with rounding. A 9-bit weight multiply with its carry chain
-// does not fit one cycle at SS, so each multiply forms two partial products, by the low five and
-// the high four weight bits, and the next stage adds them. Taps of one sample are summed from
-// the first to the last and scaled by 1/N in the stage after the last tap. There is no
-// backpressure: one tap enters per cycle at most.
+// does not fit one cycle at SS, so it is split into partial products that the next stage adds.
+// The horizontal multiply takes the low five and the high four weight bits; the wider vertical
+// one takes three bits at a time and adds its products in a stage of their own, ahead of the
+// rounding add. Taps of one sample are summed from the first to the last and scaled by 1/N in
+// the stage after the last tap. There is no backpressure: one tap enters per cycle at most.
 module part_filter (
   input  logic        clk,
   input  logic        rst_n,
@@ -79,8 +80,19 @@ module part_filter (
   logic [2:0]         vertical_count;
   logic               vertical_transparent;
   logic [15:0]        vertical_even [4];
-  logic signed [21:0] vertical_low [4];
-  logic signed [20:0] vertical_high [4];
+  logic signed [19:0] vertical_low [4];
+  logic signed [19:0] vertical_middle [4];
+  logic signed [19:0] vertical_high [4];
+
+  // Vertical sum stage
+  logic               weighted_valid;
+  logic               weighted_layer;
+  logic               weighted_first;
+  logic               weighted_last;
+  logic [2:0]         weighted_count;
+  logic               weighted_transparent;
+  logic [15:0]        weighted_even [4];
+  logic signed [25:0] weighted_rise [4];
 
   // Tap stage
   logic        tap_valid;
@@ -104,6 +116,7 @@ module part_filter (
       product_valid <= 1'b0;
       row_valid <= 1'b0;
       vertical_valid <= 1'b0;
+      weighted_valid <= 1'b0;
       tap_valid <= 1'b0;
       sum_valid <= 1'b0;
       smp_valid <= 1'b0;
@@ -112,7 +125,8 @@ module part_filter (
       product_valid <= delta_valid;
       row_valid <= product_valid;
       vertical_valid <= row_valid;
-      tap_valid <= vertical_valid;
+      weighted_valid <= vertical_valid;
+      tap_valid <= weighted_valid;
       sum_valid <= tap_valid && tap_last;
       smp_valid <= sum_valid;
     end
@@ -147,10 +161,16 @@ module part_filter (
     vertical_count <= row_count;
     vertical_transparent <= row_transparent;
 
-    tap_layer <= vertical_layer;
-    tap_first <= vertical_first;
-    tap_last <= vertical_last;
-    tap_count <= vertical_count;
+    weighted_layer <= vertical_layer;
+    weighted_first <= vertical_first;
+    weighted_last <= vertical_last;
+    weighted_count <= vertical_count;
+    weighted_transparent <= vertical_transparent;
+
+    tap_layer <= weighted_layer;
+    tap_first <= weighted_first;
+    tap_last <= weighted_last;
+    tap_count <= weighted_count;
 
     sum_layer <= tap_layer;
     sum_count <= tap_count;
@@ -165,6 +185,7 @@ module part_filter (
     logic [7:0]         odd_b;
     logic [15:0]        row_even_next;
     logic signed [16:0] row_rise_next;
+    logic signed [25:0] weighted_rise_next;
     logic signed [26:0] vertical;
     logic [9:0]         sum_base;
     logic [9:0]         sum_channel;
@@ -208,15 +229,24 @@ module part_filter (
 
     always_ff @(posedge clk) begin
       vertical_even[channel] <= row_even[channel];
-      vertical_low[channel] <= row_rise[channel] * $signed({1'b0, row_weight_y[4:0]});
-      vertical_high[channel] <= row_rise[channel] * $signed({1'b0, row_weight_y[8:5]});
+      vertical_low[channel] <= row_rise[channel] * $signed({1'b0, row_weight_y[2:0]});
+      vertical_middle[channel] <= row_rise[channel] * $signed({1'b0, row_weight_y[5:3]});
+      vertical_high[channel] <= row_rise[channel] * $signed({1'b0, row_weight_y[8:6]});
+    end
+
+    // (row odd - row even) * wy
+    assign weighted_rise_next = 26'(vertical_low[channel]) + 26'($signed({vertical_middle[channel], 3'd0})) + 26'($signed({vertical_high[channel], 6'd0}));
+
+    always_ff @(posedge clk) begin
+      weighted_even[channel] <= vertical_even[channel];
+      weighted_rise[channel] <= weighted_rise_next;
     end
 
     // 256 * row even + (row odd - row even) * wy + 32768, from 0 to 255 * 65536 + 32768
-    assign vertical = $signed({3'b000, vertical_even[channel], 8'd0}) + 27'(vertical_low[channel]) + 27'($signed({vertical_high[channel], 5'd0})) + 27'sd32768;
+    assign vertical = $signed({3'b000, weighted_even[channel], 8'd0}) + 27'(weighted_rise[channel]) + 27'sd32768;
 
     always_ff @(posedge clk) begin
-      if (vertical_transparent)
+      if (weighted_transparent)
         tap[channel] <= 8'd0;
       else
         tap[channel] <= 8'(vertical >>> 16);
@@ -256,6 +286,6 @@ module part_filter (
     end
   end
 
-  assign filter_busy = delta_valid || product_valid || row_valid || vertical_valid || tap_valid || sum_valid || smp_valid;
+  assign filter_busy = delta_valid || product_valid || row_valid || vertical_valid || weighted_valid || tap_valid || sum_valid || smp_valid;
 
 endmodule

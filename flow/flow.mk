@@ -122,6 +122,7 @@ PD_CI_VIEWS := $(PD_BUILD)/flow/views-ci
 .PHONY: ci-top-synth
 ci-top-synth: ci-place
 	$(call pd_run,slc_part,ci,write_views,_slow) VIEW_CORNER=slow VIEWS=$(PD_CI_VIEWS) VIEW_DB=3_3_place_gp.odb
+	$(call pd_run,slc_part,ci,write_views,_fast) VIEW_CORNER=fast VIEWS=$(PD_CI_VIEWS) VIEW_DB=3_3_place_gp.odb
 	$(call pd_orfs,slc_top,ci) PARTITION_VIEWS=$(PD_CI_VIEWS) synth
 
 .DEFAULT_GOAL := $(pd_default_goal)

@@ -143,14 +143,15 @@ rel_valid        out  1      one row of ``rel_layer`` released
 rel_layer        out  1
 lane_valid       out  1      pixel stream lane
 lane_data        out  32
-lane_ready       in   1      registered in the pixel unit
+lane_ready       in   1      registered on the spine
 busy             out  1      walker running or pixels in flight
 clamp_window     out  1      pulse: one window clamp
 clamp_row        out  1      pulse: one row clamp
 ===============  ===  =====  ============================================================
 
 Since ``lane_ready`` comes from a register, the partition may send up to two pixels after
-``lane_ready`` falls. The pixel unit holds two pixels per lane for that.
+``lane_ready`` falls at its pin. The lanes pass a spine register in each direction, which
+adds two more, so the pixel unit holds four pixels per lane for that.
 
 Requests that meet
 ------------------

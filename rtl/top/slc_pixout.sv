@@ -1,11 +1,12 @@
 // Pixel unit
 //
-// Each partition lane feeds a three-pixel buffer: a head register, which drives the lane of
-// the output beat, and two entries behind it. The beat is valid while every head holds a
+// Each partition lane feeds a five-pixel buffer: a head register, which drives the lane of
+// the output beat, and four entries behind it. The beat is valid while every head holds a
 // pixel, and an accepted beat refills each head from its entries or straight from the lane.
-// lane_ready is a register and a partition may send two more pixels after it falls, so
-// lane_ready stays high only while the buffer has room for every pixel that may still come.
-// Every head and entry loads through its own clock gate.
+// lane_ready passes a spine register and the partition's input register, and a pixel passes
+// the partition's port register and a spine register, so up to four pixels may still come
+// after lane_ready falls. lane_ready stays high only while the buffer has room for every pixel
+// that may still come. Every head and entry loads through its own clock gate.
 module slc_pixout (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,17 +26,20 @@ module slc_pixout (
   output logic         busy
 );
 
-  localparam int DEPTH = 3;
+  // FLIGHT is the number of pixels that may arrive after lane_ready falls
+  localparam int FLIGHT = 4;
+  localparam int DEPTH = FLIGHT + 1;
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int POINTER_WIDTH = $clog2(DEPTH - 1);
 
-  logic        local_rst_n;
-  logic        live;
-  logic [1:0]  count [8];
-  logic [1:0]  count_next [8];
-  logic        ready_previous [8];
-  logic [7:0]  lane_filled;
-  logic        pop;
-  logic [7:0]  column;
-  logic [2:0]  row;
+  logic                   local_rst_n;
+  logic                   live;
+  logic [COUNT_WIDTH-1:0] count [8];
+  logic [COUNT_WIDTH-1:0] count_next [8];
+  logic [7:0]             lane_filled;
+  logic                   pop;
+  logic [7:0]             column;
+  logic [2:0]             row;
 
   // Core reset registered again next to the unit. pix_valid is gated by a register on the
   // unregistered reset, so it falls at the first edge of a reset.
@@ -54,42 +58,47 @@ module slc_pixout (
   assign pop = pix_valid && pix_ready;
 
   for (genvar p = 0; p < 8; p++) begin : g_lane
-    logic [2:0]  committed;
-    logic        write_pointer;
-    logic        read_pointer;
-    logic        head_load;
-    logic        head_from_entry;
-    logic        entry_write;
-    logic        head_clk;
-    logic [31:0] head;
-    logic [31:0] entry [DEPTH - 1];
+    logic [COUNT_WIDTH:0]     committed;
+    logic [FLIGHT-2:0]        ready_history;
+    logic [POINTER_WIDTH-1:0] write_pointer;
+    logic [POINTER_WIDTH-1:0] read_pointer;
+    logic                     head_load;
+    logic                     head_from_entry;
+    logic                     entry_write;
+    logic                     head_clk;
+    logic [31:0]              head;
+    logic [31:0]              entry [DEPTH - 1];
 
-    assign lane_filled[p] = count[p] != 2'd0;
-    assign count_next[p] = count[p] + {1'b0, lane_valid[p]} - {1'b0, pop};
+    assign lane_filled[p] = count[p] != '0;
+    assign count_next[p] = count[p] + COUNT_WIDTH'(lane_valid[p]) - COUNT_WIDTH'(pop);
 
-    // Room for the stored pixels, the two that may be on their way and one more
-    assign committed = {1'b0, count_next[p]} + {2'd0, lane_ready[p]} + {2'd0, ready_previous[p]};
+    // Room for the stored pixels, the four that may be on their way and one more
+    always_comb begin
+      committed = (COUNT_WIDTH + 1)'(count_next[p]) + (COUNT_WIDTH + 1)'(lane_ready[p]);
+      for (int i = 0; i < FLIGHT - 1; i++)
+        committed = committed + (COUNT_WIDTH + 1)'(ready_history[i]);
+    end
 
     // The head takes the oldest entry after a pop, else a pixel arriving at an empty head
-    assign head_from_entry = count[p] >= 2'd2;
-    assign head_load = (count[p] == 2'd0 || pop) && (head_from_entry || lane_valid[p]);
-    assign entry_write = lane_valid[p] && !(count[p] == 2'd0 || (pop && count[p] == 2'd1));
+    assign head_from_entry = count[p] >= COUNT_WIDTH'(2);
+    assign head_load = (count[p] == '0 || pop) && (head_from_entry || lane_valid[p]);
+    assign entry_write = lane_valid[p] && !(count[p] == '0 || (pop && count[p] == COUNT_WIDTH'(1)));
 
     always_ff @(posedge clk) begin
       if (!local_rst_n) begin
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
-        count[p] <= 2'd0;
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count[p] <= '0;
         lane_ready[p] <= 1'b0;
-        ready_previous[p] <= 1'b0;
+        ready_history <= '0;
       end else begin
         if (entry_write)
-          write_pointer <= !write_pointer;
+          write_pointer <= write_pointer + 1'b1;
         if (head_load && head_from_entry)
-          read_pointer <= !read_pointer;
+          read_pointer <= read_pointer + 1'b1;
         count[p] <= count_next[p];
-        lane_ready[p] <= committed <= 3'(DEPTH - 1);
-        ready_previous[p] <= lane_ready[p];
+        lane_ready[p] <= committed <= (COUNT_WIDTH + 1)'(DEPTH - 1);
+        ready_history <= {ready_history[FLIGHT-3:0], lane_ready[p]};
       end
     end
 
@@ -110,7 +119,7 @@ module slc_pixout (
 
       slc_icg u_gate (
         .clk         (clk),
-        .enable      (entry_write && write_pointer == 1'(e)),
+        .enable      (entry_write && write_pointer == POINTER_WIDTH'(e)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -127,7 +136,7 @@ module slc_pixout (
     // lane_ready keeps the buffer from overflowing
     always_ff @(posedge clk) begin
       if (local_rst_n && lane_valid[p])
-        assert (count[p] != 2'(DEPTH) || pop);
+        assert (count[p] != COUNT_WIDTH'(DEPTH) || pop);
     end
   end
 

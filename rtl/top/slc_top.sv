@@ -3,7 +3,7 @@
 // The spine holds the register port, the scheduler, the pose input, the transform and grid
 // units, the prefetcher and the pixel unit, with eight strip partitions around it. Grid points
 // and fill beats leave their units from registers and pass one more register on the spine
-// before they reach the partitions. The transform and grid units, the prefetcher and the pixel
+// before they reach the partitions, and the pixel lanes pass one on their way back. The transform and grid units, the prefetcher and the pixel
 // unit each run on a root clock gate, and every partition gets a registered wake that covers
 // its traffic, its busy time and the core reset.
 module slc_top (
@@ -157,8 +157,6 @@ module slc_top (
   // Pixel unit
   logic         slice_end;
   logic         pixel_busy;
-  logic         lane_valid [8];
-  logic [31:0]  lane_data [8];
   logic         lane_ready [8];
 
   // Spine registers towards the partitions
@@ -183,6 +181,11 @@ module slc_top (
   logic [4:0]   spine_fill_beat;
   logic [7:0]   spine_fill_x0;
   logic [255:0] spine_fill_data;
+  logic         spine_lane_ready [8];
+
+  // Spine registers towards the pixel unit
+  logic         spine_lane_valid [8];
+  logic [31:0]  spine_lane_data [8];
 
   // Partition outputs
   logic [7:0]   part_rel_valid;
@@ -190,6 +193,8 @@ module slc_top (
   logic [7:0]   part_busy;
   logic [7:0]   part_clamp_window;
   logic [7:0]   part_clamp_row;
+  logic         part_lane_valid [8];
+  logic [31:0]  part_lane_data [8];
   logic [7:0]   rel_valid;
   logic [7:0]   rel_layer;
   logic [7:0]   clamp_window;
@@ -460,8 +465,8 @@ module slc_top (
     .clk        (pixel_clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .lane_valid (lane_valid),
-    .lane_data  (lane_data),
+    .lane_valid (spine_lane_valid),
+    .lane_data  (spine_lane_data),
     .lane_ready (lane_ready),
     .pix_valid  (pix_valid),
     .pix_ready  (pix_ready),
@@ -472,11 +477,30 @@ module slc_top (
     .busy       (pixel_busy)
   );
 
-  // A lane pixel is captured on the gated clock, so its gate must already be enabled. The walk
-  // state opens it at slice_go, and pixels come only while a slice is walked.
+  // Spine: pixel lanes, both ways. The pixel unit's buffer covers the two extra registers.
+  always_ff @(posedge pixel_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!spine_rst_n) begin
+        spine_lane_valid[p] <= 1'b0;
+        spine_lane_ready[p] <= 1'b0;
+      end else begin
+        spine_lane_valid[p] <= part_lane_valid[p];
+        spine_lane_ready[p] <= lane_ready[p];
+      end
+    end
+  end
+
+  always_ff @(posedge pixel_clk) begin
+    for (int p = 0; p < 8; p++)
+      spine_lane_data[p] <= part_lane_data[p];
+  end
+
+  // The lane spine registers and the pixel unit capture pixels on the gated clock, so its gate
+  // must already be enabled. The walk state opens it at slice_go and closes it only after the
+  // last beat of the slice, and pixels come only while a slice is walked.
   for (genvar p = 0; p < 8; p++) begin : g_lane_check
     always_ff @(posedge clk) begin
-      if (core_rst_n && lane_valid[p])
+      if (core_rst_n && (part_lane_valid[p] || spine_lane_valid[p]))
         assert (pixel_start || pixel_hold);
     end
   end
@@ -602,9 +626,9 @@ module slc_top (
     .fill_data     (spine_fill_data),
     .rel_valid     (part_rel_valid[0]),
     .rel_layer     (part_rel_layer[0]),
-    .lane_valid    (lane_valid[0]),
-    .lane_data     (lane_data[0]),
-    .lane_ready    (lane_ready[0]),
+    .lane_valid    (part_lane_valid[0]),
+    .lane_data     (part_lane_data[0]),
+    .lane_ready    (spine_lane_ready[0]),
     .busy          (part_busy[0]),
     .clamp_window  (part_clamp_window[0]),
     .clamp_row     (part_clamp_row[0])
@@ -644,9 +668,9 @@ module slc_top (
     .fill_data     (spine_fill_data),
     .rel_valid     (part_rel_valid[1]),
     .rel_layer     (part_rel_layer[1]),
-    .lane_valid    (lane_valid[1]),
-    .lane_data     (lane_data[1]),
-    .lane_ready    (lane_ready[1]),
+    .lane_valid    (part_lane_valid[1]),
+    .lane_data     (part_lane_data[1]),
+    .lane_ready    (spine_lane_ready[1]),
     .busy          (part_busy[1]),
     .clamp_window  (part_clamp_window[1]),
     .clamp_row     (part_clamp_row[1])
@@ -686,9 +710,9 @@ module slc_top (
     .fill_data     (spine_fill_data),
     .rel_valid     (part_rel_valid[2]),
     .rel_layer     (part_rel_layer[2]),
-    .lane_valid    (lane_valid[2]),
-    .lane_data     (lane_data[2]),
-    .lane_ready    (lane_ready[2]),
+    .lane_valid    (part_lane_valid[2]),
+    .lane_data     (part_lane_data[2]),
+    .lane_ready    (spine_lane_ready[2]),
     .busy          (part_busy[2]),
     .clamp_window  (part_clamp_window[2]),
     .clamp_row     (part_clamp_row[2])
@@ -728,9 +752,9 @@ module slc_top (
     .fill_data     (spine_fill_data),
     .rel_valid     (part_rel_valid[3]),
     .rel_layer     (part_rel_layer[3]),
-    .lane_valid    (lane_valid[3]),
-    .lane_data     (lane_data[3]),
-    .lane_ready    (lane_ready[3]),
+    .lane_valid    (part_lane_valid[3]),
+    .lane_data     (part_lane_data[3]),
+    .lane_ready    (spine_lane_ready[3]),
     .busy          (part_busy[3]),
     .clamp_window  (part_clamp_window[3]),
     .clamp_row     (part_clamp_row[3])
@@ -770,9 +794,9 @@ module slc_top (
     .fill_data     (spine_fill_data),
     .rel_valid     (part_rel_valid[4]),
     .rel_layer     (part_rel_layer[4]),
-    .lane_valid    (lane_valid[4]),
-    .lane_data     (lane_data[4]),
-    .lane_ready    (lane_ready[4]),
+    .lane_valid    (part_lane_valid[4]),
+    .lane_data     (part_lane_data[4]),
+    .lane_ready    (spine_lane_ready[4]),
     .busy          (part_busy[4]),
     .clamp_window  (part_clamp_window[4]),
     .clamp_row     (part_clamp_row[4])
@@ -812,9 +836,9 @@ module slc_top (
     .fill_data     (spine_fill_data),
     .rel_valid     (part_rel_valid[5]),
     .rel_layer     (part_rel_layer[5]),
-    .lane_valid    (lane_valid[5]),
-    .lane_data     (lane_data[5]),
-    .lane_ready    (lane_ready[5]),
+    .lane_valid    (part_lane_valid[5]),
+    .lane_data     (part_lane_data[5]),
+    .lane_ready    (spine_lane_ready[5]),
     .busy          (part_busy[5]),
     .clamp_window  (part_clamp_window[5]),
     .clamp_row     (part_clamp_row[5])
@@ -854,9 +878,9 @@ module slc_top (
     .fill_data     (spine_fill_data),
     .rel_valid     (part_rel_valid[6]),
     .rel_layer     (part_rel_layer[6]),
-    .lane_valid    (lane_valid[6]),
-    .lane_data     (lane_data[6]),
-    .lane_ready    (lane_ready[6]),
+    .lane_valid    (part_lane_valid[6]),
+    .lane_data     (part_lane_data[6]),
+    .lane_ready    (spine_lane_ready[6]),
     .busy          (part_busy[6]),
     .clamp_window  (part_clamp_window[6]),
     .clamp_row     (part_clamp_row[6])
@@ -896,9 +920,9 @@ module slc_top (
     .fill_data     (spine_fill_data),
     .rel_valid     (part_rel_valid[7]),
     .rel_layer     (part_rel_layer[7]),
-    .lane_valid    (lane_valid[7]),
-    .lane_data     (lane_data[7]),
-    .lane_ready    (lane_ready[7]),
+    .lane_valid    (part_lane_valid[7]),
+    .lane_data     (part_lane_data[7]),
+    .lane_ready    (spine_lane_ready[7]),
     .busy          (part_busy[7]),
     .clamp_window  (part_clamp_window[7]),
     .clamp_row     (part_clamp_row[7])

@@ -191,9 +191,11 @@ constraints (``flow/sdc/slc_part.func.sdc``) give the top 600 ps, two thirds of 
 the uncertainty. The partition keeps 943 - 28 - 600 = 315 ps for its pin buffers and setup, or
 for its clock to output and the wire to its pin. Buffered wire at SS costs about 0.6 ps per um
 (a BUFx12 every 200 um of M6 takes 76 ps with 36 fF, and the wire's 0.5 RC is 42 ps). The
-longest spine net, a lane from strip 0 to the pixel unit, is about 530 um long and takes
-143 + 0.6 x 530 = 460 ps of the top's 600. Hold is checked at each level with no delay outside,
-and across the boundary by flat timing.
+longest spine net, a lane from strip 0 to the pixel unit, is about 530 um long and would take
+143 + 0.6 x 530 = 460 ps of the top's 600. Placed, that lane missed by 84 ps (run record
+``placement``), so each lane now passes a spine register in both directions and no spine net is
+longer than about half the spine. Hold is checked at each level with no delay outside, and
+across the boundary by flat timing.
 
 Clock insertion and skew
 ------------------------

@@ -5,17 +5,19 @@ One line for each run that decided something. Placement runs are at SS with 5% O
 uncertainty, ideal clocks, scan flops swapped in. Hold, DRC and routed figures come with the
 clock tree and routing, which no run has reached yet.
 
-===  ============  =========  ========  ========  ====  ========  ===  ===========  ===========================
-run  level         stage      WNS (ps)  TNS (ps)  hold  overflow  DRC  cell area    record
-===  ============  =========  ========  ========  ====  ========  ===  ===========  ===========================
-1    ``slc_part``  synthesis  \-        \-        \-    \-        \-   \-           `first synthesis`_
-2    ``slc_part``  placement  -18.5     \-        \-    6,342     \-   12,716 um2   `placement`_, channels open
-3    ``slc_part``  placement  -11.6     -52.9     \-    0         \-   12,366 um2   `placement`_
-4    ``slc_top``   placement  -193.8    -211,632  \-    0         \-   189,547 um2  `placement`_
-5    ``slc_part``  placement  -123.9    -1,374.9  \-    \-        \-   12,729 um2   `placement`_, second round
-6    ``slc_part``  placement  -71.8     -3,464.9  \-    \-        \-   12,809 um2   `placement`_, second round
-7    ``slc_top``   placement  -83.6     -2,031.9  \-    \-        \-   193,416 um2  `placement`_, second round
-===  ============  =========  ========  ========  ====  ========  ===  ===========  ===========================
+===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
+run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell area    record
+===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
+1    ``slc_part``  synthesis  \-        \-         \-    \-        \-   \-           `first synthesis`_
+2    ``slc_part``  placement  -18.5     \-         \-    6,342     \-   12,716 um2   `placement`_, channels open
+3    ``slc_part``  placement  -11.6     -52.9      \-    0         \-   12,366 um2   `placement`_
+4    ``slc_top``   placement  -193.8    -211,632   \-    0         \-   189,547 um2  `placement`_
+5    ``slc_part``  placement  -123.9    -1,374.9   \-    \-        \-   12,729 um2   `placement`_, second round
+6    ``slc_part``  placement  -71.8     -3,464.9   \-    \-        \-   12,809 um2   `placement`_, second round
+7    ``slc_top``   placement  -83.6     -2,031.9   \-    \-        \-   193,416 um2  `placement`_, second round
+8    ``slc_part``  placement  -5.6      -8.8       \-    \-        \-   12,840 um2   `placement`_, third round
+9    ``slc_top``   placement  -133.1    -12,486.5  \-    \-        \-   193,907 um2  `placement`_, third round
+===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
 
 Overflow is global route's, after placement. The top's area counts the partitions.
 

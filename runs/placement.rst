@@ -105,3 +105,29 @@ size check (at most 48,000). The partition synthesizes to 48,944 cells, 45,824 l
 (at most 78,000). The global placer's routing estimate in the partition flags 23.9% of its
 tiles, while global route itself had no overflow in the first round; the routed congestion of
 this round is not yet measured.
+
+Third round
+-----------
+
+The filter's vertical weight product is now taken three bits at a time and summed in a stage of
+its own, and the pixel lanes pass a spine register in both directions (commits up to
+``c82848c``).
+
+=====================================  ===========  ============  ==================================
+run                                    worst slack  TNS           worst path
+=====================================  ===========  ============  ==================================
+partition, filter stage split          -5.6 ps      -8.8 ps       ``u_filter/delta_weight_x`` to
+                                                                  ``u_filter/product_rise_low``
+top, lanes through spine registers     -133.1 ps    -12,486.5 ps  ``u_pixout`` lane counts to the
+                                                                  ``pix_valid`` port
+=====================================  ===========  ============  ==================================
+
+The partition is now within 1% of the period. In the top every failing endpoint lies in the
+pixel unit. Its five-pixel lane buffers made the logic that forms ``pix_valid`` from the lane
+counts, and the logic from ``pix_ready`` to the lane pointers, readies and buffer clock gates,
+deep enough that the port budgets (380 ps outside the block) no longer fit: ``pix_valid``
+arrives at 668 ps against 535 ps, and ``pix_ready`` reaches the read pointers 130 ps late. The
+lanes themselves now meet timing. The fix is a registered output stage, so that ``pix_valid``
+leaves a flop and ``pix_ready`` reaches only that stage.
+
+The top synthesizes to 42,991 cells (2,867 buffers), the partition to 49,648 (3,176 buffers).

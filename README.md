@@ -20,7 +20,7 @@ through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS 5% OCV | no violation | partition -71.8 ps, top -83.6 ps (placed, `func` only) | [placement](runs/placement.rst), runs 6 and 7 |
+| setup, both modes, SS 5% OCV | no violation | partition -5.6 ps, top -133.1 ps (placed, `func` only) | [placement](runs/placement.rst), runs 8 and 9 |
 | hold, SS and FF | no violation | not measured (no clock tree yet) | |
 | SLVT share of cells | at most 25% | 0% (SLVT not offered to synthesis) | [placement](runs/placement.rst) |
 | core clock skew / insertion | 100 ps / 600 ps | not measured (no clock tree yet) | |
@@ -49,9 +49,9 @@ Closed:
 
 Open:
 
-- Placed timing misses the aim of -47 ps at both levels: the partition in the filter's vertical
-  weight products (-71.8 ps), the top on the pixel lanes that cross the spine in one cycle
-  (-83.6 ps) ([placement](runs/placement.rst)).
+- The top's placed timing misses the aim of -47 ps in its pixel unit, whose `pix_valid` and
+  `pix_ready` logic is too deep for the port budgets (-133.1 ps); every other path of the top
+  is inside the aim, and the partition places at -5.6 ps ([placement](runs/placement.rst)).
 - Both levels are well above their planned sizes (partition 1.8 times, top 2.3 times), though
   inside their ceilings ([first synthesis](runs/first-synthesis.rst)).
 - No scan stitching, clock tree, routing, GDS or full sign-off run yet. The partition outline is

@@ -1,8 +1,9 @@
 // Pixel unit
 //
-// Each partition lane feeds a five-pixel buffer: a head register, which drives the lane of
-// the output beat, and four entries behind it. The beat is valid while every head holds a
-// pixel, and an accepted beat refills each head from its entries or straight from the lane.
+// Each partition lane feeds a five-pixel buffer: a head register and four entries behind it.
+// While every lane head holds a pixel and the output queue has room, the heads move as one beat
+// into a two-beat output queue, whose head register drives the pixel port. pix_ready only
+// advances that queue, so the lane buffers see registered state alone.
 // lane_ready passes a spine register and the partition's input register, and a pixel passes
 // the partition's port register and a spine register, so up to four pixels may still come
 // after lane_ready falls. lane_ready stays high only while the buffer has room for every pixel
@@ -38,11 +39,22 @@ module slc_pixout (
   logic [COUNT_WIDTH-1:0] count_next [8];
   logic [7:0]             lane_filled;
   logic                   pop;
+  logic [255:0]           beat;
   logic [7:0]             column;
   logic [2:0]             row;
+  logic                   beat_eol;
+  logic                   beat_eos;
+  logic                   spare_valid;
+  logic                   accept;
+  logic                   output_load;
+  logic                   output_clk;
+  logic                   spare_clk;
+  logic [255:0]           spare_data;
+  logic                   spare_eol;
+  logic                   spare_eos;
 
-  // Core reset registered again next to the unit. pix_valid is gated by a register on the
-  // unregistered reset, so it falls at the first edge of a reset.
+  // Core reset registered again next to the unit. The output queue also clears on the
+  // unregistered reset, so pix_valid falls at the first edge of a reset.
   always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
   end
@@ -54,8 +66,8 @@ module slc_pixout (
       live <= 1'b1;
   end
 
-  assign pix_valid = live && &lane_filled;
-  assign pop = pix_valid && pix_ready;
+  // A beat leaves the lanes whenever the output queue has a free place, whatever pix_ready does
+  assign pop = live && &lane_filled && !spare_valid;
 
   for (genvar p = 0; p < 8; p++) begin : g_lane
     logic [COUNT_WIDTH:0]     committed;
@@ -131,7 +143,7 @@ module slc_pixout (
       assign entry[e] = stored;
     end
 
-    assign pix_data[32 * p +: 32] = head;
+    assign beat[32 * p +: 32] = head;
 
     // lane_ready keeps the buffer from overflowing
     always_ff @(posedge clk) begin
@@ -141,32 +153,74 @@ module slc_pixout (
   end
 
   // Beat position
+  assign beat_eol = column == 8'd239;
+  assign beat_eos = beat_eol && row == 3'd7;
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       column <= 8'd0;
       row <= 3'd0;
-      pix_eol <= 1'b0;
-      pix_eos <= 1'b0;
-      slice_end <= 1'b0;
-    end else begin
-      slice_end <= pop && pix_eos;
-      if (pop) begin
-        if (column == 8'd239) begin
-          column <= 8'd0;
-          row <= row + 3'd1;
-          pix_eol <= 1'b0;
-          pix_eos <= 1'b0;
-        end else begin
-          column <= column + 8'd1;
-          pix_eol <= column == 8'd238;
-          pix_eos <= column == 8'd238 && row == 3'd7;
-        end
+    end else if (pop) begin
+      if (beat_eol) begin
+        column <= 8'd0;
+        row <= row + 3'd1;
+      end else begin
+        column <= column + 8'd1;
       end
     end
   end
 
+  // Output queue: the port head and one spare beat, which covers the cycle in which a beat
+  // leaves the lanes while pix_ready is low. The spare is only ever valid behind a valid head.
+  assign accept = pix_valid && pix_ready;
+  assign output_load = (!pix_valid || pix_ready) && (spare_valid || pop);
+
+  // pix_eol and pix_eos are reset like the valid bits, so no control output is unknown
+  always_ff @(posedge clk) begin
+    if (!rst_n || !local_rst_n) begin
+      pix_valid <= 1'b0;
+      pix_eol <= 1'b0;
+      pix_eos <= 1'b0;
+      spare_valid <= 1'b0;
+      slice_end <= 1'b0;
+    end else begin
+      pix_valid <= (pix_valid && !pix_ready) || spare_valid || pop;
+      spare_valid <= spare_valid ? !pix_ready : pop && pix_valid && !pix_ready;
+      slice_end <= accept && pix_eos;
+      if (output_load) begin
+        pix_eol <= spare_valid ? spare_eol : beat_eol;
+        pix_eos <= spare_valid ? spare_eos : beat_eos;
+      end
+    end
+  end
+
+  slc_icg u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    pix_data <= spare_valid ? spare_data : beat;
+  end
+
+  // The spare takes every beat that leaves the lanes and counts only when the head is held
+  slc_icg u_spare_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= beat;
+    spare_eol <= beat_eol;
+    spare_eos <= beat_eos;
+  end
+
   // A lane pixel reaches count in the cycle after it arrives, so the wake follows registers
   // only. The scheduler's walk state enables the clock before the first pixel of a slice.
-  assign busy = |lane_filled;
+  assign busy = |lane_filled || pix_valid;
 
 endmodule

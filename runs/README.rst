@@ -17,6 +17,7 @@ run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell are
 7    ``slc_top``   placement  -83.6     -2,031.9   \-    \-        \-   193,416 um2  `placement`_, second round
 8    ``slc_part``  placement  -5.6      -8.8       \-    \-        \-   12,840 um2   `placement`_, third round
 9    ``slc_top``   placement  -133.1    -12,486.5  \-    \-        \-   193,907 um2  `placement`_, third round
+10   ``slc_top``   placement  -27.4     -592.8     \-    \-        \-   194,148 um2  `placement`_, fourth round
 ===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
 
 Overflow is global route's, after placement. The top's area counts the partitions.

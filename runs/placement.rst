@@ -131,3 +131,21 @@ lanes themselves now meet timing. The fix is a registered output stage, so that 
 leaves a flop and ``pix_ready`` reaches only that stage.
 
 The top synthesizes to 42,991 cells (2,867 buffers), the partition to 49,648 (3,176 buffers).
+
+Fourth round
+------------
+
+The pixel unit now pops every lane into a head register with one spare beat behind it, on
+registered state alone, so ``pix_valid`` leaves a flop and ``pix_ready`` reaches only that
+queue (commit ``a6c4685``).
+
+=====================================  ===========  ============  ==================================
+run                                    worst slack  TNS           worst path
+=====================================  ===========  ============  ==================================
+top, registered pixel output queue     -27.4 ps     -592.8 ps     ``u_grid/u_recip/stage_exponent``
+                                                                  to ``u_grid/scaled_y``
+=====================================  ===========  ============  ==================================
+
+Both levels are now within 5% of the period at placement: the partition at -5.6 ps (run 8) and
+the top at -27.4 ps. The top's next worst path, ``u_pixout/slice_end`` to the scheduler's
+pending count, is at -27.0 ps. The top synthesizes to 44,306 cells (2,914 buffers).

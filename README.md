@@ -20,16 +20,16 @@ through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS 5% OCV | no violation | partition -5.6 ps, top -133.1 ps (placed, `func` only) | [placement](runs/placement.rst), runs 8 and 9 |
+| setup, both modes, SS 5% OCV | no violation | partition -5.6 ps, top -27.4 ps (placed, `func` only, ideal clocks) | [placement](runs/placement.rst), runs 8 and 10 |
 | hold, SS and FF | no violation | not measured (no clock tree yet) | |
 | SLVT share of cells | at most 25% | 0% (SLVT not offered to synthesis) | [placement](runs/placement.rst) |
 | core clock skew / insertion | 100 ps / 600 ps | not measured (no clock tree yet) | |
 | idle standard-cell power | at most 15% of full load | not measured | |
 | static IR drop | 3% (2% top, 1% partition) | not measured | |
 | quad address to registered texels | at most 3 cycles | 3 cycles | `make unit` |
-| pose latch to last pixel, two-layer slice with resident rows | at most 6,000 cycles | 5,297 cycles, from the line edge that makes the slice due | bench `+test=workload`, [lane depth](runs/lane-credits.rst) |
-| partition cells (planned 26,000, ceiling 52,000) | at most 78,000 logic cells at synthesis | 45,824 logic cells (48,944 with buffers) | `make size`, [placement](runs/placement.rst) |
-| top's own cells (planned 16,000, ceiling 32,000) | at most 48,000 logic cells at synthesis | 37,508 logic cells (40,216 with buffers) | `make size`, [placement](runs/placement.rst) |
+| pose latch to last pixel, two-layer slice with resident rows | at most 6,000 cycles | 5,292 cycles, from the line edge that makes the slice due | bench `+test=workload`, [lane depth](runs/lane-credits.rst) |
+| partition cells (planned 26,000, ceiling 52,000) | at most 78,000 logic cells at synthesis | 45,824 logic cells (48,944 with buffers) at commit `897fbac`; 49,648 cells with 3,176 buffers at run 8 | `make size`, [placement](runs/placement.rst) |
+| top's own cells (planned 16,000, ceiling 32,000) | at most 48,000 logic cells at synthesis | 37,508 logic cells (40,216 with buffers) at commit `897fbac`; 44,306 cells with 2,914 buffers at run 10 | `make size`, [placement](runs/placement.rst) |
 
 ## Status
 
@@ -49,9 +49,9 @@ Closed:
 
 Open:
 
-- The top's placed timing misses the aim of -47 ps in its pixel unit, whose `pix_valid` and
-  `pix_ready` logic is too deep for the port budgets (-133.1 ps); every other path of the top
-  is inside the aim, and the partition places at -5.6 ps ([placement](runs/placement.rst)).
+- Both levels place within 5% of the period but neither is clean: the partition at -5.6 ps in
+  its filter, the top at -27.4 ps in the grid's normalisation and the slice-end path
+  ([placement](runs/placement.rst)). Timing is with ideal clocks and the `func` mode only.
 - Both levels are well above their planned sizes (partition 1.8 times, top 2.3 times), though
   inside their ceilings ([first synthesis](runs/first-synthesis.rst)).
 - No scan stitching, clock tree, routing, GDS or full sign-off run yet. The partition outline is

@@ -365,6 +365,17 @@ SLICES             slices completed
 
 The counters saturate at 2^32 - 1 and clear on reset or on a write of any value.
 
+Size
+----
+
+The plan estimated 26,000 cells for a partition and 16,000 for the top's own logic. The first
+full synthesis gave 63,692 and 54,582. After the grid tables became shift registers, the grid's
+products were narrowed and the register groups were clock-gated, a partition synthesizes to
+about 49,600 cells and the top's own logic to about 44,300, buffers included (run records
+``first-synthesis`` and ``placement``). Those are the planned sizes from now on, inside the
+ceilings of 52,000 and 32,000 cells times the 1.5 that synthesis may hold. A partition's outline
+at 53% utilization grows to about 167 x 136 um, and the top's to about 708 x 354 um.
+
 Supported warp
 --------------
 

@@ -14,9 +14,9 @@ pairs on the far side from the spine, logic in the band along the spine edge.
 
 ## Targets
 
-Figures are from commit `@COMMIT@` and the runs named. Placement figures are before the clock
-tree, with ideal clocks. SRAM timing rests on the kit's typical-only view, so every figure
-through an SRAM is an estimate.
+Each figure names the run or commit it comes from; the RTL and flow at commit `a6c4685` made
+runs 8 and 10. Placement figures are before the clock tree, with ideal clocks. SRAM timing
+rests on the kit's typical-only view, so every figure through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,7 +45,8 @@ Closed:
   levels above their bars (top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20).
 - Memory release: the flow's kit copy has no 256x128 SRAM, and an instance of it fails
   synthesis ([release](runs/release.rst)).
-- Constraints by mode for both levels, floorplans, power grids and placement of both levels.
+- Constraints by mode for both levels, floorplans, power grids and placement of both levels,
+  each within 5% of the period at SS.
 
 Open:
 
@@ -57,6 +58,11 @@ Open:
 - No scan stitching, clock tree, routing, GDS or full sign-off run yet. The partition outline is
   not frozen.
 - Mutant survivors listed in [mutants](runs/mutants.rst).
+- The bench builds without Verilator's `--assert`, so the RTL's own assertions (lane overflow,
+  a fill beat meeting a quad, the pixel clock gate open for every lane pixel) are not checked
+  in its runs.
+- The project's own checks (flat timing, skew and insertion, SLVT share, idle power, scan shift,
+  the four-state run after reset) are not written yet.
 
 ## Use
 

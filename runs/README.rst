@@ -22,12 +22,13 @@ run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell are
 
 Overflow is global route's, after placement. The top's area counts the partitions.
 
-Other records: `release`_ (memory release), `window guard`_ (model, full frames),
+Other records: `release`_ (memory release), `CI gates`_ (bad inputs), `window guard`_ (model, full frames),
 `lane credits`_ (bench, slice cycles), `mutants`_.
 
 .. _first synthesis: first-synthesis.rst
 .. _placement: placement.rst
 .. _release: release.rst
+.. _CI gates: ci-gates.rst
 .. _window guard: window-guard.rst
 .. _lane credits: lane-credits.rst
 .. _mutants: mutants.rst

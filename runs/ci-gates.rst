@@ -1,0 +1,32 @@
+CI gates on bad inputs
+======================
+
+``make ci-place`` takes the partition through global placement, then ``flow/scripts/ci_check.tcl``
+and ``flow/check_floorplan.py`` judge it. Each gate was run once on a copy with a planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 60 10
+
+   * - bad input
+     - the gate's line
+     - exit
+   * - SDC names the port ``lane_ready_typo``
+     - ``ci: SDC: [WARNING STA-0366] port 'lane_ready_typo' not found.``
+     - 2
+   * - SDC without the lane and status output delays
+     - ``Warning: There are 38 unconstrained endpoints.``, then ``ci: check_setup is not clean``
+     - 2
+   * - SRAM bank 3 moved onto bank 1
+     - ``ci: u_ring/u_bank3/u_macro overlaps u_ring/u_bank1/u_macro``
+     - 2
+   * - vias under SRAM bank 0 removed
+     - ``[ERROR PSM-0069] Check connectivity failed on VDD.``
+     - 2
+   * - bank 2 turned to R0, for ``check_floorplan.py``
+     - ``FAIL  bank 2 orientation R0``, ``FAIL  phase 2: parity 0 faces parity 1 across -2.72 um``,
+       ``FAIL  SRAM keep-outs of 1.5 x 1.08 um hold no row``
+     - 1
+
+On the unchanged design every gate passes (``ci: 0 failures``, ``check_floorplan slc_part: 0
+failed``), and the CI flow takes about 8 minutes on four threads.

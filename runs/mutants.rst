@@ -35,3 +35,9 @@ Survivors that remain, and why:
   texels or more at the window edge.
 - Partition 98 and 100 (control): ``fetch_busy`` stuck at 1 (clock kept on), and the lower grid
   row's ok bit stuck at 1, which needs a grid where only the lower row of a cell is invalid.
+
+On the final RTL of this round (commit ``a6c4685``, after the filter, lane and pixel-unit
+changes moved the draw) the top caught 27 of 30 and 19 of 20, and the partition 28 of 30 and
+18 of 20. The new top survivor, number 30, is the outer-tap flag of four-tap samples in
+partition 3, which the ``aniso`` case gives only three-tap samples. Top survivors 13 and 24 and
+the control survivor are the ones above under new numbers.

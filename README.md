@@ -42,7 +42,7 @@ Closed:
   full frames at 0.5 degree roll and 60 degree/s yaw with no window clamp.
 - RTL of every unit at full size, eight partitions `u_part0` to `u_part7`, 64 SRAMs.
 - Top-level bench, twelve runs, all passing against the model's streams, with mutants at both
-  levels above their bars (top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20).
+  levels above their bars (top 27 of 30 and 19 of 20, partition 28 of 30 and 18 of 20).
 - Memory release: the flow's kit copy has no 256x128 SRAM, and an instance of it fails
   synthesis ([release](runs/release.rst)).
 - Constraints by mode for both levels, floorplans, power grids and placement of both levels,

@@ -315,7 +315,9 @@ The prefetcher keeps, for each strip ``p`` and layer ``l``, ``next_y`` (next row
   boundary is split there. At most 8 rows (256 beats) are outstanding.
 - All reads use ``ARID = {3'b000, epoch}``. Beats return in order. A beat whose ``RID[0]``
   differs from the epoch is accepted and dropped.
-- A row takes the ``x0`` that holds when it is requested. A request that waits past the next
+- A row takes the ``x0`` that holds when it is requested, clamped to ``(W - 256) & ~7`` of the
+  current frame's width, since an origin kept from an earlier frame may lie past a narrower
+  layer. The same clamped origin forms the address and goes out with the row's beats. A request that waits past the next
   ``grid_done`` takes the newer origin. The stream does not depend on this unless a sample is
   clamped to its window. A beat with ``RRESP`` other than OKAY
   is written as zeros (transparent) and counted in ``AXI_ERRORS``.

@@ -525,19 +525,24 @@ module slc_prefetch (
       row_y <= row_y << 1;
   end
 
-  // An origin from an earlier frame may lie past a narrower layer
+  // An origin from an earlier frame may lie past a narrower layer. It is clamped as it is
+  // read, so the queued origin that goes out with the beats is the one that forms the address.
+  logic [7:0] picked_x0;
+
+  assign picked_x0 = pair_x0[pick_index];
+
   slc_icg u_row_x0_gate (
     .clk         (clk),
-    .enable      (state == ENGINE_READ || (state == ENGINE_LOAD && row_x0 > x0_limit[row_layer])),
+    .enable      (state == ENGINE_READ),
     .test_enable (scan_en),
     .gated_clk   (row_x0_clk)
   );
 
   always_ff @(posedge row_x0_clk) begin
-    if (state == ENGINE_READ)
-      row_x0 <= pair_x0[pick_index];
-    else
+    if (picked_x0 > x0_limit[row_layer])
       row_x0 <= x0_limit[row_layer];
+    else
+      row_x0 <= picked_x0;
   end
 
   // Shift and add, one multiplier bit per cycle from the top

@@ -15,7 +15,8 @@ pairs on the far side from the spine, logic in the band along the spine edge.
 ## Targets
 
 Each figure names the run or commit it comes from; the RTL and flow at commit `a6c4685` made
-runs 8 and 10. Placement figures are before the clock tree, with ideal clocks. SRAM timing
+runs 8 and 10. The one later RTL change, the prefetcher clamping a stale window origin as it
+reads it, passed the bench and mutants but has not been placed. Placement figures are before the clock tree, with ideal clocks. SRAM timing
 rests on the kit's typical-only view, so every figure through an SRAM is an estimate.
 
 | target | limit | measured | run |

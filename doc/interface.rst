@@ -113,7 +113,6 @@ port             dir  width  meaning
 ===============  ===  =====  ============================================================
 clk              in   1      core clock (ungated; the partition gates it at its root)
 rst_n            in   1      synchronous reset, already synchronized and stretched by the top
-test_mode        in   1      static
 scan_en          in   1      scan enable, test enable of the root clock gate
 scan_in          in   4      chain inputs
 scan_out         out  4      chain outputs

@@ -75,9 +75,36 @@ part-report: part-place
 # a session of its own), netlist, database and GDS
 PART_HANDOFF := $(PD_BUILD)/slc_part
 TOP_HANDOFF := $(PD_BUILD)/slc_top
+# Views of the partition from which the top is built while the partition goes on (make -j2):
+# after placement, with an ideal clock, for the top's synthesis and placement; once its clock
+# tree is built, for the top's tree and routing. Every layer up to M5 is occupied from the
+# floorplan on and the abstract blocks occupied layers whole, so each is the routed
+# partition's abstract. The timing views give the clock latency before routing; sign-off's
+# views come from the routed partition.
+PART_PLACE_VIEWS := $(PD_BUILD)/slc_part-place
+PART_TREE_VIEWS := $(PD_BUILD)/slc_part-tree
 
-.PHONY: part-final part-handoff
-part-final: part-synth
+.PHONY: part-cts part-final part-handoff part-place-views part-tree-views
+part-cts: part-synth
+	$(call pd_orfs,slc_part) cts
+
+$(PART_PLACE_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/3_place.odb
+	mkdir -p $(@D)
+	$(call pd_run,slc_part,,write_views,_place_slow) VIEW_CORNER=slow VIEWS=$(@D) VIEW_DB=3_place.odb
+	$(call pd_run,slc_part,,write_views,_place_fast) VIEW_CORNER=fast VIEWS=$(@D) VIEW_DB=3_place.odb
+
+part-place-views: part-place
+	$(MAKE) --no-print-directory $(PART_PLACE_VIEWS)/slc_part.lef
+
+$(PART_TREE_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/4_cts.odb
+	mkdir -p $(@D)
+	$(call pd_run,slc_part,,write_views,_tree_slow) VIEW_CORNER=slow VIEWS=$(@D) VIEW_DB=4_cts.odb
+	$(call pd_run,slc_part,,write_views,_tree_fast) VIEW_CORNER=fast VIEWS=$(@D) VIEW_DB=4_cts.odb
+
+part-tree-views: part-cts
+	$(MAKE) --no-print-directory $(PART_TREE_VIEWS)/slc_part.lef
+
+part-final: part-cts
 	$(call pd_orfs,slc_part) finish
 
 $(PART_HANDOFF)/final.gds: $(call pd_results,slc_part)/6_final.gds
@@ -93,21 +120,32 @@ part-handoff: part-final $(PART_HANDOFF)/final.gds
 	mkdir -p $(PD_PICTURES)
 	$(call pd_run,slc_part,,report_final) PICTURE=$(PD_PICTURES)/slc_part_final.png
 
-# Top, with the routed partition as its abstract
-.PHONY: top-synth top-place top-report top-final top-handoff
-top-synth: part-handoff
-	$(call pd_orfs,slc_top) synth
+# Top: synthesis and placement with the partition's placed views, its tree and routing with
+# the views after the partition's tree, taken step by step (make's own rules would place the
+# top again for views that are newer); its GDS merge takes the routed partition's
+.PHONY: top-synth top-place top-report top-route top-final top-handoff
+top-synth: part-place-views
+	$(call pd_orfs,slc_top) PARTITION_VIEWS=$(PART_PLACE_VIEWS) synth
 	grep -E "Number of cells|Chip area" $(call pd_reports,slc_top)/synth_stat.txt | tail -2
 
 top-place: top-synth
-	$(call pd_orfs,slc_top) place
+	$(call pd_orfs,slc_top) PARTITION_VIEWS=$(PART_PLACE_VIEWS) place
 
 top-report: top-place
 	mkdir -p $(PD_PICTURES)
-	$(call pd_run,slc_top,,report_place) PICTURE=$(PD_PICTURES)/slc_top_place.png
+	$(call pd_run,slc_top,,report_place) PARTITION_VIEWS=$(PART_PLACE_VIEWS) PICTURE=$(PD_PICTURES)/slc_top_place.png
 
-top-final: top-synth
-	$(call pd_orfs,slc_top) finish
+$(call pd_results,slc_top)/5_route.odb: $(call pd_results,slc_top)/3_place.odb $(PART_TREE_VIEWS)/slc_part.lef
+	$(call pd_orfs,slc_top) do-cts do-route
+
+top-route: top-place part-tree-views
+	$(MAKE) --no-print-directory $(call pd_results,slc_top)/5_route.odb
+
+$(call pd_results,slc_top)/6_final.gds: $(call pd_results,slc_top)/5_route.odb $(PART_HANDOFF)/final.gds
+	$(call pd_orfs,slc_top) do-finish do-gds
+
+top-final: top-route part-handoff
+	$(MAKE) --no-print-directory $(call pd_results,slc_top)/6_final.gds
 
 $(TOP_HANDOFF)/final.gds: $(call pd_results,slc_top)/6_final.gds
 	mkdir -p $(@D)
@@ -116,6 +154,8 @@ $(TOP_HANDOFF)/final.gds: $(call pd_results,slc_top)/6_final.gds
 	cp $< $@
 
 top-handoff: top-final $(TOP_HANDOFF)/final.gds
+	@cmp $(PART_TREE_VIEWS)/slc_part.lef $(PART_HANDOFF)/slc_part.lef || \
+		echo "top-handoff: the routed partition's abstract differs from the one the top was built with"
 	mkdir -p $(PD_PICTURES)
 	$(call pd_run,slc_top,,report_final) PICTURE=$(PD_PICTURES)/slc_top_final.png
 	openroad -python -exit flow/scripts/spine_congestion.py $(call pd_results,slc_top)

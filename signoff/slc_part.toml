@@ -61,11 +61,6 @@ module = "part_blend"
 text = ["if (result[8])"]
 reason = "texels are premultiplied, so a filtered colour is at most its alpha and L1 + L0 (255 - a1) / 255 never passes 255"
 
-[[coverage.exclude]]
-module = "slc_sync"
-text = ["if (!clear_n)"]
-reason = "the partition has no synchronizer, and every instance in the top-level units of the bench ties clear_n high"
-
 [[allow]]
 what = "unread_input"
 names = ["cfg_height0[11]", "cfg_height1[11]"]

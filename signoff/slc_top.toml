@@ -50,8 +50,8 @@ reason = "register acknowledge level from clk, four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_we", "reg_addr", "reg_wdata"]
-reason = "held stable by the requester from before reg_req rises until reg_ack rises"
+from = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata"]
+reason = "the port side holds the request's write flag, address and data from before its request level rises until the done level returns; the core takes them through a clock gate that follows the request's synchronizer"
 
 [[crossing]]
 scheme = "qualified"

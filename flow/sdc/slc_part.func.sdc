@@ -5,8 +5,6 @@ create_clock -name clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Reset synchronizers in use, not bypassed
-set_case_analysis 0 [get_ports test_mode]
 # Scan enable low: flops and clock gates take their functional inputs. The flow leaves it
 # free, so that the shift paths get hold repair too.
 if {![info exists ::env(SLC_SCAN_FREE)]} {

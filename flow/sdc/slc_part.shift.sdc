@@ -5,8 +5,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Reset synchronizers bypassed in test mode
-set_case_analysis 1 [get_ports test_mode]
 # Scan enable high: every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 

@@ -79,18 +79,20 @@ set_max_delay 943 -ignore_clock_latency -from $async_in
 # Their arrival is unrelated to any clock edge, so a hold check means nothing
 set_false_path -hold -from $async_in
 
-# Clock domain crossings, register to register
-set port_registers [all_registers -clock reg_clk]
-set core_registers [all_registers -clock clk]
+# Clock domain crossings, keyed by clock: the flow re-creates every flop when it swaps in
+# scan flops, and a written copy of these constraints would lose lists of registers. Every
+# path between the two clocks runs register to register; the register port's inputs are
+# taken into reg_clk registers and its outputs leave reg_clk registers, and the chain inputs
+# and outputs are false paths below.
 # The register handshake crosses from reg_clk to clk through a synchronizer, and the held
 # address and data are stable until the synchronized request arrives: one core period
-set_max_delay 943 -ignore_clock_latency -from $port_registers -to $core_registers
+set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so a hold check across them means nothing
-set_false_path -hold -from $port_registers -to $core_registers
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Read data and the done level cross back the same way, held until reg_ack rises
-set_max_delay 943 -ignore_clock_latency -from $core_registers -to $port_registers
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Asynchronous clocks, no hold check
-set_false_path -hold -from $core_registers -to $port_registers
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Scan chain ends, with the shift budget
 set_input_delay {*}$outside -max 3000 [get_ports scan_in*]

@@ -17,6 +17,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Array words keep their RTL names
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_arrays.tcl
 
 # Corners for repair; the SRAM has one typical view for both
 export CORNERS = slow fast
@@ -56,6 +58,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 
 # Clock tree: BUFx12 on M5 wires; SRAMs joined 50 ps ahead of their bank request registers
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters of up to 30 registers within 80 um: against the stock clusters the registers'
+# arrivals spread 61 ps instead of 69, with 420 clock buffers instead of 942 (runs/clock-tree.rst)
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 80
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

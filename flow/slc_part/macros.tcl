@@ -8,6 +8,7 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set channel 14.0
+set stack_gap 1.08
 
 # Bank index: the one number in the instance names that runs 0 to 7
 set macros {}
@@ -59,7 +60,8 @@ foreach inst $macros {
   set column [expr {2 * ($phase >> 1) + $parity}]
   set slot [expr {$phase & 1}]
   set x [lindex $column_x $column]
-  set y [expr {$core_top - (2 - $slot) * $height}]
+  # A gap between the two macros of a column keeps their facing M4 pins apart
+  set y [expr {$core_top - (2 - $slot) * $height - (1 - $slot) * $stack_gap}]
   # M4 pins on the 48 nm track grid
   set y [expr {floor($y / 0.048) * 0.048}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $column_orient $column]
@@ -73,7 +75,7 @@ foreach inst $macros {
 foreach west {0 2} {
   set left_edge [expr {[lindex $column_x $west] + $width}]
   set right_edge [lindex $column_x [expr {$west + 1}]]
-  set bottom [expr {floor(($core_top - 2 * $height) / 0.048) * 0.048}]
+  set bottom [expr {floor(($core_top - 2 * $height - $stack_gap) / 0.048) * 0.048}]
   set channel_box [odb::dbBlockage_create $block \
     [ord::microns_to_dbu $left_edge] [ord::microns_to_dbu $bottom] \
     [ord::microns_to_dbu $right_edge] [ord::microns_to_dbu $core_top]]

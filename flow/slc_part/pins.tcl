@@ -16,7 +16,7 @@ proc south {from to patterns} {
   set_io_pin_constraint -region $region -pin_names [pin_names $patterns]
 }
 
-south 0.02 0.25 {rst_n test_mode scan_en scan_in* wake strip_id* cfg_* frame_start slice_go slice_half grid_*}
+south 0.02 0.25 {rst_n scan_en scan_in* wake strip_id* cfg_* frame_start slice_go slice_half grid_*}
 
 # Fill words 0 and 1 go to phases 0 and 1 (west pair), words 2 and 3 to the east pair
 set west_words {}

@@ -6,11 +6,12 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_ROOT)/lib/*.sv)) \
                        $(sort $(wildcard $(RTL_ROOT)/top/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/slc_top.func.sdc
 
-# The partition is a black box: its routed abstract LEF and one timing view per corner
-PARTITION_VIEWS = $(PROJECT_ROOT)/build/slc_part
+# The partition is a black box: its abstract LEF and one timing view per corner, written
+# once its clock tree is built; the GDS merge takes the routed partition
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/slc_part-tree
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/slc_part.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/slc_part_slow.lib
-export ADDITIONAL_GDS = $(PARTITION_VIEWS)/final.gds
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/slc_part/final.gds
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -21,6 +22,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Array words keep their RTL names
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_arrays.tcl
 
 # Corners for repair
 export CORNERS = slow fast
@@ -52,6 +55,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/slc_top/place.tcl
 export PLACE_DENSITY = 0.60
 # In ps
 export HOLD_SLACK_MARGIN = 10
+# The top's worst setup paths end at root clock gates, whose enables a register clocked far
+# later drives; no repair mends that, so setup repair works on the worst tenth of the
+# endpoints only, and leaves its time to hold and slew
+export TNS_END_PERCENT = 10
+export SKIP_LAST_GASP = 1
 
 # The flow leaves scan_en free, so that shift paths get hold repair; sign-off's modes fix it
 export SLC_SCAN_FREE = 1

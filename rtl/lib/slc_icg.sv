@@ -6,7 +6,7 @@ module slc_icg (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_cell (
+  ICGx4_ASAP7_75t_L u_cell (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

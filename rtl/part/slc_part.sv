@@ -8,9 +8,6 @@
 module slc_part (
   input  logic         clk,
   input  logic         rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         test_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   scan_in,

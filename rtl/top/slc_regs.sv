@@ -178,7 +178,6 @@ module slc_regs (
   // Port side handshake
   slc_sync u_done_sync (
     .clk     (reg_clk),
-    .clear_n (1'b1),
     .d       (done),
     .q       (done_sync)
   );
@@ -240,7 +239,6 @@ module slc_regs (
   // Core side handshake
   slc_sync u_request_sync (
     .clk     (clk),
-    .clear_n (1'b1),
     .d       (request),
     .q       (request_sync)
   );

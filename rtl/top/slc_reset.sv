@@ -31,21 +31,18 @@ module slc_reset (
   // request that a core reset keeps, some flops at one edge and some at the next.
   slc_sync u_core_sync (
     .clk     (clk),
-    .clear_n (1'b1),
     .d       (rst_n),
     .q       (core_sync_n)
   );
 
   slc_sync u_port_sync (
     .clk     (reg_clk),
-    .clear_n (1'b1),
     .d       (reg_rst_n),
     .q       (port_sync_n)
   );
 
   slc_sync u_port_core_sync (
     .clk     (clk),
-    .clear_n (1'b1),
     .d       (reg_rst_n),
     .q       (port_core_sync_n)
   );

@@ -97,7 +97,6 @@ module slc_sched (
   // Scanline toggle, both edges
   slc_sync u_toggle_sync (
     .clk     (clk),
-    .clear_n (1'b1),
     .d       (line_toggle),
     .q       (toggle_sync)
   );

@@ -595,7 +595,6 @@ module slc_top (
   slc_part u_part0 (
     .clk           (clk),
     .rst_n         (part_rst_n),
-    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
     .scan_out      (scan_out[3:0]),
@@ -637,7 +636,6 @@ module slc_top (
   slc_part u_part1 (
     .clk           (clk),
     .rst_n         (part_rst_n),
-    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:4]),
     .scan_out      (scan_out[7:4]),
@@ -679,7 +677,6 @@ module slc_top (
   slc_part u_part2 (
     .clk           (clk),
     .rst_n         (part_rst_n),
-    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:8]),
     .scan_out      (scan_out[11:8]),
@@ -721,7 +718,6 @@ module slc_top (
   slc_part u_part3 (
     .clk           (clk),
     .rst_n         (part_rst_n),
-    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:12]),
     .scan_out      (scan_out[15:12]),
@@ -763,7 +759,6 @@ module slc_top (
   slc_part u_part4 (
     .clk           (clk),
     .rst_n         (part_rst_n),
-    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[19:16]),
     .scan_out      (scan_out[19:16]),
@@ -805,7 +800,6 @@ module slc_top (
   slc_part u_part5 (
     .clk           (clk),
     .rst_n         (part_rst_n),
-    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:20]),
     .scan_out      (scan_out[23:20]),
@@ -847,7 +841,6 @@ module slc_top (
   slc_part u_part6 (
     .clk           (clk),
     .rst_n         (part_rst_n),
-    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[27:24]),
     .scan_out      (scan_out[27:24]),
@@ -889,7 +882,6 @@ module slc_top (
   slc_part u_part7 (
     .clk           (clk),
     .rst_n         (part_rst_n),
-    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[31:28]),
     .scan_out      (scan_out[31:28]),

@@ -1,5 +1,5 @@
 // Simulation models of the kit cells that the RTL instantiates
-module ICGx1_ASAP7_75t_R (
+module ICGx4_ASAP7_75t_L (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,

@@ -20,7 +20,7 @@ MOST_PRINTS = 25
 # Kit cells the wrappers instantiate, as empty boxes
 BOXES = """
 (* blackbox *)
-module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+module ICGx4_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
 endmodule
 (* blackbox *)
 module fakeram_256x64 (output [63:0] rd_out, input [7:0] addr_in, input we_in, input [63:0] wd_in,
@@ -110,14 +110,11 @@ def main():
     for cell_name, cell in module["cells"].items():
         outputs = [bit for port, bits in cell["connections"].items()
                    if cell["port_directions"].get(port) == "output" for bit in bits if isinstance(bit, int)]
-        cleared = cell["type"] in ASYNC_FLOPS
-        if cell["type"].startswith(SYNCHRONIZER + "$"):
-            cleared = cell["connections"].get("clear_n", ["1"]) != ["1"]
-        if cleared:
+        if cell["type"] in ASYNC_FLOPS:
             for bit in outputs:
                 sources.setdefault(bit, f"{readable(cell_name)} (cleared asynchronously)")
 
-    # Forward through the logic. A path may end only at the data or clear pin of an slc_sync.
+    # Forward through the logic. A path may end only at the data pin of an slc_sync.
     faults = []
     allowed = []
     for start, origin in sorted(sources.items()):
@@ -130,7 +127,7 @@ def main():
             for cell_name, port in loads.get(bit, []):
                 cell = module["cells"][cell_name]
                 kind = cell["type"].split("$")[0] or cell["type"]
-                if kind == SYNCHRONIZER and port in ("d", "clear_n"):
+                if kind == SYNCHRONIZER and port == "d":
                     allowed.append(f"{origin} -> {readable(cell_name)}.{port}")
                 elif clocked(cell) or not kind.startswith("$"):
                     faults.append(f"{origin} reaches {kind} {readable(cell_name)} pin {port} through {names.get(bit, bit)}")

@@ -1,4 +1,4 @@
-// slc_part in shift: scan_en and test_mode high, reset inactive, other inputs low
+// slc_part in shift: scan_en high, reset inactive, other inputs low
 module scan_dut #(
   parameter int CHAINS = 4
 ) (
@@ -12,7 +12,6 @@ module scan_dut #(
   slc_part u_part (
     .clk           (clk),
     .rst_n         (high),
-    .test_mode     (high),
     .scan_en       (high),
     .scan_in       (scan_in),
     .scan_out      (scan_out),

@@ -207,7 +207,8 @@ if LEVEL == "slc_part":
     check(abs(utilization - 53) <= 1, f"utilization at synthesis {utilization:.1f}% of the core")
     check(die_width > die_height, f"outline {die_width:.1f} x {die_height:.1f} um, wider than tall")
 
-    # Eight SRAMs, bank k = {parity, phase}, in four columns of two against the far edge
+    # Eight SRAMs, bank k = {parity, phase}, in four columns of two against the far edge, the
+    # two of a column 1.08 um apart
     rams = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x64"]
     check(len(rams) == 8, f"{len(rams)} fakeram_256x64")
     numbers = [re.findall(r"\d+", inst.getName()) for inst in rams]
@@ -218,7 +219,7 @@ if LEVEL == "slc_part":
         x0, y0, x1, y1 = box_um(inst.getBBox())
         fixed = inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
         inside = x0 >= core[0] and y0 >= core[1] and x1 <= core[2] and y1 <= core[3]
-        check(fixed and inside and core[3] - (y1 if phase & 1 else y1 + (y1 - y0)) < 1.0,
+        check(fixed and inside and core[3] - (y1 if phase & 1 else y1 + (y1 - y0) + 1.08) < 1.0,
               f"bank {index} fixed, inside the core, at the far edge ({inst.getPlacementStatus()} {x0:.2f} {y0:.2f})")
         # Parity 0 pins face east (MY), parity 1 pins face west (R0), across one channel
         check(inst.getOrient() == ("MY" if parity == 0 else "R0"), f"bank {index} orientation {inst.getOrient()}")

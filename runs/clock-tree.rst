@@ -95,3 +95,53 @@ cleared synchronizer flops. Sign-off reads the committed constraints afresh,
 so its figures are not affected, but repair in the flow worked with the wrong exceptions.
 When the synchronizers lost their clear as well, the list became empty and the written
 constraints could not be read again (``STA-0562``). The exceptions are to be keyed by clock.
+
+Rebuild: root gate, leaf clusters, early enable registers
+---------------------------------------------------------
+
+Run 17 (partition) and run 18 (top) rebuilt both levels from synthesis at commit 382a4ec
+and later, with the root gates now ICGx4 (LVT) instead of ICGx1 (RVT). Three trees were
+built on the one partition placement, differing only in the tree builder's leaf clusters
+(``flow/scripts/report_tree.tcl``, after the tree's own repair, slow corner, estimated
+wires):
+
+=================================  ========  =====  ======  =====  ==========  ===========
+leaf clusters                      H-tree    clock  mean    spread  setup WNS   hold WNS
+                                   buffers   cells  (ps)    (ps)    (ps)        (ps)
+=================================  ========  =====  ======  =====  ==========  ===========
+stock (no size or diameter given)  461       942    339.6   68.8    -6.0        20.7
+40 registers within 60 um          121       338    326.6   74.1    -0.7        -13.0
+30 registers within 80 um          173       420    332.5   60.9    -13.2       24.4
+=================================  ========  =====  ======  =====  ==========  ===========
+
+H-tree buffers are those the builder reports for the root gate's net; clock cells count every
+buffer of the tree. The last setting is committed (``CTS_CLUSTER_SIZE`` 30,
+``CTS_CLUSTER_DIAMETER`` 80): its arrivals spread least, which the 100 ps flat skew cap
+needs, and it has under half the stock buffers. The registers now sit 8 or 9 clock cells
+below the clock pin (root gate, tree, and a unit's own gate where it has one), and their
+mean arrival is 333 ps against about 400 ps in run 14.
+
+The SRAM method of round 14 gave leads of 6.5 to 36.8 ps, and before repair the worst SRAM
+input hold at FF was +15.0 ps with none of the 592 pins below zero. The repair after the tree
+put 1,484 hold buffers in (2,066 in run 14), none of them on an SRAM input net; global route's
+repair added 246 more.
+
+At the top, ``flow/scripts/early_enables.tcl`` hangs a register whose path to a root gate's
+enable misses setup on a higher net of its own branch, early by the miss plus 20 ps and no
+further than its own inputs allow. After the top's tree it moved four of seven:
+
+==================================  ============  ==========  =============================
+register                            arrival (ps)  moved to    limit
+==================================  ============  ==========  =============================
+``u_reset/u_core_sync/q``           996.7         407.7       top of its branch
+``u_reset/stretch_done``            1,042.1       581.2       top of its branch
+``part_rst_n``                      907.8         624.3       top of its branch
+``u_pixel_wake/wake``               \-            \-          its inputs have no slack
+``u_reset/u_port_core_sync/q``      \-            \-          no higher net on its branch
+``u_regs/local_rst_n``              \-            \-          no higher net on its branch
+==================================  ============  ==========  =============================
+
+The top's worst setup path still ends at the pixel unit's root gate (-307 ps after the
+tree's repair), whose enable register's own inputs are on a critical path. Top registers
+arrive at 927 ps on average (max 1,100 ps) behind 16 to 28 clock cells, so the flat
+insertion is still far over the 600 ps cap; the clock entry and trunk are the next work.

@@ -28,6 +28,20 @@ lib = { slow = "build/slc_part/slc_part_slow.lib", fast = "build/slc_part/slc_pa
 
 # Crossings and asynchronous inputs
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "chain inputs: in the functional mode scan_en is 0, so no flop takes its scan input and the ports are constant for the function; the shift mode times the chains"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the reg_clk chain ends on a register port flop; in the functional mode nothing observes the chain outputs, and the shift mode times the chains"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
@@ -87,3 +101,10 @@ reason = "the slice sequence's 3-bit state has five named codes and no transitio
 module = "part_blend"
 text = ["if (result[8])"]
 reason = "texels are premultiplied, so a filtered colour is at most its alpha and L1 + L0 (255 - a1) / 255 never passes 255"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_arid[1]", "axi_arid[2]", "axi_arid[3]", "axi_arsize", "axi_arburst",
+         "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "every read is a 32-byte aligned INCR burst of at most eight beats (ARSIZE 5, ARBURST INCR, ARLEN below 8) on ARID 0 or 1, as the interface specification states"

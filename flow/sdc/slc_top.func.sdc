@@ -39,6 +39,10 @@ set outside [at_mean_arrival clk]
 if {[info exists ::env(SLC_SCAN_FREE)]} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  # It is free only so that both the functional and the shift data paths are timed: every
+  # sign-off mode holds it constant (0 in func, 1 in shift), so its own paths are not timed.
+  # Without this the flow's hold repair delays it by the partitions' clock latency.
+  set_false_path -from [get_ports scan_en]
 }
 
 # AXI4 read master, south edge

@@ -107,18 +107,49 @@ part-tree-views: part-cts
 part-final: part-cts
 	$(call pd_orfs,slc_part) finish
 
-$(PART_HANDOFF)/final.gds: $(call pd_results,slc_part)/6_final.gds
+# ECO on a routed level (flow/scripts/eco.tcl), in the flow variant eco, which starts as a
+# copy of the base variant: sign-off's slew limit, then the last setup and hold misses, then
+# the flow's final report and GDS. It times the routed level with sign-off's own parasitics,
+# from a sign-off run of that check alone on the level handed off as routed. $(1) level
+define pd_base_spef
+	mkdir -p $(PD_BUILD)/$(1)
+	cp $(call pd_results,$(1))/1_2_yosys.v $(PD_BUILD)/$(1)/synth.v
+	cp $(call pd_results,$(1))/6_final.odb $(PD_BUILD)/$(1)/final.odb
+	cp $(call pd_results,$(1))/6_final.gds $(PD_BUILD)/$(1)/final.gds
+	$(SIGNOFF) run signoff/$(1).toml --only parasitics --out $(PD_BUILD)/signoff/$(1)-base
+endef
+
+define pd_eco
+	rm -rf $(PD_BUILD)/flow/$(1)/results/asap7/$(1)/eco $(PD_BUILD)/flow/$(1)/objects/asap7/$(1)/eco
+	mkdir -p $(PD_BUILD)/flow/$(1)/logs/asap7/$(1)/eco $(PD_BUILD)/flow/$(1)/reports/asap7/$(1)/eco
+	cp -rp $(call pd_results,$(1)) $(call pd_results,$(1),eco)
+	cp -rp $(PD_BUILD)/flow/$(1)/objects/asap7/$(1)/base $(PD_BUILD)/flow/$(1)/objects/asap7/$(1)/eco
+	$(call pd_run,$(1),eco,eco) ECO_SPEF=$(PD_BUILD)/signoff/$(1)-base/parasitics
+	$(call pd_orfs,$(1),eco) do-6_report do-gds
+endef
+
+$(PD_BUILD)/signoff/slc_part-base/parasitics/SS.spef: $(call pd_results,slc_part)/6_final.gds
+	$(call pd_base_spef,slc_part)
+
+$(call pd_results,slc_part,eco)/6_final.gds: $(PD_BUILD)/signoff/slc_part-base/parasitics/SS.spef
+	$(call pd_eco,slc_part)
+
+.PHONY: part-eco
+part-eco: part-final
+	$(MAKE) --no-print-directory $(call pd_results,slc_part,eco)/6_final.gds
+
+$(PART_HANDOFF)/final.gds: $(call pd_results,slc_part,eco)/6_final.gds
 	mkdir -p $(@D)
-	$(call pd_run,slc_part,,write_views,_slow) VIEW_CORNER=slow VIEWS=$(PART_HANDOFF)
-	$(call pd_run,slc_part,,write_views,_fast) VIEW_CORNER=fast VIEWS=$(PART_HANDOFF)
-	$(call pd_run,slc_part,,write_views,_typical) VIEW_CORNER=typical VIEWS=$(PART_HANDOFF)
-	cp $(call pd_results,slc_part)/1_2_yosys.v $(@D)/synth.v
-	cp $(call pd_results,slc_part)/6_final.odb $(@D)/final.odb
+	$(call pd_run,slc_part,eco,write_views,_slow) VIEW_CORNER=slow VIEWS=$(PART_HANDOFF)
+	$(call pd_run,slc_part,eco,write_views,_fast) VIEW_CORNER=fast VIEWS=$(PART_HANDOFF)
+	$(call pd_run,slc_part,eco,write_views,_typical) VIEW_CORNER=typical VIEWS=$(PART_HANDOFF)
+	cp $(call pd_results,slc_part,eco)/1_2_yosys.v $(@D)/synth.v
+	cp $(call pd_results,slc_part,eco)/6_final.odb $(@D)/final.odb
 	cp $< $@
 
-part-handoff: part-final $(PART_HANDOFF)/final.gds
+part-handoff: part-eco $(PART_HANDOFF)/final.gds
 	mkdir -p $(PD_PICTURES)
-	$(call pd_run,slc_part,,report_final) PICTURE=$(PD_PICTURES)/slc_part_final.png
+	$(call pd_run,slc_part,eco,report_final) PICTURE=$(PD_PICTURES)/slc_part_final.png
 
 # Top: synthesis and placement with the partition's placed views, its tree and routing with
 # the views after the partition's tree, taken step by step (make's own rules would place the

@@ -24,11 +24,15 @@ run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell are
 14   ``slc_part``  routed     -27.6     -105.3     6.2   0         4    7,728 um2    `first pass`_, signed off: FAIL
 15   ``slc_top``   tree       -265.0    -14,358.3  \-    0         \-   196,564 um2  `clock tree`_, `first pass`_
 16   ``slc_top``   routed     -186.7    -36,720    -914  0         0    \-           `first pass`_, sign-off run partial
+17   ``slc_part``  routed     -13.5     -22.3      1.8   0         0    7,522 um2    `second pass`_, signed off: FAIL
+19   ``slc_top``   tree       -308.7    -8,845.8   -201  \-        \-   197,357 um2  `clock tree`_, `second pass`_
+20   ``slc_top``   gl. route  -352.0    -15,559.7  -40   0         \-   197,765 um2  `second pass`_
 ===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
 
 Overflow is global route's. The top's area counts the partitions. For the tree rounds 11 to
 13, WNS and TNS are after the flow's repair at the tree and hold is the SRAM inputs' worst
-before it; run 14's and 16's figures are sign-off's and run 15's the flow's after the tree.
+before it; run 14's, 16's and 17's figures are sign-off's, and runs 15, 19 and 20 the flow's
+(after the tree's repair, and after global route's repair).
 
 Other records: `release`_ (memory release), `CI gates`_ (bad inputs), `window guard`_ (model, full frames),
 `lane credits`_ (bench, slice cycles), `mutants`_.
@@ -37,6 +41,7 @@ Other records: `release`_ (memory release), `CI gates`_ (bad inputs), `window gu
 .. _placement: placement.rst
 .. _clock tree: clock-tree.rst
 .. _first pass: first-pass.rst
+.. _second pass: second-pass.rst
 .. _release: release.rst
 .. _CI gates: ci-gates.rst
 .. _window guard: window-guard.rst

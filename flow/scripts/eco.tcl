@@ -1,0 +1,116 @@
+# ECO on a routed level: slew, and the setup and hold misses left after routing.
+#
+# Runs in the flow variant "eco", whose results start as copies of the base variant's. It
+# reads the routed database with sign-off's parasitics of it, one file a corner (ECO_SPEF
+# names their folder; the flow's own extraction leaves out the via resistance and reads
+# slews and slack some 20 ps off), and sets sign-off's slew limit (320 ps), which the flow's
+# own repair did not know. Fillers come out, the repairs run under an incremental
+# global route, the new and changed cells are legalized with the others held, the wires of
+# every net whose pins changed or moved are taken out, and the router finishes them. The
+# result is 6_1_fill.odb with its constraints, from which the flow's final report and GDS
+# steps go on. Times in ps.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set ::clock_tree_built 1
+read_sdc $::env(SLC_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+
+proc eco_report {stage} {
+  puts "\neco: $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -violators
+}
+
+read_spef -corner slow $::env(ECO_SPEF)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF)/FF.spef
+eco_report "routed, sign-off's parasitics"
+
+# Each net's pins, with their cells' masters and places, before the edits
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [eco_net_pins $net]
+  }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only the new and resized cells move: the rest is held where the router left it
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [eco_net_pins $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, [llength $held] held, $rerouted nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_report "after the ECO, extracted"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,78 @@
+Second full pass
+================
+
+Both levels were built again from synthesis, on the RTL of commit ``382a4ec`` (the frozen
+RTL: the partition's unused ``test_mode`` pin and the synchronizers' unused clear removed,
+root gates ICGx4 LVT) and the flow of commits ``382a4ec`` and ``edf01db``. Thread counts: the
+partition's placement and routing on 8, its tree on 4; the top's placement on 4, its tree and
+global route on 6, its detailed route on 8. Figures are sign-off's unless a line says
+otherwise; SRAM timing and power rest on the kit's typical-only view and are estimates.
+
+What changed against the first pass (`first pass`_):
+
+- Synthesis keeps the words of unpacked arrays apart (``flow/scripts/synth_arrays.tcl``), so
+  the netlist's registers carry the RTL's names.
+- The stacked SRAMs of a column stand 1.08 um apart.
+- The partition's leaf clusters are 30 registers within 80 um (`clock tree`_).
+- The top is synthesized and placed on the partition's placed views and gets its tree and
+  routing on the partition's views after its tree; the abstract is the same file at every
+  stage (``cmp`` in ``make top-handoff``, and ``macros`` passed on the top after its tree).
+- The top's crossing bounds are keyed by clock, its flow leaves ``scan_en`` untimed, and the
+  registers that drive root gates' enables are moved up their branch after the tree.
+
+Partition, run 17
+-----------------
+
+Routed with no router marker in 1 h 42 min (``5_2_route``). ``signoff run
+signoff/slc_part.toml -j 6 --record`` gave ``SIGNOFF FAIL`` with 21 checks passing. Four checks
+failed only on rows of ``signoff/pending`` under which nothing failed any more: the register
+names (``rtl``), the unread ``test_mode`` pin (``structure``), the M4 spacing markers at the
+stacked SRAMs (``routing``) and the missing record row (``record``, which wrote
+``runs/signoff.csv``). The rows were removed.
+
+========================  =====================================================
+figure                    value
+========================  =====================================================
+die                       170.332 x 138.884 um (23,656 um2), 57.7% of the core
+cells                     50,184 at synthesis, 52,037 placed; 8,960 registers
+setup, SS func            -13.5 ps (2 of 18,527 endpoints)
+hold, worst corner        +1.8 ps (FF)
+clock (SS)                mean arrival 295 ps, skew 86.3 ps, port skew 57.3 ps
+clock slew (TT)           129 ps on the worst of 52 pins over 60 ps
+power                     35.6 mW on the workload (27.5 mW of it in the SRAMs, estimate)
+IR drop                   0.194% (1.36 mV), limit 1% (estimate)
+DRC (deck)                0 on 51 of 252 windows
+rtl                       every register matches by name; 11 of 27,561 compare points on
+                          20,000 random cycles
+========================  =====================================================
+
+Still failing: setup by 13.5 ps on two fetch endpoints, 31 pins over the 320 ps slew limit
+at SS (worst 414 ps, about the same at every corner, so the wire's resistance rules it), 52
+flop clock pins over 60 ps of slew at TT, and two fill port registers 57 ps after the port
+registers' mean where 47 ps is allowed. The clock slew and port skew are new: the wider leaf
+clusters of this pass put up to 30 registers over 80 um on one leaf buffer.
+
+The flow's own extraction sees the same layout at +8.4 ps of setup and no slew over 320 ps,
+because it leaves out the via resistance that sign-off sets. The ECO stage
+(``flow/scripts/eco.tcl``, ``make part-eco``) therefore times the routed partition with
+sign-off's own parasitics, from a sign-off run of the parasitics check alone.
+
+.. _first pass: first-pass.rst
+.. _clock tree: clock-tree.rst
+
+Top, runs 19 and 20
+-------------------
+
+The top was placed on the partition's placed views and took its tree and global route on the
+views after the partition's tree. Its tree is in `clock tree`_: the registers that drive root
+gates' enables were moved up their branches where their inputs allowed, and the worst setup
+path still ends at the pixel unit's root gate. After the tree's repair the flow read -308.7
+ps of setup and -200.7 ps of hold (a shift step into ``u_grid/sum_w[45]``); global route had
+no overflow (M2 25.4%, M4 21.3%, M6 2.8%, M7 0.8% of their tracks) and its repair left
+-352.0 ps of setup at the pixel unit's gate and -40.4 ps of hold at one shift step
+(``u_regs/axi_errors[21]``), with 306 hold buffers. Setup repair was limited to the worst
+tenth of the endpoints, since no repair mends a gate clocked several hundred picoseconds
+before the register that drives its enable.
+
+Detailed routing of the top started on 8 threads; its first iteration left 21,501 markers
+after 79 minutes.

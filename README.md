@@ -9,34 +9,38 @@ It is built for ASAP7 at 1.06 GHz as a top level `slc_top` with eight hardened p
 
 <img src="runs/pictures/slc_part_final.png" width="360" alt="slc_part routed">
 
-The routed partition (run 14, [clock trees](runs/clock-tree.rst)): eight SRAMs in two facing
+The routed partition (run 17, [second pass](runs/second-pass.rst)): eight SRAMs in two facing
 column pairs on the far side from the spine, logic in the band along the spine edge.
 
-Neither level is signed off. The first full pass took both levels through scan, clock trees,
-routing and GDS; its misses are listed in `signoff/pending` and below.
+Neither level is signed off. The second full pass rebuilt both levels from the frozen RTL; its
+misses are listed in `signoff/pending` and below.
+
+## RTL freeze
+
+The RTL is frozen at tag `rtl-freeze` (commit `382a4ec`'s RTL). After the freeze an RTL change
+needs a reason from a report, a review or a failing test. Outlines: the partition is 170.332 x
+138.884 um (23,656 um2), from 53% utilization of cells and SRAMs at synthesis; the top is 2:1,
+721.648 x 360.824 um (0.260 mm2), four partitions in each of two rows with 12 um channels and
+the spine between them.
 
 ## Targets
 
-Each figure names the run that made it. Runs 14 and 15 were made from the RTL of commit
-`d6686a2` (the same as at the commits since). Run 14 used the flow of commit `2539926`, whose
-partition constraints still gave `wake` and `rst_n` 250 ps; its sign-off run was made at commit
-`09eb6e5` with the 200 ps they give now. Run 15 used the flow of commit `832e2f9` through its clock
-tree; run 16 is its routing and sign-off run, the routing with repair after global route skipped
-on the command line and the sign-off run at commit `aeef758`, unfinished at the time of writing.
-SRAM timing rests on the kit's typical-only view, so every figure through an SRAM is an
-estimate.
+Each figure names the run that made it. Runs 17 to 20 were made from the RTL of commit
+`382a4ec` and the flow of commits `382a4ec` and `edf01db` ([second pass](runs/second-pass.rst));
+runs 14 to 16 are the first pass ([first pass](runs/first-pass.rst)). SRAM timing rests on the
+kit's typical-only view, so every figure through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS 5% OCV | no violation | partition -27.6 ps in `func` (10 endpoints), +6,369 ps in `shift`; top -186.7 ps in `func` (782 endpoints) | runs 14 and 16, [first pass](runs/first-pass.rst) |
-| hold, SS and FF | no violation | partition +6.2 ps at FF, both modes; top -201 ps in `func`, -914 ps in `shift`, routed without repair after global route | runs 14 and 16 |
-| SLVT share of cells | at most 25% | partition 0 of 53,594 cells; SLVT is not offered to synthesis at either level | run 14 |
-| core clock skew / insertion, flat | 100 ps / 600 ps | not met: the partition alone has 62.9 ps of skew and 410 ps of mean insertion at SS, and the top reaches the partitions' pins at 557 to 614 ps, so about 1,000 ps flat | runs 14 and 15, [clock trees](runs/clock-tree.rst) |
-| idle standard-cell power | at most 15% of full load | 4.54% at SS (6.87 of 151.5 mW), estimate: the routed partition with the top after its clock tree, wires estimated | `make idle-power`, runs 14 and 15 |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.198% (estimate); top not yet reported | run 14 |
+| setup, both modes, SS 5% OCV | no violation | partition -13.5 ps in `func` (2 endpoints), +6,353 ps in `shift`; top not yet signed off on this pass (-352 ps at the pixel unit's root gate after global route, flow's figure) | runs 17 and 20 |
+| hold, SS and FF | no violation | partition +1.8 ps (FF), both modes; top not yet signed off on this pass | run 17 |
+| SLVT share of cells | at most 25% | not counted on this pass; SLVT is not offered to synthesis at either level | \- |
+| core clock skew / insertion, flat | 100 ps / 600 ps | not met: inside the partition 86.3 ps of skew and 295 ps of mean insertion at SS (sign-off's figures), and the top's own registers arrive at 927 ps on average after its tree, so the flat insertion is about 900 ps | runs 17 and 19, [clock trees](runs/clock-tree.rst) |
+| idle standard-cell power | at most 15% of full load | 4.54% at SS in the first pass (estimate); not run on this pass | runs 14 and 15 |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.194% (estimate); top not yet reported | run 17 |
 | quad address to registered texels | at most 3 cycles | 3 cycles | `make unit` |
 | pose latch to last pixel, two-layer slice with resident rows | at most 6,000 cycles | 5,292 cycles, from the line edge that makes the slice due | bench `+test=workload` |
-| partition cells (planned 26,000, ceiling 52,000) | at most 78,000 logic cells at synthesis | 46,464 logic cells (49,640 with buffers); 53,594 routed | run 14 |
+| partition cells (planned 26,000, ceiling 52,000) | at most 78,000 logic cells at synthesis | 46,995 logic cells (50,184 with buffers); 52,037 placed | run 17 |
 | top's own cells (planned 16,000, ceiling 32,000) | at most 48,000 logic cells at synthesis | 37,508 logic cells at commit `897fbac`; not counted again since | `make size` |
 
 ## Status
@@ -50,15 +54,19 @@ Closed:
   taken by a commit, beats owed per read ID through a core reset, and resets synchronized on
   both edges.
 - Reference model (model/) and the bench cases it writes (tests/cases/).
-- RTL of every unit at full size, eight partitions `u_part0` to `u_part7`, 64 SRAMs.
+- RTL of every unit at full size, eight partitions `u_part0` to `u_part7`, 64 SRAMs; frozen.
 - Top-level bench, twelve runs, all passing against the model's streams, with the RTL's
-  assertions checked. Coverage is 100% of lines and branches at both levels with four listed
+  assertions checked. Coverage is 100% of lines and branches at both levels with three listed
   exclusions; mutants at both levels are above their bars (top 27 of 30 and 19 of 20,
   partition 28 of 30 and 18 of 20). CI runs all of it.
 - Memory release: the flow's kit copy has no 256x128 SRAM, and an instance of it fails
   synthesis ([release](runs/release.rst)).
 - Scan: four chains in each partition and four of the top's own (three on `clk`, one on
-  `reg_clk`), stitched by location and put in clock tree order, 36 scan ports at the top.
+  `reg_clk`), stitched by location and put in clock tree order, 36 scan ports at the top. The
+  shift simulation passes through the four chains of the routed partition (run 17).
+- Partition routed, streamed and run through the whole `signoff` (run 17): 21 checks pass,
+  among them DRC, LVS, gatesim, equivalence, the register-by-register RTL check, crossings,
+  power, IR drop, coverage and mutants.
 - The project's own checks under make: floorplan and scan targets with the chains, reset
   paths, the four-state run after reset, scan shift, flat timing, clock skew and insertion,
   SLVT share and idle power. Each was seen to fail on a bad input, except that idle power has
@@ -66,39 +74,27 @@ Closed:
 
 Open:
 
-- Neither level is signed off. The partition's whole run gives `SIGNOFF FAIL` with seven
-  checks failing ([first pass](runs/first-pass.rst)): setup at -27.6 ps, slew on six pins and
-  on one clock pin, four router markers where stacked SRAMs abut, the unused `test_mode` pin,
-  no recorded row, and 304 registers that sign-off's `rtl` check reports as differing from the
-  RTL while the gate-level bench passes on the same netlist. Those lie in unpacked arrays whose
-  words the flow's synthesis packs in pairs under new names, so the check pairs the wrong bits.
-- The top is routed (no router marker) and streamed to GDS, but with repair after global route
-  skipped and against the partition's views from after its tree. Its sign-off run (run 16)
-  was still running when this was written; the checks it had reported fail in setup, hold,
-  slew, crossings, constant outputs and the partition abstract ([first pass](runs/first-pass.rst)).
-- The clock structure misses the insertion cap by far at both levels, and the root clock
-  gates' enables miss setup at the top by up to 266 ps ([clock trees](runs/clock-tree.rst),
-  which lists the changes planned). The partitions' `wake` and `rst_n` now have 200 ps of the
-  boundary budget for this reason.
-- The flow's written copy of the top's constraints loses the clock-crossing exceptions' flops
-  after the scan swap; sign-off reads the committed constraints and is not affected.
-- The own checks that need the routed top (flat timing, clock skew and insertion, the top's
-  chains, SLVT counted flat) have not run on final data, and idle power ran with the top
-  before routing. The idle power check has failed on a missing input and on a partition with
-  every clock gate held open (whose workload then fails), but its 15% comparison has not yet
-  been seen to fail.
-- RTL freeze is not declared, because the clock structure may still change the root gate
-  wrapper and the registers that drive the root gates. The outlines stand as run 14 and 15
-  built them: the partition 169.99 x 138.61 um from 53% utilization at synthesis, and the
-  top 2:1, 720.28 x 360.14 um (0.259 mm2).
+- Neither level is signed off. The partition's run 17 misses setup by 13.5 ps on two fetch
+  endpoints, has 31 pins over the 320 ps slew limit, 52 flop clock pins over 60 ps of clock
+  slew at TT, and two port registers 57 ps off the port registers' mean (47 ps allowed)
+  ([second pass](runs/second-pass.rst)). An ECO stage on the routed partition
+  (`make part-eco`) repairs the slew and setup with sign-off's own parasitics; the clock slew
+  and port skew need narrower leaf clusters at the next layout.
+- The top of this pass is in detailed routing at the time of writing: its tree and global
+  route are done (runs 19 and 20; no overflow). Its whole sign-off run, and the own checks
+  that need it (flat timing, flat clock skew and insertion, the top's chains, SLVT counted
+  flat, idle power on routed levels), have not run on this pass.
+- The clock structure misses the insertion cap by far, and the root clock gates' enables miss
+  setup at the top by up to 352 ps ([clock trees](runs/clock-tree.rst)). The clock enters on
+  the west edge and crosses the spine before it reaches the far partitions; a trunk of its
+  own, and the top's root gates taken below their delay buffers, are the next work.
 - Known weaknesses of the tests: the four-state run leaves out the one concurrent assertion,
   which Icarus cannot take; the flat timing scripts have not yet read sign-off's own SPEF
   names; the reset path check reads the top's RTL with the partitions as boxes; the blend's
   saturation is excluded from coverage by argument, not tested. CTRL.LAYER1, ANISO,
   DISPLAY_CX, DISPLAY_CY and FOCAL still take effect per slice, outside the layer commit.
 - Mutant survivors listed in [mutants](runs/mutants.rst). The Booth multiplier functions of
-  `slc_grid` and `slc_xform` repeat one shape. Every `slc_sync` ties its clear input high;
-  the unused clear is excluded from coverage with its reason.
+  `slc_grid` and `slc_xform` repeat one shape.
 
 ## Use
 

@@ -105,8 +105,10 @@ Verilog, and Python 3 with NumPy and pytest (Debian's python3-numpy and python3-
 | command | what it does |
 |---|---|
 | `make test` | the CI set: lock, design, bench, coverage and mutants at both levels, model tests, the fetch unit test, the reset path check, the four-state run, the partition through global placement with its gates, the top's synthesis, and signoff's early check of both levels |
-| `make signoff` | both levels from the sources to GDS, `signoff run` on each, then every own check below |
-| `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and picture; the partition also with its abstract and one timing view per corner |
+| `make signoff` | both levels from the sources to GDS, `signoff run` on each, then every own check below; with `-j2` the top is built while the partition routes |
+| `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and picture; the partition also with its abstract and one timing view per corner, after its ECO |
+| `make part-eco` | the ECO stage on the routed partition: sign-off's parasitics, its slew limit, setup and hold repair, the changed nets routed again |
+| `make part-tree-views` | the partition's abstract and slow and fast views after its clock tree, from which the top is built |
 | `make check-floorplan` | the placed levels against the floorplan and scan targets, chains included |
 | `make reset-paths` | the raw reset pins reach only the reset synchronizers |
 | `make fourstate` | Icarus run of the top after its resets: no control output unknown (design review finding 1) |

@@ -128,7 +128,8 @@ define pd_eco
 	$(call pd_orfs,$(1),eco) do-6_report do-gds
 endef
 
-$(PD_BUILD)/signoff/slc_part-base/parasitics/SS.spef: $(call pd_results,slc_part)/6_final.gds
+# On the database, not the GDS: the flow's finish streams the GDS again at every call
+$(PD_BUILD)/signoff/slc_part-base/parasitics/SS.spef: $(call pd_results,slc_part)/6_final.odb
 	$(call pd_base_spef,slc_part)
 
 $(call pd_results,slc_part,eco)/6_final.gds: $(PD_BUILD)/signoff/slc_part-base/parasitics/SS.spef

@@ -54,3 +54,34 @@ if {!$tree} {
   close $file
 }
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/slc_part.lef
+
+# Each occupied layer's obstruction is the bounding box of its shapes, which grows as the
+# router fills the rows' edges (0.85 um at the far edge between the tree and the routed
+# partition). Blocking the whole die on those layers gives the same abstract at every
+# stage, so the top built on early views has the routed partition's abstract.
+set die [[ord::get_db_block] getDieArea]
+set box [format "RECT  %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns [$die xMin]] \
+  [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set file [open $::env(VIEWS)/slc_part.lef]
+set lines [split [read $file] \n]
+close $file
+set in_obstruction 0
+set count 0
+set out {}
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+    set in_obstruction 0
+  } elseif {$in_obstruction && [regexp {^(\s*)RECT\s} $line -> indent]} {
+    set line "$indent$box"
+    incr count
+  }
+  lappend out $line
+}
+if {$count == 0} {
+  utl::error FLW 930 "write_views: no obstruction in the abstract"
+}
+set file [open $::env(VIEWS)/slc_part.lef w]
+puts -nonewline $file [join $out \n]
+close $file

@@ -111,6 +111,9 @@ part-final: part-cts
 # copy of the base variant: sign-off's slew limit, then the last setup and hold misses, then
 # the flow's final report and GDS. It times the routed level with sign-off's own parasitics,
 # from a sign-off run of that check alone on the level handed off as routed. $(1) level
+#
+# Not in the hand-off: on its first run (run 18) the router took every net again over the
+# wires it kept, and sign-off's routing check found thousands of spacing and area markers.
 define pd_base_spef
 	mkdir -p $(PD_BUILD)/$(1)
 	cp $(call pd_results,$(1))/1_2_yosys.v $(PD_BUILD)/$(1)/synth.v
@@ -139,18 +142,18 @@ $(call pd_results,slc_part,eco)/6_final.gds: $(PD_BUILD)/signoff/slc_part-base/p
 part-eco: part-final
 	$(MAKE) --no-print-directory $(call pd_results,slc_part,eco)/6_final.gds
 
-$(PART_HANDOFF)/final.gds: $(call pd_results,slc_part,eco)/6_final.gds
+$(PART_HANDOFF)/final.gds: $(call pd_results,slc_part)/6_final.odb
 	mkdir -p $(@D)
-	$(call pd_run,slc_part,eco,write_views,_slow) VIEW_CORNER=slow VIEWS=$(PART_HANDOFF)
-	$(call pd_run,slc_part,eco,write_views,_fast) VIEW_CORNER=fast VIEWS=$(PART_HANDOFF)
-	$(call pd_run,slc_part,eco,write_views,_typical) VIEW_CORNER=typical VIEWS=$(PART_HANDOFF)
-	cp $(call pd_results,slc_part,eco)/1_2_yosys.v $(@D)/synth.v
-	cp $(call pd_results,slc_part,eco)/6_final.odb $(@D)/final.odb
-	cp $< $@
+	$(call pd_run,slc_part,,write_views,_slow) VIEW_CORNER=slow VIEWS=$(PART_HANDOFF)
+	$(call pd_run,slc_part,,write_views,_fast) VIEW_CORNER=fast VIEWS=$(PART_HANDOFF)
+	$(call pd_run,slc_part,,write_views,_typical) VIEW_CORNER=typical VIEWS=$(PART_HANDOFF)
+	cp $(call pd_results,slc_part)/1_2_yosys.v $(@D)/synth.v
+	cp $(call pd_results,slc_part)/6_final.odb $(@D)/final.odb
+	cp $(call pd_results,slc_part)/6_final.gds $@
 
-part-handoff: part-eco $(PART_HANDOFF)/final.gds
+part-handoff: part-final $(PART_HANDOFF)/final.gds
 	mkdir -p $(PD_PICTURES)
-	$(call pd_run,slc_part,eco,report_final) PICTURE=$(PD_PICTURES)/slc_part_final.png
+	$(call pd_run,slc_part,,report_final) PICTURE=$(PD_PICTURES)/slc_part_final.png
 
 # Top: synthesis and placement with the partition's placed views, its tree and routing with
 # the views after the partition's tree, taken step by step (make's own rules would place the

@@ -25,6 +25,7 @@ run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell are
 15   ``slc_top``   tree       -265.0    -14,358.3  \-    0         \-   196,564 um2  `clock tree`_, `first pass`_
 16   ``slc_top``   routed     -186.7    -36,720    -914  0         0    \-           `first pass`_, sign-off run partial
 17   ``slc_part``  routed     -13.5     -22.3      1.8   0         0    7,522 um2    `second pass`_, signed off: FAIL
+18   ``slc_part``  ECO        \-        \-         \-    \-        \-   \-           `second pass`_, withdrawn
 19   ``slc_top``   tree       -308.7    -8,845.8   -201  \-        \-   197,357 um2  `clock tree`_, `second pass`_
 20   ``slc_top``   gl. route  -352.0    -15,559.7  -40   0         \-   197,765 um2  `second pass`_
 ===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================

@@ -57,6 +57,27 @@ because it leaves out the via resistance that sign-off sets. The ECO stage
 (``flow/scripts/eco.tcl``, ``make part-eco``) therefore times the routed partition with
 sign-off's own parasitics, from a sign-off run of the parasitics check alone.
 
+The shift simulation (``tests/scan/run_scan_shift.sh slc_part``) passed on run 17's netlist
+from sign-off: four chains of 2,240 flops, 288 bits matched in each.
+
+Partition ECO, run 18 (withdrawn)
+---------------------------------
+
+With sign-off's parasitics the ECO session read exactly sign-off's -13.5 ps, and found 13
+nets over the slew limit and 5 setup endpoints within the 10 ps margin. It put in 2 slew
+buffers and 36 hold buffers, resized 4 cells and swapped 2 pins, held the other 52,033 cells
+in place and stripped the wires of 90 nets. Its router then ran a whole first iteration over
+the block (454 markers) and needed 40 minutes to reach none; the database came out 30% larger
+(128 MB against 98 MB). The flow's extraction of the result read +12.2 ps of setup and
++10.0 ps of hold.
+
+Sign-off's run on it was stopped once these had failed: ``routing`` with 15,490 M2 and 1,195
+M3 minimum-area markers and 4,684 corner-spacing markers on M2 to M4, and ``lvs`` with 8 M2
+shapes of the database missing from the GDS. The router had laid new wires for every net
+beside the ones the ECO kept, so the ECO stage is withdrawn from the hand-off until its
+router step routes only the stripped nets; run 17 stays the partition's hand-off, and its
+views were written again with the whole-die abstract.
+
 .. _first pass: first-pass.rst
 .. _clock tree: clock-tree.rst
 

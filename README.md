@@ -78,8 +78,10 @@ Open:
   endpoints, has 31 pins over the 320 ps slew limit, 52 flop clock pins over 60 ps of clock
   slew at TT, and two port registers 57 ps off the port registers' mean (47 ps allowed)
   ([second pass](runs/second-pass.rst)). An ECO stage on the routed partition
-  (`make part-eco`) repairs the slew and setup with sign-off's own parasitics; the clock slew
-  and port skew need narrower leaf clusters at the next layout.
+  (`make part-eco`) reads sign-off's own parasitics and repaired the slew and setup, but its
+  router step laid every net again beside the kept wires (run 18, thousands of routing markers
+  at sign-off), so it is withdrawn from the hand-off until that step routes only the changed
+  nets. The clock slew and port skew need narrower leaf clusters at the next layout.
 - The top of this pass is in detailed routing at the time of writing: its tree and global
   route are done (runs 19 and 20; no overflow). Its whole sign-off run, and the own checks
   that need it (flat timing, flat clock skew and insertion, the top's chains, SLVT counted
@@ -106,8 +108,8 @@ Verilog, and Python 3 with NumPy and pytest (Debian's python3-numpy and python3-
 |---|---|
 | `make test` | the CI set: lock, design, bench, coverage and mutants at both levels, model tests, the fetch unit test, the reset path check, the four-state run, the partition through global placement with its gates, the top's synthesis, and signoff's early check of both levels |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, then every own check below; with `-j2` the top is built while the partition routes |
-| `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and picture; the partition also with its abstract and one timing view per corner, after its ECO |
-| `make part-eco` | the ECO stage on the routed partition: sign-off's parasitics, its slew limit, setup and hold repair, the changed nets routed again |
+| `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and picture; the partition also with its abstract and one timing view per corner |
+| `make part-eco` | an ECO stage on the routed partition (sign-off's parasitics, its slew limit, setup and hold repair, the changed nets routed again); not in the hand-off, since its router step takes every net again (run 18) |
 | `make part-tree-views` | the partition's abstract and slow and fast views after its clock tree, from which the top is built |
 | `make check-floorplan` | the placed levels against the floorplan and scan targets, chains included |
 | `make reset-paths` | the raw reset pins reach only the reset synchronizers |

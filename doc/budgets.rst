@@ -221,13 +221,17 @@ partitions' flop latency of about 500 ps, not at the trunk's 250. Otherwise each
 spine nets would launch 250 ps early into a partition and need hold repair. The skew budget is
 40 ps inside a partition, 40 ps between the trunk's taps and the top's leaves, and 20 ps of
 margin. The SRAMs' 50 ps lead is a planned offset, not skew. The top is balanced against the
-routed partition's views, since in the same notes a view taken after the clock tree stage had
-40 ps more latency than the routed block.
+partition's views written after its clock tree, so that it can be built while the partition
+routes; in the same notes such a view had 40 ps more latency than the routed block, which the
+hold margin and the flat timing check have to cover.
 
 The first full pass missed this plan by far (run record ``clock-tree``). The partition's
 registers came at about 400 ps, behind an ICGx1 root gate (90 ps) and seven BUFx12 levels.
 The top reached the partitions' pins at 557 to 614 ps from the west-edge clock pin and put its
 own registers behind 21 delay buffers at about 1,212 ps to meet the partitions' registers.
+The second pass (root gate ICGx4 LVT, leaf clusters of 30 registers within 80 um) brought the
+partition's mean insertion to 295 ps at SS by sign-off's count, and the top's own registers to
+927 ps on average after its tree: still about 900 ps flat.
 
 Static IR drop
 --------------

@@ -97,3 +97,26 @@ before the register that drives its enable.
 
 Detailed routing of the top started on 8 threads; its first iteration left 21,501 markers
 after 79 minutes.
+
+The top's detailed route was stopped in its third iteration, since it could not end in time
+for its GDS and sign-off run: the first iteration left 21,501 markers after 79 minutes, the
+second 3,114 after 107 more. The top of this pass therefore has no routed database; the first
+pass's routed top (run 16) took 3 h 10 min on 6 threads.
+
+Idle power
+----------
+
+``make idle-power POWER_TOP_DB=build/flow/slc_top/results/asap7/slc_top/base/5_1_grt.odb``,
+with the routed partition of run 17 and the top after global route, SS, wires estimated from
+the placement (an estimate: the SRAMs' pins load with their typical-only model):
+
+======  ===========  ========  =============  ===========
+window  length (ns)  top (mW)  partitions     cells (mW)
+                               (mW)
+======  ===========  ========  =============  ===========
+load1   4,978.8      12.316    120.518        132.835
+load2   4,989.4      12.374    121.276        133.650
+quiet   4,714.5      3.197     3.433          6.630
+======  ===========  ========  =============  ===========
+
+Idle standard-cell power is 6.63 mW, 4.98% of the 133.2 mW full load (limit 15%).

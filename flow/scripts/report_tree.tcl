@@ -1,6 +1,10 @@
 # Clock tree after the tree step, at the slow corner with estimated wires: register clock
-# arrivals (insertion), their spread (skew), the tree's buffer levels, and setup and hold
+# arrivals (insertion), their spread (skew), clock pin slews (over TREE_SLEW_REPORT ps, default
+# 80), the tree's buffer levels, and setup and hold
 
+if {![info exists ::env(TREE_SLEW_REPORT)]} {
+  set ::env(TREE_SLEW_REPORT) 80
+}
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -12,11 +16,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Arrival at every register clock pin of clk, and the levels of clock cells above it
+# Arrival and slew at every register clock pin of clk, and the levels of clock cells above it
 set arrivals {}
 set depths {}
+set slews {}
 foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock==1"] {
   lappend arrivals [get_property $pin arrival_max_rise]
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
   set depth 0
   set net [get_nets -of_objects $pin]
   for {set step 0} {$step < 40} {incr step} {
@@ -46,6 +52,15 @@ foreach value $arrivals {
 puts [format "tree: %d register clock pins, arrival min %.1f mean %.1f max %.1f ps, spread %.1f ps" \
   $count [lindex $arrivals 0] [expr {$sum / $count}] [lindex $arrivals end] \
   [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+set slews [lsort -real -index 0 $slews]
+set over 0
+foreach entry $slews {
+  if {[lindex $entry 0] > $::env(TREE_SLEW_REPORT)} {
+    incr over
+  }
+}
+puts [format "tree: clock pin slew at the slow corner, worst %.1f ps at %s; %d pins over %s ps" \
+  {*}[lindex $slews end] $over $::env(TREE_SLEW_REPORT)]
 set histogram {}
 foreach depth $depths {
   dict incr histogram $depth

@@ -36,7 +36,7 @@ kit's typical-only view, so every figure through an SRAM is an estimate.
 | hold, SS and FF | no violation | partition +1.8 ps (FF), both modes; top not yet signed off on this pass | run 17 |
 | SLVT share of cells | at most 25% | not counted on this pass; SLVT is not offered to synthesis at either level | \- |
 | core clock skew / insertion, flat | 100 ps / 600 ps | not met: inside the partition 86.3 ps of skew and 295 ps of mean insertion at SS (sign-off's figures), and the top's own registers arrive at 927 ps on average after its tree, so the flat insertion is about 900 ps | runs 17 and 19, [clock trees](runs/clock-tree.rst) |
-| idle standard-cell power | at most 15% of full load | 4.54% at SS in the first pass (estimate); not run on this pass | runs 14 and 15 |
+| idle standard-cell power | at most 15% of full load | 4.98% at SS (6.63 of 133.2 mW), estimate: the routed partition with the top after global route, wires estimated from the placement | `make idle-power`, runs 17 and 20 |
 | static IR drop | 3% (2% top, 1% partition) | partition 0.194% (estimate); top not yet reported | run 17 |
 | quad address to registered texels | at most 3 cycles | 3 cycles | `make unit` |
 | pose latch to last pixel, two-layer slice with resident rows | at most 6,000 cycles | 5,292 cycles, from the line edge that makes the slice due | bench `+test=workload` |

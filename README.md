@@ -82,10 +82,13 @@ Open:
   router step laid every net again beside the kept wires (run 18, thousands of routing markers
   at sign-off), so it is withdrawn from the hand-off until that step routes only the changed
   nets. The clock slew and port skew need narrower leaf clusters at the next layout.
-- The top of this pass is in detailed routing at the time of writing: its tree and global
-  route are done (runs 19 and 20; no overflow). Its whole sign-off run, and the own checks
-  that need it (flat timing, flat clock skew and insertion, the top's chains, SLVT counted
-  flat, idle power on routed levels), have not run on this pass.
+- The top of this pass has no routed database: its tree and global route are done (runs 19
+  and 20; no overflow), but its detailed route was stopped in the third iteration when it
+  could no longer end in time for a sign-off run (21,501 markers after the first iteration,
+  3,114 after the second, 3 h 6 min in all on 8 threads). Its whole sign-off run, and the own
+  checks that need it (flat timing, flat clock skew and insertion, the top's chains, SLVT
+  counted flat, idle power on the routed top), have not run on this pass. The first pass's
+  routed top (run 16) is the last one that was routed and partly signed off.
 - The clock structure misses the insertion cap by far, and the root clock gates' enables miss
   setup at the top by up to 352 ps ([clock trees](runs/clock-tree.rst)). The clock enters on
   the west edge and crosses the spine before it reaches the far partitions; a trunk of its

@@ -145,3 +145,25 @@ The top's worst setup path still ends at the pixel unit's root gate (-307 ps aft
 tree's repair), whose enable register's own inputs are on a critical path. Top registers
 arrive at 927 ps on average (max 1,100 ps) behind 16 to 28 clock cells, so the flat
 insertion is still far over the 600 ps cap; the clock entry and trunk are the next work.
+
+Leaf cluster diameter after run 17
+----------------------------------
+
+Run 17's sign-off found 52 flop clock pins over the 60 ps clock slew limit at TT (worst 129
+ps), all on leaf nets of clusters up to 80 um across. Two more trees on the same placement,
+with 30 registers a cluster, measured the clock pins' slew at the slow corner with estimated
+wires (``report_tree.tcl``, after the tree's repair):
+
+==========  ======  ======  =================  ==================  ==========  ========
+diameter    mean    spread  worst clock pin    pins over 80 ps     setup WNS   hold WNS
+            (ps)    (ps)    slew (ps)                              (ps)        (ps)
+==========  ======  ======  =================  ==================  ==========  ========
+80 um       332.5   60.9    90.1 (a flop)      7                   -13.2       24.4
+60 um       332.9   66.2    90.1 (a flop)      7                   4.1         26.7
+50 um       332.2   68.2    64.5 (an SRAM)     0                   5.7         25.1
+==========  ======  ======  =================  ==================  ==========  ========
+
+The 60 um tree left the long leaf net as it was; 50 um split it. The committed setting is
+now 50 um, for the next layout of the partition; run 17 was built with 80 um. The spread
+grows by 7 ps, within the partition's 40 ps share of the skew budget only together with the
+tree's other margins, so the flat skew check will judge it.

@@ -58,10 +58,12 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 
 # Clock tree: BUFx12 on M5 wires; SRAMs joined 50 ps ahead of their bank request registers
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Leaf clusters of up to 30 registers within 80 um: against the stock clusters the registers'
-# arrivals spread 61 ps instead of 69, with 420 clock buffers instead of 942 (runs/clock-tree.rst)
+# Leaf clusters of up to 30 registers within 50 um: under half the stock clock buffers (420
+# against 942); within 80 um (run 17) some leaf nets ran too long and clock pins reached 129
+# ps of slew at typical, and 50 um takes the worst pin at the slow corner from 90 to 65 ps
+# before routing (runs/clock-tree.rst)
 export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 80
+export CTS_CLUSTER_DIAMETER = 50
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

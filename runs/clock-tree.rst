@@ -165,5 +165,5 @@ diameter    mean    spread  worst clock pin    pins over 80 ps     setup WNS   h
 
 The 60 um tree left the long leaf net as it was; 50 um split it. The committed setting is
 now 50 um, for the next layout of the partition; run 17 was built with 80 um. The spread
-grows by 7 ps, within the partition's 40 ps share of the skew budget only together with the
-tree's other margins, so the flat skew check will judge it.
+grows by 7 ps to 68.2 ps, over the 40 ps that doc/budgets.rst gives a partition, as in every
+trial so far; the flat skew check judges the whole.

@@ -26,7 +26,10 @@ the spine between them.
 ## Targets
 
 Each figure names the run that made it. Runs 17 to 20 were made from the RTL of commit
-`382a4ec` and the flow of commits `382a4ec` and `edf01db` ([second pass](runs/second-pass.rst));
+`382a4ec` and the flow of commits `382a4ec` and `edf01db` ([second pass](runs/second-pass.rst)).
+The flow has changed since in three ways that the next layout will show: leaf clusters within
+50 um instead of 80, an abstract that blocks the whole die on its layers, and the partition's
+views written again from run 17 with that abstract (the hand-off in `build/slc_part`);
 runs 14 to 16 are the first pass ([first pass](runs/first-pass.rst)). SRAM timing rests on the
 kit's typical-only view, so every figure through an SRAM is an estimate.
 

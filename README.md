@@ -12,8 +12,9 @@ It is built for ASAP7 at 1.06 GHz as a top level `slc_top` with eight hardened p
 The routed partition (run 17, [second pass](runs/second-pass.rst)): eight SRAMs in two facing
 column pairs on the far side from the spine, logic in the band along the spine edge.
 
-Neither level is signed off. The second full pass rebuilt both levels from the frozen RTL; its
-misses are listed in `signoff/pending` and below.
+Neither level is signed off. The second full pass rebuilt the partition from the frozen RTL to
+GDS and through a whole sign-off run, and the top to global route; its misses are listed in
+`signoff/pending` and below.
 
 ## RTL freeze
 
@@ -27,10 +28,9 @@ the spine between them.
 
 Each figure names the run that made it. Runs 17 to 20 were made from the RTL of commit
 `382a4ec` and the flow of commits `382a4ec` and `edf01db` ([second pass](runs/second-pass.rst)).
-The flow has changed since in three ways that the next layout will show: leaf clusters within
-50 um instead of 80, an abstract that blocks the whole die on its layers, and the partition's
-views written again from run 17 with that abstract (the hand-off in `build/slc_part`);
-runs 14 to 16 are the first pass ([first pass](runs/first-pass.rst)). SRAM timing rests on the
+The flow has changed since in two ways that the next layout will show: leaf clusters within
+50 um instead of 80, and a partition abstract that blocks the whole die on its layers. Runs 14
+to 16 are the first pass ([first pass](runs/first-pass.rst)). SRAM timing rests on the
 kit's typical-only view, so every figure through an SRAM is an estimate.
 
 | target | limit | measured | run |

@@ -75,7 +75,9 @@ part-report: part-place
 # a session of its own), netlist, database and GDS
 PART_HANDOFF := $(PD_BUILD)/slc_part
 TOP_HANDOFF := $(PD_BUILD)/slc_top
-# Views of the partition from which the top is built while the partition goes on (make -j2):
+# Views of the partition from which the top can be built while the partition goes on (by
+# hand, as in the second pass; the rules here take one step after the other, since some
+# name a file that an earlier phony step makes):
 # after placement, with an ideal clock, for the top's synthesis and placement; once its clock
 # tree is built, for the top's tree and routing. Every layer up to M5 is occupied from the
 # floorplan on and the abstract blocks occupied layers whole, so each is the routed

@@ -113,7 +113,7 @@ Verilog, and Python 3 with NumPy and pytest (Debian's python3-numpy and python3-
 | command | what it does |
 |---|---|
 | `make test` | the CI set: lock, design, bench, coverage and mutants at both levels, model tests, the fetch unit test, the reset path check, the four-state run, the partition through global placement with its gates, the top's synthesis, and signoff's early check of both levels |
-| `make signoff` | both levels from the sources to GDS, `signoff run` on each, then every own check below; with `-j2` the top is built while the partition routes |
+| `make signoff` | both levels from the sources to GDS, `signoff run` on each, then every own check below (one level after the other: the rules order the steps for a serial make only) |
 | `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and picture; the partition also with its abstract and one timing view per corner |
 | `make part-eco` | an ECO stage on the routed partition (sign-off's parasitics, its slew limit, setup and hold repair, the changed nets routed again); not in the hand-off, since its router step takes every net again (run 18) |
 | `make part-tree-views` | the partition's abstract and slow and fast views after its clock tree, from which the top is built |

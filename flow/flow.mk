@@ -116,6 +116,7 @@ part-final: part-cts
 #
 # Not in the hand-off: on its first run (run 18) the router took every net again over the
 # wires it kept, and sign-off's routing check found thousands of spacing and area markers.
+# The script now takes out every signal wire before the router; that has not been run yet.
 define pd_base_spef
 	mkdir -p $(PD_BUILD)/$(1)
 	cp $(call pd_results,$(1))/1_2_yosys.v $(PD_BUILD)/$(1)/synth.v

@@ -1,5 +1,7 @@
 # ECO on a routed level: slew, and the setup and hold misses left after routing.
 #
+# Not in the hand-off yet: this version, which routes every signal net again, has not been run.
+#
 # Runs in the flow variant "eco", whose results start as copies of the base variant's. It
 # reads the routed database with sign-off's parasitics of it, one file a corner (ECO_SPEF
 # names their folder; the flow's own extraction leaves out the via resistance and reads
@@ -79,21 +81,23 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed or moved lose their wires
+# Count the nets whose pins changed or moved. The router then gets every signal net again,
+# from the global route's guides: on run 18, with only the changed nets' wires taken out, it
+# laid new wires for every net beside the kept ones (thousands of spacing and area markers at
+# sign-off), so every signal wire is taken out.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [eco_net_pins $net]} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [eco_net_pins $net]} {
+    incr rerouted
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
 set added 0
 foreach inst [$block getInsts] {
@@ -101,7 +105,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "eco: $added cells added, [llength $held] held, $rerouted nets to route again"
+puts "eco: $added cells added, [llength $held] held, $rerouted nets changed; every signal net routed again"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -83,8 +83,8 @@ Open:
   ([second pass](runs/second-pass.rst)). An ECO stage on the routed partition
   (`make part-eco`) reads sign-off's own parasitics and repaired the slew and setup, but its
   router step laid every net again beside the kept wires (run 18, thousands of routing markers
-  at sign-off), so it is withdrawn from the hand-off until that step routes only the changed
-  nets. The clock slew and port skew need narrower leaf clusters at the next layout.
+  at sign-off), so it is withdrawn from the hand-off. The script now takes out every signal
+  wire before its router step, which has not been run yet. The clock slew and port skew need narrower leaf clusters at the next layout.
 - The top of this pass has no routed database: its tree and global route are done (runs 19
   and 20; no overflow), but its detailed route was stopped in the third iteration when it
   could no longer end in time for a sign-off run (21,501 markers after the first iteration,

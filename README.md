@@ -68,8 +68,10 @@ Closed:
   `reg_clk`), stitched by location and put in clock tree order, 36 scan ports at the top. The
   shift simulation passes through the four chains of the routed partition (run 17).
 - Partition routed, streamed and run through the whole `signoff` (run 17): 21 checks pass,
-  among them DRC, LVS, gatesim, equivalence, the register-by-register RTL check, crossings,
-  power, IR drop, coverage and mutants.
+  among them DRC, LVS, gatesim, equivalence, crossings, power, IR drop, coverage and mutants.
+  The rtl, structure, routing and record checks failed only on `signoff/pending` rows under
+  which nothing failed any more (every register now matches the RTL by name, `test_mode` is
+  gone, the stacked SRAMs route clean), and those rows are removed.
 - The project's own checks under make: floorplan and scan targets with the chains, reset
   paths, the four-state run after reset, scan shift, flat timing, clock skew and insertion,
   SLVT share and idle power. Each was seen to fail on a bad input, except that idle power has

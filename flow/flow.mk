@@ -90,18 +90,22 @@ PART_TREE_VIEWS := $(PD_BUILD)/slc_part-tree
 part-cts: part-synth
 	$(call pd_orfs,slc_part) cts
 
-$(PART_PLACE_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/3_place.odb
+# Abstract and slow and fast views of the partition from one of its databases, into the
+# target's folder: $(1) stage name, $(2) database
+define pd_part_views
 	mkdir -p $(@D)
-	$(call pd_run,slc_part,,write_views,_place_slow) VIEW_CORNER=slow VIEWS=$(@D) VIEW_DB=3_place.odb
-	$(call pd_run,slc_part,,write_views,_place_fast) VIEW_CORNER=fast VIEWS=$(@D) VIEW_DB=3_place.odb
+	$(call pd_run,slc_part,,write_views,_$(1)_slow) VIEW_CORNER=slow VIEWS=$(@D) VIEW_DB=$(2)
+	$(call pd_run,slc_part,,write_views,_$(1)_fast) VIEW_CORNER=fast VIEWS=$(@D) VIEW_DB=$(2)
+endef
+
+$(PART_PLACE_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/3_place.odb
+	$(call pd_part_views,place,3_place.odb)
 
 part-place-views: part-place
 	$(MAKE) --no-print-directory $(PART_PLACE_VIEWS)/slc_part.lef
 
 $(PART_TREE_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/4_cts.odb
-	mkdir -p $(@D)
-	$(call pd_run,slc_part,,write_views,_tree_slow) VIEW_CORNER=slow VIEWS=$(@D) VIEW_DB=4_cts.odb
-	$(call pd_run,slc_part,,write_views,_tree_fast) VIEW_CORNER=fast VIEWS=$(@D) VIEW_DB=4_cts.odb
+	$(call pd_part_views,tree,4_cts.odb)
 
 part-tree-views: part-cts
 	$(MAKE) --no-print-directory $(PART_TREE_VIEWS)/slc_part.lef

@@ -1,7 +1,8 @@
 Second full pass
 ================
 
-Both levels were built again from synthesis, on the RTL of commit ``382a4ec`` (the frozen
+Both levels were built again from synthesis (the top as far as global route), on the RTL of
+commit ``382a4ec`` (the frozen
 RTL: the partition's unused ``test_mode`` pin and the synchronizers' unused clear removed,
 root gates ICGx4 LVT) and the flow of commits ``382a4ec`` and ``edf01db``. Thread counts: the
 partition's placement and routing on 8, its tree on 4; the top's placement on 4, its tree and
@@ -15,8 +16,11 @@ What changed against the first pass (`first pass`_):
 - The stacked SRAMs of a column stand 1.08 um apart.
 - The partition's leaf clusters are 30 registers within 80 um (`clock tree`_).
 - The top is synthesized and placed on the partition's placed views and gets its tree and
-  routing on the partition's views after its tree; the abstract is the same file at every
-  stage (``cmp`` in ``make top-handoff``, and ``macros`` passed on the top after its tree).
+  routing on the partition's views after its tree. The abstracts after placement and after
+  the tree were the same file, and ``macros`` passed on the top after its tree; the routed
+  partition's abstract, though, had obstructions 0.85 um taller (138.569 against 137.723 um),
+  so the abstract now blocks the whole die on each occupied layer, and the abstracts from the
+  tree and from the routed partition are then the same file (no top has used it yet).
 - The top's crossing bounds are keyed by clock, its flow leaves ``scan_en`` untimed, and the
   registers that drive root gates' enables are moved up their branch after the tree.
 

@@ -110,6 +110,11 @@ $(PART_TREE_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/4_cts.odb
 part-tree-views: part-cts
 	$(MAKE) --no-print-directory $(PART_TREE_VIEWS)/slc_part.lef
 
+# The partition's tree at the slow corner: insertion, spread, clock pin slew, levels, slack
+.PHONY: part-tree-report
+part-tree-report: part-cts
+	$(call pd_run,slc_part,,report_tree)
+
 part-final: part-cts
 	$(call pd_orfs,slc_part) finish
 

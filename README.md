@@ -118,6 +118,7 @@ Verilog, and Python 3 with NumPy and pytest (Debian's python3-numpy and python3-
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, then every own check below (one level after the other: the rules order the steps for a serial make only) |
 | `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and picture; the partition also with its abstract and one timing view per corner |
 | `make part-eco` | an ECO stage on the routed partition (sign-off's parasitics, its slew limit, setup and hold repair, the changed nets routed again); not in the hand-off, since its router step takes every net again (run 18) |
+| `make part-tree-report` | the partition's clock tree at the slow corner: insertion, spread, clock pin slew, levels and slack (runs/clock-tree.rst) |
 | `make part-tree-views` | the partition's abstract and slow and fast views after its clock tree, from which the top is built |
 | `make check-floorplan` | the placed levels against the floorplan and scan targets, chains included |
 | `make reset-paths` | the raw reset pins reach only the reset synchronizers |

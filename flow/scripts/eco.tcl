@@ -7,8 +7,8 @@
 # names their folder; the flow's own extraction leaves out the via resistance and reads
 # slews and slack some 20 ps off), and sets sign-off's slew limit (320 ps), which the flow's
 # own repair did not know. Fillers come out, the repairs run under an incremental
-# global route, the new and changed cells are legalized with the others held, the wires of
-# every net whose pins changed or moved are taken out, and the router finishes them. The
+# global route, the new and changed cells are legalized with the others held, every signal
+# wire is taken out, and the router lays them again from the global route's guides. The
 # result is 6_1_fill.odb with its constraints, from which the flow's final report and GDS
 # steps go on. Times in ps.
 
@@ -36,22 +36,7 @@ read_spef -corner slow $::env(ECO_SPEF)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF)/FF.spef
 eco_report "routed, sign-off's parasitics"
 
-# Each net's pins, with their cells' masters and places, before the edits
-proc eco_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation]]
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [eco_net_pins $net]
-  }
-}
+# Each cell's master before the edits
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -81,21 +66,12 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Count the nets whose pins changed or moved. The router then gets every signal net again,
-# from the global route's guides: on run 18, with only the changed nets' wires taken out, it
-# laid new wires for every net beside the kept ones (thousands of spacing and area markers at
-# sign-off), so every signal wire is taken out.
-set rerouted 0
+# The router gets every signal net again, from the global route's guides: on run 18, with
+# only the changed nets' wires taken out, it laid new wires for every net beside the kept
+# ones (thousands of spacing and area markers at sign-off)
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [eco_net_pins $net]} {
-    incr rerouted
-  }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {![$net isSpecial] && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
@@ -105,7 +81,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "eco: $added cells added, [llength $held] held, $rerouted nets changed; every signal net routed again"
+puts "eco: $added cells added, [llength $held] held; every signal net routed again"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -67,9 +67,9 @@ export CTS_CLUSTER_DIAMETER = 50
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_LEAD = 50
 
 # ECO on the routed database (flow/scripts/eco.tcl): sign-off's slew limit, which the flow's
 # repair does not know, and setup repaired to this margin; in ps
 export ECO_MAX_SLEW = 320
 export ECO_SETUP_MARGIN = 10
-export SRAM_CLOCK_LEAD = 50

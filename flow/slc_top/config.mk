@@ -75,11 +75,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-
-# ECO on the routed database (flow/scripts/eco.tcl): sign-off's slew limit, which the flow's
-# repair does not know, and setup repaired to this margin; in ps
-export ECO_MAX_SLEW = 320
-export ECO_SETUP_MARGIN = 10
 export SRAM_CLOCK_LEAD = 50
 # Registers that drive a root gate's enable (the top's own, and the partitions' behind rst_n
 # and wake) move up their branch until that path meets setup with this margin in ps, as far

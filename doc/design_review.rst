@@ -24,7 +24,9 @@ run that covers it. Rows 10 to 13 come from a second review of the plan made the
        asserted. The core reset is stretched to 16 cycles to pass the spine registers.
      - Bench run ``reset_gated`` (passes); ``make fourstate``, Icarus after reset with every
        partition's ``wake`` held low (passes); sign-off's ``gatesim`` on the routed partition
-       from random and all-ones starts (passes). The top's netlist is not routed yet.
+       from random and all-ones starts (passes in runs 14 and 17). The top's gate-level run
+       has not been judged: run 16's sign-off did not reach it, and the top of the second pass
+       stopped at global route.
    * - 2
      - Clocking the SRAMs 50 ps after the bank request registers leaves their 50 ps input
        hold uncovered at FF, about 1,500 to 3,000 hold buffers per partition.
@@ -34,7 +36,9 @@ run that covers it. Rows 10 to 13 come from a second review of the plan made the
      - Partition timing at FF after the clock tree, before hold repair: hold slack at the SRAM
        inputs and the count of hold buffers on SRAM input nets (run record ``clock-tree``,
        round 14): SRAMs clocked 7 to 53 ps ahead, one of 592 inputs at -2.7 ps before
-       repair, no hold buffer on an SRAM net after the tree, 622 after global route.
+       repair, no hold buffer on an SRAM net after the tree, 622 after global route. Run 17
+       (same method): 6.5 to 36.8 ps ahead, worst SRAM input hold +15.0 ps before repair,
+       no hold buffer on an SRAM net after the tree; hold at sign-off +1.8 ps at FF.
    * - 3
      - A window origin fixed for the frame leaves 15 texels of slack, and a 0.5 degree roll
        drifts the source columns by 16.8 texels over the frame.
@@ -82,7 +86,9 @@ run that covers it. Rows 10 to 13 come from a second review of the plan made the
      - Partitions are wider than tall (about 150 x 122 um), leaving a spine of 60 to 70 um.
      - Top-level global route with the routed partition's abstract (run 15, run record
        ``first-pass``): no overflow on any layer; at the spine's centre line the guides take
-       41.8% of the M2, 22.9% of the M4 and 2.9% of the M6 tracks of the 78.4 um spine.
+       41.8% of the M2, 22.9% of the M4 and 2.9% of the M6 tracks of the 78.4 um spine. Run 20
+       (run record ``second-pass``, with repair after global route): no overflow; 36.0% of M2,
+       23.9% of M4 and 6.2% of M6 at the centre line of the 78.6 um spine.
    * - 9
      - The locked cell ceilings are twice the estimates, so a partition of 70,000 cells would
        pass the size check.

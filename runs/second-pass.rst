@@ -93,7 +93,10 @@ views after the partition's tree. Its tree is in `clock tree`_: the registers th
 gates' enables were moved up their branches where their inputs allowed, and the worst setup
 path still ends at the pixel unit's root gate. After the tree's repair the flow read -308.7
 ps of setup and -200.7 ps of hold (a shift step into ``u_grid/sum_w[45]``); global route had
-no overflow (M2 25.4%, M4 21.3%, M6 2.8%, M7 0.8% of their tracks) and its repair left
+no overflow (M2 25.4%, M4 21.3%, M6 2.8%, M7 0.8% of their tracks over the die; at the
+spine's centre line, x = 360.8 um, the guides take 787 of 2,184 M2 tracks (36.0%), 391 of
+1,638 M4 (23.9%) and 76 of 1,228 M6 (6.2%), ``flow/scripts/spine_congestion.py``) and its
+repair left
 -352.0 ps of setup at the pixel unit's gate and -40.4 ps of hold at one shift step
 (``u_regs/axi_errors[21]``), with 306 hold buffers. Setup repair was limited to the worst
 tenth of the endpoints, since no repair mends a gate clocked several hundred picoseconds

@@ -88,6 +88,14 @@ views were written again with the whole-die abstract.
 Top, runs 19 and 20
 -------------------
 
+.. image:: pictures/slc_top_place_spine_pass2.png
+   :alt: the spine of the placed top, second pass
+
+The spine of the placed top (``report_place.tcl`` on ``3_place.odb`` with the partition's
+placed views): spine units in the order of the data flow, west to east. With ideal clocks it
+read -91.6 ps of setup at SS (TNS -2,619.8 ps), global placement's routing overflow 4.59 on
+91 tiles (0.01%).
+
 The top was placed on the partition's placed views and took its tree and global route on the
 views after the partition's tree. Its tree is in `clock tree`_: the registers that drive root
 gates' enables were moved up their branches where their inputs allowed, and the worst setup

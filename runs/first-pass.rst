@@ -8,7 +8,7 @@ are below (run 16). Clock tree rounds are in `clock-tree`_.
 
 .. _clock-tree: clock-tree.rst
 
-.. image:: pictures/slc_part_final.png
+.. image:: pictures/slc_part_final_run14.png
    :width: 45%
 
 Partition sign-off

@@ -27,6 +27,10 @@ What changed against the first pass (`first pass`_):
 Partition, run 17
 -----------------
 
+.. image:: pictures/slc_part_final.png
+   :alt: slc_part routed, run 17
+
+
 Routed with no router marker in 1 h 42 min (``5_2_route``). ``signoff run
 signoff/slc_part.toml -j 6 --record`` gave ``SIGNOFF FAIL`` with 21 checks passing. Four checks
 failed only on rows of ``signoff/pending`` under which nothing failed any more: the register

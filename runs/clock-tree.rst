@@ -167,3 +167,60 @@ The 60 um tree left the long leaf net as it was; 50 um split it. The committed s
 now 50 um, for the next layout of the partition; run 17 was built with 80 um. The spread
 grows by 7 ps to 68.2 ps, over the 40 ps that doc/budgets.rst gives a partition, as in every
 trial so far; the flat skew check judges the whole.
+
+Top: a trunk of our own to the partitions (run 22)
+--------------------------------------------------
+
+Run 22 took the top's placement of run 19 through the tree step once more, with the
+partitions' clock pins off the builder's tree and on a trunk of our own
+(``flow/scripts/partition_trunk.tcl``, ``make top-trunk-trial``): a BUFx24 beside the west
+port, a chain along the spine's centre line to its middle, then equal halves down to one
+buffer a column, which feeds the partition above and the one below (12 buffers, no two more
+than 120 um apart). A delay chain ahead of the later side then puts the mean arrival at the
+partitions' registers (pin plus the 338.7 ps of the partition's slow view) on that of the
+top's own registers. Figures at SS with estimated wires (``report_tree.tcl``):
+
+=================================  ================  ==================
+figure (ps)                        run 19 (builder)  run 22 (own trunk)
+=================================  ================  ==================
+partition clock pins               509.8 to 564.4    509.5 to 512.5
+top registers, mean                927.2             837.3
+top registers, max                 1,100.4           1,014.4
+=================================  ================  ==================
+
+Clock cells above a top register: 6 to 28 in run 19, 4 to 29 in run 22.
+
+The pins' figure for run 22 includes one delay buffer (23 ps) that the balance put ahead of
+the trunk. The trunk puts all eight pins within 3 ps of each other, where the builder's
+spread over 55 ps, but it is no faster: without the delay buffer the pins are reached at
+about 488 ps against the builder's mean of 541. Its stages take about 60 ps each: at the
+platform's M5 figures (19.3 ohm and 0.17 fF a um) the wire between two buffers 120 um apart
+costs as much as the buffer. Shorter stages cost more buffer delay than they save, so about
+0.5 ps a um is the floor on M5, and the far columns, 630 um of wire from the west port,
+cannot be reached in much under 400 ps. The port's own 59 ps comes on top, because the
+builder's first buffer stands 73 um from the port and the port's BUFx4 driver charges that
+wire.
+
+The larger finding is the top's own tree, which stays at 837 ps on average with the
+partitions taken off it. Tracing the latest register (``u_sched/state[1]``, 1,014 ps) back to
+the port:
+
+- 82.2 ps to the output of the builder's first buffer (``wire16711``), port included;
+- 12 delay buffers (``delaybuf_86_clk`` to ``delaybuf_97_clk``, 426 ps) that the builder puts
+  ahead of the ungated registers' tree to balance it against the gated branches, whose own
+  trees hang below their root gates on the macro tree;
+- the ungated registers' H-tree rooted at x = 303 um, the middle of registers spread over the
+  whole spine, and seven buffers (480 ps) down to the register at x = 35 um, 200 ps of it in
+  the last stage, a 110 um wire to a leaf buffer with 14 registers.
+
+So the cap is missed by the shape of the top's tree and not by the partitions' pins alone:
+the delay chain at the root and an H-tree that spans the spine from its middle add over 400
+ps each. The next tree at the top is to be built in parts: the trunk on wider or
+higher wires with a buffer at the port, each unit's registers and root gate hung from the
+trunk's nearest tap, and the balance made by the choice of tap rather than by delay chains.
+The trunk script is not used by the flow until then.
+
+Run 22 also shows a fault of ``early_enables.tcl``: ``part_rst_n`` was hung on a delay
+buffer's net beside the west port, far from the register, and its clock pin's slew became
+714.6 ps (hold -310.7 ps at the tree). A moved register needs a buffer of its own beside it,
+as the SRAMs in the partition have.

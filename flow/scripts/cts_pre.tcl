@@ -13,3 +13,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock_pin disconnect
 }
 puts "cts: [llength $::sram_clocks] SRAM clock pins off the tree"
+
+# Partitions' clock pins too, where the level hangs them on a trunk of its own after the tree
+set ::partition_clocks {}
+if {[info exists ::env(PARTITION_TRUNK)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set clock_pin [$inst findITerm clk]
+      lappend ::partition_clocks [list $inst [$clock_pin getNet]]
+      $clock_pin disconnect
+    }
+  }
+  puts "cts: [llength $::partition_clocks] partition clock pins off the tree"
+}

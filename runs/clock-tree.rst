@@ -224,3 +224,37 @@ Run 22 also shows a fault of ``early_enables.tcl``: ``part_rst_n`` was hung on a
 buffer's net beside the west port, far from the register, and its clock pin's slew became
 714.6 ps (hold -310.7 ps at the tree). A moved register needs a buffer of its own beside it,
 as the SRAMs in the partition have.
+
+Early enable registers on buffers of their own (run 23)
+-------------------------------------------------------
+
+Run 19's moved registers arrive on nets whose far ends lie elsewhere in the spine, and their
+clock pins' slew is 360 to 379 ps at SS with estimated wires. Run 23 took run 19's placement
+through the tree step again with ``early_enables.tcl`` giving each moved register a BUFx4 of
+its own beside it, fed from the highest net of its branch that leaves the register no earlier
+than the target (each candidate measured, as for the partition's SRAMs):
+
+=================================  ==============  ==============
+figure (SS, estimated wires, ps)   run 19          run 23
+=================================  ==============  ==============
+``u_reset/u_core_sync/q``          407.7 (378.5)   313.3 (24.5)
+``u_reset/stretch_done``           581.2 (363.7)   508.2 (23.0)
+``part_rst_n``                     624.3 (360.3)   502.9 (31.4)
+setup WNS / TNS after repair       -308.7 / -8,846  -289.7 / -5,281
+hold WNS after repair              -200.7          -362.8
+=================================  ==============  ==============
+
+Arrival with the clock pin's slew in parentheses. The pixel unit's gate still binds setup:
+its enable register ``u_pixel_wake/wake`` has no slack at its own input. The hold misses in
+both runs are shift steps from a moved register into one clocked about 600 ps later
+(``u_reset/stretch_done`` into ``u_reset/u_core_sync/stage1`` in run 23); the chains are to
+keep moved registers out of the middle of a chain, or to give them a lockup stage.
+
+The same report shows the builder's tree to the partitions ending on long wires: the clock
+pin of ``u_part5`` has 316.1 ps of slew and those of ``u_part0``, ``u_part3`` and ``u_part7``
+about 120 ps, in both runs. The partition's view was written with a sharp clock, so its
+internal latency is larger at the top than the view says. The trunk of run 22 drives each
+pin from a buffer 39 um away, and all eight pins see 57 ps.
+
+Run 21, the top that was routed and signed off in this pass, was built with run 19's tree
+and has the slow clock pins of the moved registers; run 23's method is for the next tree.

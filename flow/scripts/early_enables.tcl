@@ -4,9 +4,10 @@
 # the enable is clocked at the bottom of a tree balanced against the partitions' registers:
 # the top's own root gates, and the root gates inside the partitions behind their rst_n and
 # wake pins, lose that latency on the enable path. Each such register whose enable path
-# misses setup is hung on a net higher up its own branch (through buffers only, never across a
-# clock gate), early by what the enable path misses plus EARLY_ENABLE_MARGIN ps, and by no
-# more than its own data input can give up keeping the same margin. Times in ps.
+# misses setup is hung, through a buffer of its own, on a net higher up its own branch
+# (through buffers only, never across a clock gate), early by what the enable path misses plus
+# EARLY_ENABLE_MARGIN ps, and by no more than its own data input can give up keeping the same
+# margin. Times in ps.
 
 set margin $::env(EARLY_ENABLE_MARGIN)
 
@@ -85,6 +86,7 @@ foreach pin_name $enable_pins {
 }
 
 set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set moved 0
 puts "\nEnable registers clocked earlier (slow corner, late, ps)"
 dict for {name need} $wanted {
@@ -115,23 +117,46 @@ dict for {name need} $wanted {
   }
   set arrival [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
   set target [expr {$arrival - $shift}]
-  # The highest net of the branch that is not earlier than the target
+
+  # A buffer of its own beside the register, so that a net higher up, which may end far away,
+  # drives one pin near its own end only. The highest net of the branch that leaves the
+  # register no earlier than the target is kept.
+  set original [$clock_iterm getNet]
+  lassign [$clock_iterm getAvgXY] -> pin_x pin_y
+  set buffer [odb::dbInst_create $block $buffer_master "early_enable_buffer_$moved"]
+  $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu 2.0]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "early_enable_clock_$moved"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $clock_iterm disconnect
+  $clock_iterm connect $output
+  set input [$buffer findITerm A]
   set best NULL
-  set net [early_parent_net [$clock_iterm getNet]]
+  set best_arrival 0
+  set net [early_parent_net $original]
   while {$net ne "NULL"} {
-    set net_arrival [early_net_arrival $net]
-    if {$net_arrival eq "" || $net_arrival < $target} {
+    $input connect $net
+    estimate_parasitics -placement
+    set now [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
+    $input disconnect
+    if {$now < $target} {
       break
     }
     set best $net
+    set best_arrival $now
     set net [early_parent_net $net]
   }
-  if {$best eq "NULL"} {
+  if {$best eq "NULL" || $best_arrival > $arrival - 10} {
+    $clock_iterm disconnect
+    $clock_iterm connect $original
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
     puts [format "%-40s needs %6.1f: no higher net on its branch" $name $shift]
     continue
   }
-  $clock_iterm disconnect
-  $clock_iterm connect $best
+  $input connect $best
   estimate_parasitics -placement
   set now [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
   puts [format "%-40s from %7.1f to %7.1f (wanted %7.1f) on %s" $name $arrival $now $target [$best getName]]

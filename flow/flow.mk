@@ -98,13 +98,17 @@ define pd_part_views
 	$(call pd_run,slc_part,,write_views,_$(1)_fast) VIEW_CORNER=fast VIEWS=$(@D) VIEW_DB=$(2)
 endef
 
-$(PART_PLACE_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/3_place.odb
+# The views are written again when their script changes: the top built on views of an older
+# script had an abstract other than the routed partition's (run 21)
+PART_VIEW_SCRIPT := flow/scripts/write_views.tcl
+
+$(PART_PLACE_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/3_place.odb $(PART_VIEW_SCRIPT)
 	$(call pd_part_views,place,3_place.odb)
 
 part-place-views: part-place
 	$(MAKE) --no-print-directory $(PART_PLACE_VIEWS)/slc_part.lef
 
-$(PART_TREE_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/4_cts.odb
+$(PART_TREE_VIEWS)/slc_part.lef: $(call pd_results,slc_part)/4_cts.odb $(PART_VIEW_SCRIPT)
 	$(call pd_part_views,tree,4_cts.odb)
 
 part-tree-views: part-cts
@@ -154,7 +158,7 @@ $(call pd_results,slc_part,eco)/6_final.gds: $(PD_BUILD)/signoff/slc_part-base/p
 part-eco: part-final
 	$(MAKE) --no-print-directory $(call pd_results,slc_part,eco)/6_final.gds
 
-$(PART_HANDOFF)/final.gds: $(call pd_results,slc_part)/6_final.odb
+$(PART_HANDOFF)/final.gds: $(call pd_results,slc_part)/6_final.odb $(PART_VIEW_SCRIPT)
 	mkdir -p $(@D)
 	$(call pd_run,slc_part,,write_views,_slow) VIEW_CORNER=slow VIEWS=$(PART_HANDOFF)
 	$(call pd_run,slc_part,,write_views,_fast) VIEW_CORNER=fast VIEWS=$(PART_HANDOFF)

@@ -258,3 +258,26 @@ pin from a buffer 39 um away, and all eight pins see 57 ps.
 
 Run 21, the top that was routed and signed off in this pass, was built with run 19's tree
 and has the slow clock pins of the moved registers; run 23's method is for the next tree.
+
+Partition insertion with the builder's own settings (runs 25 and 26)
+--------------------------------------------------------------------
+
+The flat insertion cap needs the partition's registers well under the 333 ps of the last
+trials. A register at the far corner of run 17's placement sits below the root gate (69.8 ps
+at its output), one delay buffer, and six levels of BUFx12 at 25 to 55 ps each (359.5 ps in
+all). Two more trees on that placement, with 50 um clusters, changed one setting each:
+
+===========================  ======  ======  ======  =======  ===========  ======  ======
+tree                         min     mean    max     spread   levels       setup   hold
+                             (ps)    (ps)    (ps)    (ps)                  (ps)    (ps)
+===========================  ======  ======  ======  =======  ===========  ======  ======
+30 registers a cluster       \-      332.2   \-      68.2     \-           5.7     25.1
+BUFx24 as the tree's buffer  296.8   333.6   358.0   61.2     6 to 10      3.5     28.9
+60 registers a cluster       274.6   335.0   367.9   93.4     5 to 9       -5.8    -10.1
+===========================  ======  ======  ======  =======  ===========  ======  ======
+
+Neither moves the mean: stronger buffers gain nothing on short wires, and larger clusters
+trade a level for slower leaves and a wider spread. The builder's binary H-tree under a root
+gate, with gated units' trees balanced against the rest, stays near 333 ps in this
+partition, so the partition's share of the 600 ps cap has to come from a tree of another
+shape (fewer, wider levels from the root gate) rather than from its settings.

@@ -419,9 +419,18 @@ module part_fetch (
 
   assign bank_write_data = {phase_write_data, phase_write_data};
 
+  // The checks below start once the partition has been in reset. At power-up its rst_n can
+  // read high for a few cycles before the top's reset reaches it, with every register random.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // A fill beat always meets the bubble that its first register placed in the quad register
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       assert (!(fill_write && quad_valid));
   end
 

@@ -59,8 +59,16 @@ module part_lane (
     end
   end
 
-  // An overflow would be a fault in the walker's credit count
-  assert property (@(posedge clk) disable iff (!rst_n) !(pix_valid && full));
+  // An overflow would be a fault in the walker's credit count. The check starts once the
+  // partition has been in reset, since at power-up rst_n can read high with random registers.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pix_valid && full));
 
   assign lane_pop = lane_valid;
   assign lane_busy = !empty || lane_valid;

@@ -65,7 +65,14 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_all_parasitics
 
-# Every driver annotated, save ports that drive nothing
+# Every driver annotated, save those that drive nothing: unused ports, and the tree builder's
+# dummy loads, whose outputs are left open
+proc load_count {net} {
+  set count [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+  incr count [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+  return $count
+}
+
 report_parasitic_annotation -report_unannotated > $out/annotation.txt
 set file [open $out/annotation.txt]
 set lines [split [read $file] \n]
@@ -80,9 +87,15 @@ foreach line $lines {
   if {$reading eq "" || $name eq ""} {
     continue
   }
-  set net [get_nets -quiet $name]
-  if {$reading eq "unannotated" && [llength [get_ports -quiet $name]] == 1
-      && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0)} {
+  set driver [get_ports -quiet $name]
+  if {[llength $driver] == 0} {
+    set driver [get_pins -quiet $name]
+  }
+  set net ""
+  if {[llength $driver] == 1} {
+    set net [get_nets -quiet -of_objects $driver]
+  }
+  if {$reading eq "unannotated" && [llength $driver] == 1 && ($net eq "" || [load_count $net] == 0)} {
     continue
   }
   lappend missing $name

@@ -24,7 +24,9 @@ if {$tree} {
 if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } elseif {$tree} {
+  # Clock wires on M5, as the tree is built, not at the platform's 51 ohm a um
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -98,11 +98,23 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks r
 # Asynchronous clocks, no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# Scan chain ends, with the shift budget
-set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Scan chain ends, with the shift budget, each on its chain's clock: the last chain is the
+# reg_clk one, and an input delay on clk would make its first flop a crossing without a bound
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_chain_in [get_ports "scan_in\[$chain\]"]
+  lappend core_chain_out [get_ports "scan_out\[$chain\]"]
+}
+set register_chain_in [get_ports {scan_in[35]}]
+set_input_delay {*}$outside -max 3000 $core_chain_in
+set_input_delay {*}$outside -min 0 $core_chain_in
+set_input_delay {*}$register -max 3000 $register_chain_in
+set_input_delay {*}$register -min 0 $register_chain_in
+set_output_delay {*}$outside -max 3000 $core_chain_out
+set_output_delay {*}$outside -min 0 $core_chain_out
+set_output_delay {*}$register -max 3000 [get_ports {scan_out[35]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[35]}]
 # Nothing drives the chain inputs in this mode; shift mode times them
 set_false_path -from [get_ports scan_in*]
 # Nobody observes the chain outputs in this mode; shift mode times them

@@ -9,6 +9,8 @@ PD_FLOW := $(or $(FLOW_HOME),/opt/orfs/flow)
 PD_PLATFORM := $(PD_BUILD)/platform/asap7
 PD_PICTURES := $(PD_BUILD)/flow/pictures
 PD_CORES ?= 4
+# A Python with the klayout module, for pictures of the GDS
+PD_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Sources of a run: the work tree, or a copy that holds still while it runs (rtl-snapshot)
 PD_RTL ?= $(PD_ROOT)/rtl
 
@@ -209,6 +211,7 @@ top-handoff: top-final $(TOP_HANDOFF)/final.gds
 		echo "top-handoff: the routed partition's abstract differs from the one the top was built with"
 	mkdir -p $(PD_PICTURES)
 	$(call pd_run,slc_top,,report_final) PICTURE=$(PD_PICTURES)/slc_top_final.png
+	$(PD_KLAYOUT_PYTHON) flow/scripts/gds_picture.py $(TOP_HANDOFF)/final.gds $(PD_PICTURES)/slc_top_gds.png 1600
 	openroad -python -exit flow/scripts/spine_congestion.py $(call pd_results,slc_top)
 
 # Trial: the top's tree with the partitions on a trunk of our own (flow/scripts/partition_trunk.tcl),

@@ -86,6 +86,19 @@ beside the ones the ECO kept, so the ECO stage is withdrawn from the hand-off un
 router step routes only the stripped nets; run 17 stays the partition's hand-off, and its
 views were written again with the whole-die abstract.
 
+Partition ECO, run 24 (stopped)
+-------------------------------
+
+The ECO stage that now takes out every signal wire before its router step was run once on
+run 17's database, beside the top's sign-off run, with sign-off's parasitics of run 17 (two
+nets of that file, ``u_fetch/wire8018`` and ``wire8019``, are not in the database and were
+left unannotated). It read -5.0 ps of setup, -28.2 ps of hold and 4 pins over the slew
+limit (worst 368 ps at ``u_fetch/wire5794/A``). Its repair found 11 slew violations, 3 setup
+endpoints and 38 hold endpoints, resized 3 cells and added 31 (11 of them hold buffers), held
+the other 52,034 cells in place, and routed every signal net again. Its router had 6,758 markers at 70% of the first iteration after 17
+minutes, at 15.8 GB, when the kernel stopped it for memory while sign-off and flat timing
+ran beside it. It is to be run again on its own.
+
 .. _first pass: first-pass.rst
 .. _clock tree: clock-tree.rst
 
@@ -114,13 +127,115 @@ repair left
 tenth of the endpoints, since no repair mends a gate clocked several hundred picoseconds
 before the register that drives its enable.
 
-Detailed routing of the top started on 8 threads; its first iteration left 21,501 markers
-after 79 minutes.
+Top, run 21
+-----------
 
-The top's detailed route was stopped in its third iteration, since it could not end in time
-for its GDS and sign-off run: the first iteration left 21,501 markers after 79 minutes, the
-second 3,114 after 107 more. The top of this pass therefore has no routed database; the first
-pass's routed top (run 16) took 3 h 10 min on 6 threads.
+A later session took run 20's global route through detailed routing on 14 threads: 3 h 52
+min, from 21,501 markers after the first iteration through 3,114, 2,269, 154, 36, 5 and 3 to
+none after the ninth (the last three markers were spacing between non-default-rule clock
+nets of the register port's gates and the supply straps, at x = 35 um). The finish step and
+the GDS merge with run 17's partition took 14 minutes.
+
+.. image:: pictures/slc_top_gds_run21.png
+   :alt: the routed top of run 21, M1 to M7 of the merged GDS
+
+The merged GDS (``flow/scripts/gds_picture.py``, M1 to M7): the partitions with their SRAM
+columns on the far side from the spine, the spine's fenced units west to east, and the AXI
+data coming up from the south edge at the centre. The spine at closer range:
+
+.. image:: pictures/slc_top_final_spine_run21.png
+   :alt: the spine of the routed top, run 21
+
+``signoff run signoff/slc_top.toml -j 13 --record`` ran every check but three. DRC had
+started on the 541 windows that the top's area asks for, 13 at a time, and none had ended
+after 6 minutes when the run was stopped, since it could not end within the session; rtl, levels
+and goals were then run alone (``--only``, below) and ``record`` did not run.
+
+=============  ======  ====================================================================
+check          result  figure or first miss
+=============  ======  ====================================================================
+lock, size     pass
+structure      pass    18 constant outputs and 4 unread inputs, all listed
+bench, design  pass
+crossings      pass    10 of 10
+placement      pass
+grid           pass
+equiv          pass    compared with scan_en at 0
+coverage       pass
+mutants        pass    4 survivors
+macros         fail    the partition's abstract has 9 differences from the one the top was
+                       built with (obstructions on M1 to M5 and the threshold layers)
+parasitics     pass
+corners        pass
+power          pass    (the run was stopped before it wrote the figure)
+ir             pass    0.71% on VDD, 0.56% on VSS, supplies ideal at the M9 pins (estimate)
+routing        pass
+electrical     fail    41 pins over 320 ps at SS (worst ``output539/A``, 457 ps, an output
+                       port's buffer); ``scan_in[32]`` to ``[35]`` unbuffered
+gatesim        fail    0 of 24: every run stops at time 0 on the partition's fetch assertion
+clocks         fail    port skew 127.6 ps at SS (386 of 691 port registers over 47.2 ps);
+                       clock slew 262 ps at TT on ``u_reset/u_core_sync/q`` (13 pins)
+constrained    fail    ``scan_in[35]`` reaches the reg_clk chain's first flop with its input
+                       delay on clk, so the crossing has no bound
+slack          fail    see below
+sdc            pass
+exceptions     pass
+lvs            fail    one short, ``axi_rdata[137]``, ``[142]``, ``[155]`` and ``[15]``
+drc            \-      stopped after it had started (see above)
+rtl            fail    run alone: 7 of 9,863 registers' next states differ (``u_prefetch``'s
+                       ``last_pick`` and ``pick_index``), beside 7 RTL registers with no
+                       partner in the netlist (``u_prefetch.width``,
+                       ``u_grid.partial_sum_x``); not yet examined
+levels         fail    run alone: the partition has no passing run of its own
+goals          \-      run alone it had no bench run to read its figure from (an error of
+                       that selection, not a miss)
+record         \-      not run
+=============  ======  ====================================================================
+
+Slack at the three corners, from the partition's views:
+
+==================  ==========  ============  ===============================================
+check               worst (ps)  endpoints     path
+==================  ==========  ============  ===============================================
+setup, func, SS     -254.1      329 of 22,943  ``u_sched/state[1]`` to ``u_pixel_icg`` ENA
+setup, func, TT     -7.4        2             the same
+output setup, SS    -37.7       3 of 334      ``u_prefetch/ar_epoch`` to ``axi_arid[0]``
+hold, func, SS      -171.9      96            ``u_part5/rel_valid`` into ``rel_valid[5]``
+hold, func, FF      -118.7      331           ``u_part7/rel_layer`` into ``rel_layer[7]``
+output hold, FF     -1.0        2             ``pix_data[232]``
+hold, shift, SS     -894.2      397           ``scan_in[33]`` to ``u_regs/slices[18]`` SI
+output hold, shift  -482.7      1             ``u_regs/hold_wdata[26]`` to ``scan_out[35]``
+==================  ==========  ============  ===============================================
+
+The causes, and what each asks of the next layout:
+
+- Setup at the root gates is the clock structure's (`clock tree`_): the pixel unit's gate is
+  clocked far ahead of the register that drives its enable.
+- Hold from the partitions into the spine: the partition's clock pin is reached at 386 ps
+  and the capturing spine register at 882 ps, behind the builder's 16 delay buffers. The
+  top's tree was balanced on the views written after the partition's tree, whose clock paths
+  are 256 ps early and 339 ps late at SS, while the routed partition's views, which sign-off
+  reads, give 167 and 214 ps. The spine registers are therefore clocked over 100 ps late
+  against the partitions' registers in sign-off's analysis. Writing the tree's views with
+  the clock wires on M5, as the tree is built, gives 248 and 313 ps: the wires explain only a
+  small part, and the rest of the gap between the views after the tree and after routing is
+  not yet understood. The flat analysis below, which reads the partition's own netlist and
+  parasitics, finds -65.7 ps of hold on the same layout.
+- Shift hold at the chain inputs: the ports' minimum input delay is 0 and the first flops
+  are clocked 900 ps after the port, so every chain input needs that much delay, or a tree
+  whose insertion is within the cap.
+- Clock slew and port skew: the moved enable registers hang on far nets (fixed in the flow
+  since, run 23), and the port registers spread with the tree.
+- The register port chain's input needs its input delay on reg_clk in the functional
+  constraints.
+- gatesim: at the top, the partitions run as RTL, and a partition's rst_n comes from a top
+  register whose power-up value is random. The fetch unit's assertion checks while rst_n is
+  high, so it fails in the first cycle, before the reset has reached the partition. The
+  assertion, and the lane buffer's, are to start once the partition has been in reset.
+- The macros difference and perhaps the LVS short are the stale abstract: the top was built
+  on views written before the whole-die obstructions, so its router could use a strip about
+  1 um wide along the partitions' edges that the routed partition's shapes reach into. The
+  views are now rewritten whenever their script changes.
 
 Idle power
 ----------

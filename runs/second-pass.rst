@@ -237,6 +237,30 @@ The causes, and what each asks of the next layout:
   1 um wide along the partitions' edges that the routed partition's shapes reach into. The
   views are now rewritten whenever their script changes.
 
+Own checks on run 21
+--------------------
+
+The project's own checks read sign-off's netlists and parasitics of run 21 and of the
+partition's run 17:
+
+=============  ======  ======================================================================
+check          result  figure
+=============  ======  ======================================================================
+scan-shift     pass    36 chains of the top with its partitions (32 of 2,240 flops, three of
+                       3,246 and the reg_clk chain of 79), 256 pattern bits each
+slvt-share     pass    0 of 472,438 cells flat
+flat-timing    fail    func setup -254.1 ps at SS (200 endpoints); func hold -65.7 ps at SS,
+                       -64.8 ps at FF; shift hold -894.2 ps at SS, -605.8 ps at FF
+clock-skew     fail    insertion 306.6 to 945.3 ps (mean 726.9) over 81,418 registers, skew
+                       638.8 ps; SRAM clock pins 665.0 to 706.1 ps
+=============  ======  ======================================================================
+
+The first flat run failed on 1,400 drivers without parasitics: the tree builder's dummy
+loads, whose outputs are open. The check now passes over drivers that drive nothing, as it
+already did for unused ports. Flat hold in the functional mode (-65.7 ps) is 106 ps better
+than sign-off's reading from the partition's views (-171.9 ps); the worst shift miss,
+``scan_in[33]`` into ``u_regs/slices[18]``, reads -894.2 ps in both.
+
 Idle power
 ----------
 

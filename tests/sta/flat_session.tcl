@@ -87,13 +87,15 @@ foreach line $lines {
   if {$reading eq "" || $name eq ""} {
     continue
   }
-  set driver [get_ports -quiet $name]
-  if {[llength $driver] == 0} {
-    set driver [get_pins -quiet $name]
-  }
   set net ""
+  set driver [get_ports -quiet $name]
   if {[llength $driver] == 1} {
-    set net [get_nets -quiet -of_objects $driver]
+    set net [get_nets -quiet $name]
+  } else {
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 1} {
+      set net [get_nets -quiet -of_objects $driver]
+    }
   }
   if {$reading eq "unannotated" && [llength $driver] == 1 && ($net eq "" || [load_count $net] == 0)} {
     continue

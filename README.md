@@ -12,9 +12,10 @@ It is built for ASAP7 at 1.06 GHz as a top level `slc_top` with eight hardened p
 The routed partition (run 17, [second pass](runs/second-pass.rst)): eight SRAMs in two facing
 column pairs on the far side from the spine, logic in the band along the spine edge.
 
-Neither level is signed off. The second full pass rebuilt the partition from the frozen RTL to
-GDS and through a whole sign-off run, and the top to global route; its misses are listed in
-`signoff/pending` and below.
+Neither level is signed off. The second full pass rebuilt both levels from the frozen RTL to
+GDS: the partition went through a whole sign-off run (run 17), and the top through every
+sign-off check but DRC, which its area makes a run of several hours (run 21). Every miss is
+listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -24,23 +25,35 @@ needs a reason from a report, a review or a failing test. Outlines: the partitio
 721.648 x 360.824 um (0.260 mm2), four partitions in each of two rows with 12 um channels and
 the spine between them.
 
+One change was made after the freeze: the partition's two assertions (the fetch unit's fill
+check and the lane buffer's overflow check) now start once the partition has been in reset.
+At the top the partitions' reset comes from a top register whose power-up value is random,
+and the fetch check failed every gate-level run of the top at time 0 (run 21). The bench
+passes from random and all-ones starts with the change (24 runs, `tests/bench/run_bench.sh`
+with `+verilator+rand+reset+1` and `+2`). Synthesis drops the checks' new register with the
+assertions: the partition's netlist keeps its 8,960 registers, and its mapping differs by 51
+cells (50,235 against 50,184).
+
 ## Targets
 
-Each figure names the run that made it. Runs 17 to 20 were made from the RTL of commit
-`382a4ec` and the flow of commits `382a4ec` and `edf01db` ([second pass](runs/second-pass.rst)).
-The flow has changed since in two ways that the next layout will show: leaf clusters within
-50 um instead of 80, and a partition abstract that blocks the whole die on its layers. Runs 14
-to 16 are the first pass ([first pass](runs/first-pass.rst)). SRAM timing rests on the
+Each figure names the run that made it. Runs 17 to 21 were made from the RTL of commit
+`382a4ec` and the flow of commits `382a4ec` and `edf01db` ([second pass](runs/second-pass.rst));
+run 21 is run 20's global route taken on to GDS. The flow has changed since in ways that the
+next layout will show: leaf clusters within 50 um instead of 80, a partition abstract that
+blocks the whole die on its layers (the top of run 21 was built on views from before it),
+the tree's views written with clock wires on M5, and enable registers moved up their clock
+branch on buffers of their own. Runs 14 to 16 are the first pass
+([first pass](runs/first-pass.rst)). SRAM timing rests on the
 kit's typical-only view, so every figure through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS 5% OCV | no violation | partition -13.5 ps in `func` (2 endpoints), +6,353 ps in `shift`; top not yet signed off on this pass (-352 ps at the pixel unit's root gate after global route, flow's figure) | runs 17 and 20 |
-| hold, SS and FF | no violation | partition +1.8 ps (FF), both modes; top not yet signed off on this pass | run 17 |
-| SLVT share of cells | at most 25% | not counted on this pass; SLVT is not offered to synthesis at either level | \- |
-| core clock skew / insertion, flat | 100 ps / 600 ps | not met: inside the partition 86.3 ps of skew and 295 ps of mean insertion at SS (sign-off's figures), and the top's own registers arrive at 927 ps on average after its tree, so the flat insertion is about 900 ps | runs 17 and 19, [clock trees](runs/clock-tree.rst) |
+| setup, both modes, SS 5% OCV | no violation | partition -13.5 ps in `func` (2 endpoints), +6,353 ps in `shift`; top -254.1 ps in `func` (329 endpoints, the pixel unit's root gate), also flat | runs 17 and 21, `make flat-timing` |
+| hold, SS and FF | no violation | partition +1.8 ps (FF), both modes; top -171.9 ps in `func` (SS, partition outputs into spine registers; -65.7 ps flat) and -894.2 ps in `shift` (chain inputs) | runs 17 and 21, `make flat-timing` |
+| SLVT share of cells | at most 25% | 0 of 472,438 cells flat; SLVT is not offered to synthesis at either level | runs 17 and 21, `make slvt-share` |
+| core clock skew / insertion, flat | 100 ps / 600 ps | not met: 638.8 ps of skew and 306.6 to 945.3 ps of insertion (mean 726.9) at SS over 81,418 registers | runs 17 and 21, `make clock-skew`, [clock trees](runs/clock-tree.rst) |
 | idle standard-cell power | at most 15% of full load | 4.98% at SS (6.63 of 133.2 mW), estimate: the routed partition with the top after global route, wires estimated from the placement | `make idle-power`, runs 17 and 20 |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.194% (estimate); top not yet reported | run 17 |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.194%, top 0.71% on VDD with ideal supplies at its M9 pins (estimates) | runs 17 and 21 |
 | quad address to registered texels | at most 3 cycles | 3 cycles | `make unit` |
 | pose latch to last pixel, two-layer slice with resident rows | at most 6,000 cycles | 5,292 cycles, from the line edge that makes the slice due | bench `+test=workload` |
 | partition cells (planned 26,000, ceiling 52,000) | at most 78,000 logic cells at synthesis | 46,995 logic cells (50,184 with buffers); 52,037 placed | run 17 |
@@ -66,7 +79,8 @@ Closed:
   synthesis ([release](runs/release.rst)).
 - Scan: four chains in each partition and four of the top's own (three on `clk`, one on
   `reg_clk`), stitched by location and put in clock tree order, 36 scan ports at the top. The
-  shift simulation passes through the four chains of the routed partition (run 17).
+  shift simulation passes through the four chains of the routed partition (run 17) and
+  through all 36 chains of the routed top with its eight partitions (run 21).
 - Partition routed, streamed and run through the whole `signoff` (run 17): 21 checks pass,
   among them DRC, LVS, gatesim, equivalence, crossings, power, IR drop, coverage and mutants.
   The rtl, structure, routing and record checks failed only on `signoff/pending` rows under
@@ -74,8 +88,8 @@ Closed:
   gone, the stacked SRAMs route clean), and those rows are removed.
 - The project's own checks under make: floorplan and scan targets with the chains, reset
   paths, the four-state run after reset, scan shift, flat timing, clock skew and insertion,
-  SLVT share and idle power. Each was seen to fail on a bad input, except that idle power has
-  failed only on a missing input so far.
+  SLVT share and idle power. Each was seen to fail on a bad input; idle power's comparison
+  failed when the quiet window was given as full load and a load window as idle (2,004%).
 
 Open:
 
@@ -83,25 +97,30 @@ Open:
   endpoints, has 31 pins over the 320 ps slew limit, 52 flop clock pins over 60 ps of clock
   slew at TT, and two port registers 57 ps off the port registers' mean (47 ps allowed)
   ([second pass](runs/second-pass.rst)). An ECO stage on the routed partition
-  (`make part-eco`) reads sign-off's own parasitics and repaired the slew and setup, but its
-  router step laid every net again beside the kept wires (run 18, thousands of routing markers
-  at sign-off), so it is withdrawn from the hand-off. The script now takes out every signal
-  wire before its router step, which has not been run yet. The clock slew and port skew need narrower leaf clusters at the next layout.
-- The top of this pass has no routed database: its tree and global route are done (runs 19
-  and 20; no overflow), but its detailed route was stopped in the third iteration when it
-  could no longer end in time for a sign-off run (21,501 markers after the first iteration,
-  3,114 after the second, 3 h 6 min in all on 8 threads). Its whole sign-off run, and the own
-  checks that need it (flat timing, flat clock skew and insertion, the top's chains, SLVT
-  counted flat, idle power on the routed top), have not run on this pass. The first pass's
-  routed top (run 16) is the last one that was routed and partly signed off.
-- The clock structure misses the insertion cap by far, and the root clock gates' enables miss
-  setup at the top by up to 352 ps ([clock trees](runs/clock-tree.rst)). The clock enters on
-  the west edge and crosses the spine before it reaches the far partitions; a trunk of its
-  own, and the top's root gates taken below their delay buffers, are the next work.
+  (`make part-eco`) reads sign-off's own parasitics and takes every signal wire out before
+  its router step; its one run with that script (run 24) was stopped by the kernel for memory
+  while other runs shared the machine, so it is not in the hand-off.
+- The top of run 21 is routed (no router marker) and streamed, and went through every
+  sign-off check but DRC, whose 541 windows could not end within the session; `record` did
+  not run either. It fails setup (-254.1 ps at the pixel unit's root gate), hold (-171.9 ps
+  from partition outputs into the spine, -894.2 ps at the chain inputs in shift), slew (41
+  pins), clock slew and port skew, gatesim (every run stopped at time 0 on a partition
+  assertion, since mended in the RTL), rtl (7 registers of `u_prefetch`), LVS (one short
+  between four `axi_rdata` nets), macros (it was built on partition views from before the
+  whole-die abstract) and the bound of one crossing (the reg_clk chain input, since mended
+  in the constraints). Its DRC and a gatesim run on the mended RTL are the first checks for
+  the next session.
+- The clock structure misses the insertion cap by far and drives the setup and hold misses
+  above ([clock trees](runs/clock-tree.rst)). Trials this pass showed where the time goes: the
+  tree builder's delay chain at the root of the top's ungated registers (426 ps) and an
+  H-tree spanning the spine from its middle (480 ps) at the top, and about 333 ps under the
+  partition's root gate whatever the builder's settings. A trunk of our own to the partitions
+  (run 22) reaches every pin within 3 ps but no sooner. The next trees are to be built in
+  parts, with fewer and wider levels.
 - Known weaknesses of the tests: the four-state run leaves out the one concurrent assertion,
-  which Icarus cannot take; the flat timing scripts have not yet read sign-off's own SPEF
-  names; the reset path check reads the top's RTL with the partitions as boxes; the blend's
-  saturation is excluded from coverage by argument, not tested. CTRL.LAYER1, ANISO,
+  which Icarus cannot take; the reset path check reads the top's RTL with the partitions as
+  boxes; the blend's saturation is excluded from coverage by argument, not tested; the
+  top's gatesim has not yet run on the mended assertions. CTRL.LAYER1, ANISO,
   DISPLAY_CX, DISPLAY_CY and FOCAL still take effect per slice, outside the layer commit.
 - Mutant survivors listed in [mutants](runs/mutants.rst). The Booth multiplier functions of
   `slc_grid` and `slc_xform` repeat one shape.
@@ -116,9 +135,10 @@ Verilog, and Python 3 with NumPy and pytest (Debian's python3-numpy and python3-
 |---|---|
 | `make test` | the CI set: lock, design, bench, coverage and mutants at both levels, model tests, the fetch unit test, the reset path check, the four-state run, the partition through global placement with its gates, the top's synthesis, and signoff's early check of both levels |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, then every own check below (one level after the other: the rules order the steps for a serial make only) |
-| `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and picture; the partition also with its abstract and one timing view per corner |
-| `make part-eco` | an ECO stage on the routed partition (sign-off's parasitics, its slew limit, setup and hold repair, the changed nets routed again); not in the hand-off, since its router step takes every net again (run 18) |
+| `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and pictures (the top's also from its merged GDS, `flow/scripts/gds_picture.py`); the partition also with its abstract and one timing view per corner |
+| `make part-eco` | an ECO stage on the routed partition (sign-off's parasitics, its slew limit, setup and hold repair, every signal net routed again); not in the hand-off: its first run laid every net again beside the kept wires (run 18), and its one run with the current script was stopped for memory (run 24) |
 | `make part-tree-report` | the partition's clock tree at the slow corner: insertion, spread, clock pin slew, levels and slack (runs/clock-tree.rst) |
+| `make top-trunk-trial` | the top's tree with the partitions on a trunk of our own, and its tree report (run 22) |
 | `make part-tree-views` | the partition's abstract and slow and fast views after its clock tree, from which the top is built |
 | `make check-floorplan` | the placed levels against the floorplan and scan targets, chains included |
 | `make reset-paths` | the raw reset pins reach only the reset synchronizers |

@@ -253,6 +253,9 @@ flat-timing    fail    func setup -254.1 ps at SS (200 endpoints); func hold -65
                        -64.8 ps at FF; shift hold -894.2 ps at SS, -605.8 ps at FF
 clock-skew     fail    insertion 306.6 to 945.3 ps (mean 726.9) over 81,418 registers, skew
                        638.8 ps; SRAM clock pins 665.0 to 706.1 ps
+idle-power     pass    4.98% at SS (6.63 of 133.2 mW, estimate), the same as on run 20's
+                       database: the detailed route changed neither netlist nor placement,
+                       and the check estimates wires from the placement
 =============  ======  ======================================================================
 
 The first flat run failed on 1,400 drivers without parasitics: the tree builder's dummy

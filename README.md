@@ -52,7 +52,7 @@ kit's typical-only view, so every figure through an SRAM is an estimate.
 | hold, SS and FF | no violation | partition +1.8 ps (FF), both modes; top -171.9 ps in `func` (SS, partition outputs into spine registers; -65.7 ps flat) and -894.2 ps in `shift` (chain inputs) | runs 17 and 21, `make flat-timing` |
 | SLVT share of cells | at most 25% | 0 of 472,438 cells flat; SLVT is not offered to synthesis at either level | runs 17 and 21, `make slvt-share` |
 | core clock skew / insertion, flat | 100 ps / 600 ps | not met: 638.8 ps of skew and 306.6 to 945.3 ps of insertion (mean 726.9) at SS over 81,418 registers | runs 17 and 21, `make clock-skew`, [clock trees](runs/clock-tree.rst) |
-| idle standard-cell power | at most 15% of full load | 4.98% at SS (6.63 of 133.2 mW), estimate: the routed partition with the top after global route, wires estimated from the placement | `make idle-power`, runs 17 and 20 |
+| idle standard-cell power | at most 15% of full load | 4.98% at SS (6.63 of 133.2 mW), estimate: the routed partition and the routed top, wires estimated from the placement | `make idle-power`, runs 17 and 21 |
 | static IR drop | 3% (2% top, 1% partition) | partition 0.194%, top 0.71% on VDD with ideal supplies at its M9 pins (estimates) | runs 17 and 21 |
 | quad address to registered texels | at most 3 cycles | 3 cycles | `make unit` |
 | pose latch to last pixel, two-layer slice with resident rows | at most 6,000 cycles | 5,292 cycles, from the line edge that makes the slice due | bench `+test=workload` |

@@ -14,7 +14,8 @@ column pairs on the far side from the spine, logic in the band along the spine e
 
 Neither level is signed off. The second full pass rebuilt both levels from the frozen RTL to
 GDS: the partition went through a whole sign-off run (run 17), and the top through every
-sign-off check but DRC, which its area makes a run of several hours (run 21). Every miss is
+sign-off check but DRC, which its area makes a run of several hours, and the record that
+follows it (run 21). Every miss is
 listed in `signoff/pending` and below.
 
 ## RTL freeze

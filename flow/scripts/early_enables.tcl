@@ -36,16 +36,6 @@ proc early_parent_net {net} {
   return [[$inst findITerm A] getNet]
 }
 
-# Late arrival at the inputs that a net feeds: that of its driver's output
-proc early_net_arrival {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $driver eq ""} {
-    return ""
-  }
-  set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-  return [get_property [sta::find_pin $name] arrival_max_rise]
-}
-
 # Enable pins: the clock gates' ENA, and the partitions' rst_n and wake pins
 set enable_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -25,8 +25,10 @@ run that covers it. Rows 10 to 13 come from a second review of the plan made the
      - Bench run ``reset_gated`` (passes); ``make fourstate``, Icarus after reset with every
        partition's ``wake`` held low (passes); sign-off's ``gatesim`` on the routed partition
        from random and all-ones starts (passes in runs 14 and 17). The top's gate-level run
-       has not been judged: run 16's sign-off did not reach it, and the top of the second pass
-       stopped at global route.
+       (run 21) stopped at time 0 in every run: a partition assertion checked while the
+       partition's rst_n, driven by a top register, read high at power-up. The assertions
+       now start once the partition has been in reset, and the top's bench passes from
+       random and all-ones starts (24 runs); the top's gate-level run is not yet repeated.
    * - 2
      - Clocking the SRAMs 50 ps after the bank request registers leaves their 50 ps input
        hold uncovered at FF, about 1,500 to 3,000 hold buffers per partition.
@@ -88,7 +90,8 @@ run that covers it. Rows 10 to 13 come from a second review of the plan made the
        ``first-pass``): no overflow on any layer; at the spine's centre line the guides take
        41.8% of the M2, 22.9% of the M4 and 2.9% of the M6 tracks of the 78.4 um spine. Run 20
        (run record ``second-pass``, with repair after global route): no overflow; 36.0% of M2,
-       23.9% of M4 and 6.2% of M6 at the centre line of the 78.6 um spine.
+       23.9% of M4 and 6.2% of M6 at the centre line of the 78.6 um spine; its detailed route
+       (run 21) ended with no marker, and sign-off's routing check passed.
    * - 9
      - The locked cell ceilings are twice the estimates, so a partition of 70,000 cells would
        pass the size check.

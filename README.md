@@ -121,7 +121,9 @@ Open:
 - Known weaknesses of the tests: the four-state run leaves out the one concurrent assertion,
   which Icarus cannot take; the reset path check reads the top's RTL with the partitions as
   boxes; the blend's saturation is excluded from coverage by argument, not tested; the
-  top's gatesim has not yet run on the mended assertions. CTRL.LAYER1, ANISO,
+  top's gatesim has not yet run on the mended assertions; flat timing's exemption for
+  drivers that drive nothing, widened in this pass to the tree's dummy loads, has not been
+  tried on a bad input since. CTRL.LAYER1, ANISO,
   DISPLAY_CX, DISPLAY_CY and FOCAL still take effect per slice, outside the layer commit.
 - Mutant survivors listed in [mutants](runs/mutants.rst). The Booth multiplier functions of
   `slc_grid` and `slc_xform` repeat one shape.

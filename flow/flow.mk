@@ -251,17 +251,21 @@ $(call pd_results,slc_top)/6_final.gds: $(call pd_results,slc_top)/5_route.odb $
 top-final: top-route part-handoff
 	$(MAKE) --no-print-directory $(call pd_results,slc_top)/6_final.gds
 
-$(TOP_HANDOFF)/final.gds: $(call pd_results,slc_top)/6_final.gds
+# TOP_HANDOFF_VARIANT hands off a variant routed by hand from an earlier placement
+TOP_HANDOFF_VARIANT ?= base
+TOP_HANDOFF_RESULTS := $(call pd_results,slc_top,$(TOP_HANDOFF_VARIANT))
+
+$(TOP_HANDOFF)/final.gds: $(TOP_HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(@D)
-	cp $(call pd_results,slc_top)/1_2_yosys.v $(@D)/synth.v
-	cp $(call pd_results,slc_top)/6_final.odb $(@D)/final.odb
+	cp $(TOP_HANDOFF_RESULTS)/1_2_yosys.v $(@D)/synth.v
+	cp $(TOP_HANDOFF_RESULTS)/6_final.odb $(@D)/final.odb
 	cp $< $@
 
 top-handoff: top-final $(TOP_HANDOFF)/final.gds
 	mkdir -p $(PD_PICTURES)
-	$(call pd_run,slc_top,,report_final) PICTURE=$(PD_PICTURES)/slc_top_final.png
+	$(call pd_run,slc_top,$(TOP_HANDOFF_VARIANT),report_final) PICTURE=$(PD_PICTURES)/slc_top_final.png
 	$(PD_KLAYOUT_PYTHON) flow/scripts/gds_picture.py $(TOP_HANDOFF)/final.gds $(PD_PICTURES)/slc_top_gds.png 1600
-	openroad -python -exit flow/scripts/spine_congestion.py $(call pd_results,slc_top)
+	openroad -python -exit flow/scripts/spine_congestion.py $(TOP_HANDOFF_RESULTS)
 
 # The top's own tree alone on its placement, before repair (flow/scripts/tree_trial.tcl);
 # TOP_TREE=0 gives the builder's tree for comparison

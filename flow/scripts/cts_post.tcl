@@ -177,7 +177,12 @@ if {[llength $::sram_clocks]} {
 source $::env(PROJECT_ROOT)/flow/scripts/scan_reorder.tcl
 estimate_parasitics -placement
 
-repair_timing_helper
+# A level whose tree was balanced on a global route (top_tree.tcl) repairs hold there instead
+if {[info exists ::env(CTS_REPAIR_HOLD)] && !$::env(CTS_REPAIR_HOLD)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement
 

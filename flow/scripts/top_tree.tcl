@@ -390,12 +390,13 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $spreads] 0 4] {
 # The balance again on a global route of every net. The estimate above takes every wire below
 # the taps on M5, where global route lays the leaves on M2 and M3 and the nets above them on
 # M6 and M7 with their vias: on run 52's tree, balanced to 440.7 ps, run 58's global route read
-# the top's registers at a median of 552.4 ps. Each round moves the run of delay buffers ahead
-# of a tap by its least early or least late load, then each load's own run by the rest, in
-# steps of the delay buffers' mean delay on the route. Two routes of one tree differ by 10 to
-# 15 ps on long branches (the partition's runs 55 to 57), so the rounds are few. The routes
-# then go, and the flow's repair works on the placement's estimate as before, which no longer
-# agrees with the balance (run 62: 5,213 hold buffers in the tree step against run 52's 1,544).
+# the top's registers at a median of 552.4 ps. Each round sizes the run of delay buffers ahead
+# of a tap by its latest load, and each load's own run by the rest, in steps of the delay
+# buffers' mean delay on the route. Two routes of one tree differ by 10 to 15 ps on long
+# branches (the partition's runs 55 to 57), so the rounds are few. The routes then go. The
+# placement's estimate no longer agrees with this balance (run 62: 5,213 hold buffers in the
+# tree step against run 52's 1,544), so the top leaves hold repair to global route
+# (CTS_REPAIR_HOLD).
 proc top_tree_target {partition_pins latency} {
   set names {}
   dict for {column pins} $partition_pins {
@@ -439,14 +440,15 @@ for {set round 0} {$round <= $::env(TREE_ROUTE_ROUNDS)} {incr round} {
     lassign $entry input loads
     set values [lmap load $loads {dict get $early $load}]
     set least [tcl::mathfunc::min {*}$values]
-    set most [tcl::mathfunc::max {*}$values]
     set shared 0
     if {$least > 0} {
       set shared [expr {int(floor($least / $step))}]
       tree_delay $input $shared
       incr added $shared
-    } elseif {$most < 0} {
-      set shared [expr {-[tree_undelay $input [expr {int(floor(-$most / $step))}]]}]
+    } elseif {$least < 0} {
+      # Run 62 kept four shared buffers ahead of late register file gates, since another
+      # load of their tap was on target: that load now gets its delay on its own run
+      set shared [expr {-[tree_undelay $input [expr {int(floor(-$least / $step + 0.5))}]]}]
       incr removed [expr {-$shared}]
     }
     foreach load $loads {

@@ -108,6 +108,8 @@ export TREE_ROUTE_ADJUSTMENT = 0.25
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired at global route, whose parasitics the tree was balanced on
+export CTS_REPAIR_HOLD = 0
 export SRAM_CLOCK_LEAD = 50
 
 # M8 and M9 get the extraction rules' resistance, which the platform leaves out

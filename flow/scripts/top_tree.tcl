@@ -203,7 +203,11 @@ foreach name $::env(TREE_TRUNK_LAYERS) {
   lappend spacings $name [expr {$::env(TREE_TRUNK_RULE) * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach name $::top_tree_trunk_nets {
+
+# The port's own net, a few um from the pin to the entry buffer, keeps the default width. M7
+# takes rectangles only, and a double-width wire ending on the minimum-width pin left three
+# Rect Only markers at the pin after detailed routing (run 69).
+foreach name [lrange $::top_tree_trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net $name
 }
 puts "top_tree: rule clock_trunk, width $widths, spacing $spacings"
@@ -248,7 +252,7 @@ proc top_tree_estimate {} {
   set base [file join $::env(OBJECTS_DIR) top_tree_trunk]
   file delete {*}[glob -nocomplain ${base}*]
   estimate_parasitics -placement -spef_file $base.spef
-  foreach name $::top_tree_trunk_nets {
+  foreach name [lrange $::top_tree_trunk_nets 1 end] {
     [$block findNet $name] setNonDefaultRule $rule
   }
   foreach entry $saved {

@@ -75,6 +75,9 @@ run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell are
 66   ``slc_part``  ECO        5.1       0          \-    \-        0    \-           `sixth pass`_, ECO on run 65
 67   ``slc_part``  ECO        5.9       0          9.8   \-        0    7,523 um2    `sixth pass`_, run 66 signed off: PASS
 68   ``slc_part``  hand-off   5.9       0          9.8   \-        0    7,523 um2    `sixth pass`_, hand-off signed off: PASS
+69   ``slc_top``   routed     \-        \-         \-    \-        3    \-           `seventh pass`_, run 62 routed, Rect Only at the clock pin
+70   ``slc_top``   tree       \-        \-         \-    \-        \-   \-           `seventh pass`_, lost with the machine, no figures
+71   ``slc_part``  ECO        5.1       0          \-    \-        0    \-           `seventh pass`_, rebuilt from an empty build folder
 ===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
 
 Overflow is global route's. Number 64 was given to no run. The top's area counts the partitions. For the tree rounds 11 to
@@ -99,6 +102,7 @@ Other records: `release`_ (memory release), `CI gates`_ (bad inputs), `window gu
 .. _fourth pass: fourth-pass.rst
 .. _fifth pass: fifth-pass.rst
 .. _sixth pass: sixth-pass.rst
+.. _seventh pass: seventh-pass.rst
 .. _release: release.rst
 .. _CI gates: ci-gates.rst
 .. _window guard: window-guard.rst

@@ -17,13 +17,14 @@ from the south edge at the centre.
 
 The partition is signed off: with its clock tree built in zones between the SRAM columns,
 routed, and mended by the ECO stage (run 66), it passes every check of `signoff` (SIGNOFF
-PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the hand-off.
-The top is not signed off. It was built again with its clock entering at the middle of the
-north edge, its trunk on M6 and M7, its loads balanced on a global route and the routed
-partition's views, and taken to global route (run 62): no overflow, setup -17.8 ps in the
-flow's estimate. Its last routed layout
-is still run 21's ([second pass](runs/second-pass.rst)). Every miss is listed in
-`signoff/pending` and below.
+PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the hand-off. Built
+again by make from an empty build folder (run 71, [seventh pass](runs/seventh-pass.rst)), it
+comes out with run 66's figures. The top is not signed off. With its clock entering at the
+middle of the north edge, its trunk on M6 and M7 and its loads balanced on a global route, it
+was routed to three router markers, all at the clock pin (run 69); that database was lost with
+the machine before its sign-off, and the pin's cause is mended in the flow (commit `8192bcc`).
+Its last signed-off layout is still run 21's ([second pass](runs/second-pass.rst)). Every
+miss is listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -141,33 +142,28 @@ Closed:
 
 Open:
 
-- The top is not signed off, so the design is not. The partition's hand-off (run 66) was
-  built on run 47's placement, made with the flow of the fifth pass; a clean `make signoff`
-  places it again with this checkout's flow, and that run has not been made.
+- The top is not signed off, so the design is not. `make signoff` has not run as one
+  command; its partition half was run target by target from an empty build folder (run 71)
+  and gave run 66's figures again.
 - The partition's tree misses its own target of 250 ps with a spread of 40 ps: the hand-off's
   registers sit 222.3 to 280.7 ps behind the pin (late arrival at SS in sign-off's
   parasitics, spread 58.4 ps). The root gate's long wires to the grid unit's gates and the
   unequal leaves (8 to 35 registers) remain (runs 54 and 66).
-- The top's registers miss the flat caps after global route: the tree step now balances them
-  on a global route, and they read a median of 480.1 ps and up to 605.0 ps against about 455
-  ps at the partitions' registers (run 62). The latest, the register file's gates under the
-  tap of column 0, share a run of delay buffers with a load that was on target; that run has
-  to be sized from each load on its own. The tree step's hold repair still works on the
-  placement's estimate and put in 5,213 hold buffers.
-- The top has no routed layout since run 21; its sign-off rows carry run 21's figures (setup
-  and hold at the root gates and chain inputs, slew, unbuffered `scan_in[32]` to `[35]`,
-  clock slew, port skew, DRC at the grid's via pads and in `u_part6`'s margin, the LVS short,
-  macros and rtl). Each has a mend in the flow or the RTL since (see `signoff/pending`), which
-  only a new routed top will show. Run 62 took the new RTL, the north entry, the routed
-  partition's views, the trunk on M6 and M7 and the balance on a global route to global
-  route: no overflow, setup -17.8 ps, hold met to the margin.
-- The top's detailed route took 3 h 52 min in run 21. The first iteration on run 58's global
-  route took 42 minutes on 4 threads for 934,104 um of wire and left 18,872 markers, mostly
-  end-of-line and short markers on M2: per CPU minute and micron of wire no slower than the
-  partition's, so run 21 must have lost its time in the later iterations. After the second iteration 2,671 markers are left, half of them in the spine's
-  west end (x under 120 um), where the register file and the west ports sit and the spine's
-  cell density is highest (45 to 53% of a 40 um tile): the next layout run has to lower that
-  density before a full detailed route (run 61, [sixth pass](runs/sixth-pass.rst)).
+- The top's registers miss the flat skew cap in the tree step's own route: with each tap's
+  shared run sized by its latest load, they read 379.5 to 523.6 ps (median 448.4 ps) against
+  the partitions' target of 434.6 ps (run 72, tree step; run 62: up to 605.0 ps). The latest
+  is under the 600 ps cap, the spread is not under 100 ps.
+- The top has no signed-off layout since run 21; its sign-off rows carry run 21's figures
+  (setup and hold at the root gates and chain inputs, slew, unbuffered `scan_in[32]` to
+  `[35]`, clock slew, port skew, DRC at the grid's via pads and in `u_part6`'s margin, the
+  LVS short, macros and rtl). Each has a mend in the flow or the RTL since (see
+  `signoff/pending`), which only a new routed top will show. Run 69 routed run 62's global
+  route in 1 h 10 min on 8 threads (run 21: 3 h 52 min) to three markers, all Rect Only on M7
+  where the double-width trunk rule met the clock pin; the rule now starts below the entry
+  buffer (commit `8192bcc`), and that run's database was lost with the machine before its
+  finish and sign-off. Why run 21 routed so slowly was not measured. The markers that run
+  61 left after two iterations in the spine's dense west end, which the sixth pass took for a
+  density problem, were cleared by run 69's later iterations.
 - The top's IR drop is set up from a bump grid (`make top-bumps`) but has not run on a routed
   top; flat timing, clock skew, SLVT share and idle power have not run on this pass's
   layouts, and `make signoff` has not run end to end as one command.

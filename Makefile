@@ -4,6 +4,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # The test command of the README, run by CI
 .PHONY: test

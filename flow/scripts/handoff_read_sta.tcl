@@ -1,0 +1,83 @@
+# Read back on a level's netlist its slow and fast parasitics (HANDOFF_SLOW_SPEF and
+# HANDOFF_FAST_SPEF) or one mode's constraints (HANDOFF_SDC), in OpenSTA
+
+source [file dirname [info script]]/handoff_lib.tcl
+set cell $::env(HANDOFF_CELL)
+handoff_design handoff_read_sta $cell $::env(HANDOFF_WORK)
+
+proc load_count {net} {
+  set count [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+  incr count [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+  return $count
+}
+
+# Parasitics: every driver with a load annotated at both corners. Drivers of nets without a
+# load (unused outputs, the tree's dummy loads) need none.
+proc check_annotation {cell corner} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -name $corner -report_unannotated
+  set report [sta::redirect_string_end]
+  set missing {}
+  set open 0
+  set reading ""
+  foreach line [split $report \n] {
+    if {[regexp {^Found [0-9]+ (unannotated|partially unannotated) drivers} $line -> reading]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$reading eq "" || $name eq ""} {
+      continue
+    }
+    set net ""
+    set driver [get_ports -quiet $name]
+    if {[llength $driver] == 1} {
+      set net [get_nets -quiet $name]
+    } else {
+      set driver [get_pins -quiet $name]
+      if {[llength $driver] == 1} {
+        set net [get_nets -quiet -of_objects $driver]
+      }
+    }
+    if {$reading eq "unannotated" && [llength $driver] == 1 && ($net eq "" || [load_count $net] == 0)} {
+      incr open
+      continue
+    }
+    lappend missing $name
+  }
+  set spef [file tail $::env(HANDOFF_[string toupper $corner]_SPEF)]
+  set drivers [llength [get_pins -hierarchical -quiet -filter "direction==output"]]
+  puts "handoff_read_sta: $spef on $cell at $corner, $drivers cell outputs, [llength $missing] loaded\
+    drivers without parasitics, $open without a load"
+  if {[llength $missing]} {
+    handoff_fail handoff_read_sta "$spef leaves [llength $missing] loaded drivers without parasitics:\
+      [lrange $missing 0 9]"
+  }
+}
+
+if {[info exists ::env(HANDOFF_SLOW_SPEF)]} {
+  handoff_parasitics handoff_read_sta
+  check_annotation $cell slow
+  check_annotation $cell fast
+}
+
+# Constraints, checked as sign-off's constrained check does; the make rule also fails on any
+# warning of the reader that names the file
+if {[info exists ::env(HANDOFF_SDC)]} {
+  set sdc $::env(HANDOFF_SDC)
+  if {[catch {read_sdc $sdc} message]} {
+    handoff_fail handoff_read_sta "$sdc: $message"
+  }
+  if {[llength [all_clocks]] == 0} {
+    handoff_fail handoff_read_sta "$sdc creates no clock"
+  }
+  sta::redirect_string_begin
+  check_setup -verbose
+  set report [string trim [sta::redirect_string_end]]
+  if {$report ne ""} {
+    puts $report
+    handoff_fail handoff_read_sta "check_setup with $sdc is not clean"
+  }
+  set clocks [lmap clock [all_clocks] { format "%s %.1f ps" [get_name $clock] [get_property $clock period] }]
+  puts "handoff_read_sta: [file tail $sdc] on $cell, clocks [join $clocks {, }], check_setup clean"
+}
+puts "handoff_read_sta: $cell passes"

@@ -78,6 +78,8 @@ run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell are
 69   ``slc_top``   routed     \-        \-         \-    \-        3    \-           `seventh pass`_, run 62 routed, Rect Only at the clock pin
 70   ``slc_top``   tree       \-        \-         \-    \-        \-   \-           `seventh pass`_, lost with the machine, no figures
 71   ``slc_part``  ECO        5.1       0          \-    \-        0    \-           `seventh pass`_, rebuilt from an empty build folder
+72   ``slc_part``  hand-off   5.9       0          9.8   \-        0    \-           `seventh pass`_, run 71 signed off: PASS
+73   ``slc_top``   tree       \-        \-         \-    \-        \-   \-           `seventh pass`_, rebuilt, latest register 523.6 ps; global route stopped
 ===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
 
 Overflow is global route's. Number 64 was given to no run. The top's area counts the partitions. For the tree rounds 11 to

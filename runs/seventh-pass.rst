@@ -67,4 +67,36 @@ The ECO split ``u_fetch/net7393``, ``u_fetch/_4476_`` and ``u_fetch/_4402_`` and
 cells in all. So a clean ``make`` rebuilds the signed-off partition from the committed files,
 and ``build/slc_part`` holds its hand-off views again.
 
+The level's own configuration was then run on the hand-off folder (run 72, ``signoff run
+signoff/slc_part.toml -j 6 --record``, 64 min beside the top's runs): ::
+
+    SIGNOFF PASS slc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +5.9 ps and hold +9.8 ps (sign-off's figures ``setup_slack_ns=0.005882``,
+``hold_slack_ns=0.009814``) and 35.8 mW, run 68's figures again.
+
+Top, run 73: rebuilt to its tree
+--------------------------------
+
+The top was synthesized and placed on the partition's placed views (``build/slc_part-place``,
+the steps of ``make top-place`` on 4 threads, 26 min; -63.0 ps, TNS -747.4 ps at placement),
+and its tree was built on run 71's routed views with the balance of commit ``8b03d19`` and the
+clock pin's default-width net of commit ``8192bcc``. The tree step's own route reads, with its
+parasitics at SS: ::
+
+    top_tree: route 2, partition pins 187.8 ps, target 434.6 ps, delay buffer 38.1 ps
+    top_tree: route 2, load means 428.3 to 487.0 ps, registers 379.5 / 422.3 / 448.4 / 482.8 / 523.6 ps (min, 10%, median, 90%, max)
+
+=====================================  ==========================  ==========================
+figure (tree step's route)             run 62                      run 73
+=====================================  ==========================  ==========================
+partition pins                         185.3 to 189.2 ps           187.8 ps
+top's clk registers: 10%, median, max  453.6 / 480.1 / 605.0 ps    422.3 / 448.4 / 523.6 ps
+=====================================  ==========================  ==========================
+
+Sizing the shared run by its latest load takes 81 ps off the latest register, which is now
+under the 600 ps cap; the spread from 379.5 to 523.6 ps is still over the 100 ps skew cap.
+Global route was in its setup repair at -46.2 ps (TNS -636.3 ps) when the session had to land,
+and was stopped there: it gave no final figure.
+
 .. _sixth pass: sixth-pass.rst

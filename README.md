@@ -19,7 +19,7 @@ The partition is signed off: with its clock tree built in zones between the SRAM
 routed, and mended by the ECO stage (run 66), it passes every check of `signoff` (SIGNOFF
 PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the hand-off. Built
 again by make from an empty build folder (run 71, [seventh pass](runs/seventh-pass.rst)), it
-comes out with run 66's figures. The top is not signed off. With its clock entering at the
+comes out with run 66's figures and passes `signoff` again (run 72). The top is not signed off. With its clock entering at the
 middle of the north edge, its trunk on M6 and M7 and its loads balanced on a global route, it
 was routed to three router markers, all at the clock pin (run 69); that database was lost with
 the machine before its sign-off, and the pin's cause is mended in the flow (commit `8192bcc`).
@@ -144,14 +144,14 @@ Open:
 
 - The top is not signed off, so the design is not. `make signoff` has not run as one
   command; its partition half was run target by target from an empty build folder (run 71)
-  and gave run 66's figures again.
+  and gave run 66's figures and SIGNOFF PASS again (run 72).
 - The partition's tree misses its own target of 250 ps with a spread of 40 ps: the hand-off's
   registers sit 222.3 to 280.7 ps behind the pin (late arrival at SS in sign-off's
   parasitics, spread 58.4 ps). The root gate's long wires to the grid unit's gates and the
   unequal leaves (8 to 35 registers) remain (runs 54 and 66).
 - The top's registers miss the flat skew cap in the tree step's own route: with each tap's
   shared run sized by its latest load, they read 379.5 to 523.6 ps (median 448.4 ps) against
-  the partitions' target of 434.6 ps (run 72, tree step; run 62: up to 605.0 ps). The latest
+  the partitions' target of 434.6 ps (run 73, tree step; run 62: up to 605.0 ps). The latest
   is under the 600 ps cap, the spread is not under 100 ps.
 - The top has no signed-off layout since run 21; its sign-off rows carry run 21's figures
   (setup and hold at the root gates and chain inputs, slew, unbuffered `scan_in[32]` to

@@ -68,7 +68,7 @@ cells in all. So a clean ``make`` rebuilds the signed-off partition from the com
 and ``build/slc_part`` holds its hand-off views again.
 
 The level's own configuration was then run on the hand-off folder (run 72, ``signoff run
-signoff/slc_part.toml -j 6 --record``, 64 min beside the top's runs): ::
+signoff/slc_part.toml -j 6 --record``, 46 min beside the top's runs): ::
 
     SIGNOFF PASS slc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -94,8 +94,8 @@ partition pins                         185.3 to 189.2 ps           187.8 ps
 top's clk registers: 10%, median, max  453.6 / 480.1 / 605.0 ps    422.3 / 448.4 / 523.6 ps
 =====================================  ==========================  ==========================
 
-Sizing the shared run by its latest load takes 81 ps off the latest register, which is now
-under the 600 ps cap; the spread from 379.5 to 523.6 ps is still over the 100 ps skew cap.
+The latest register is 81 ps earlier than run 62's and now under the 600 ps cap. Run 73 is
+a new placement as well as a new balance, so not all of that is the balance's; the spread from 379.5 to 523.6 ps is still over the 100 ps skew cap.
 Global route was in its setup repair at -46.2 ps (TNS -636.3 ps) when the session had to land,
 and was stopped there: it gave no final figure.
 

@@ -180,7 +180,7 @@ $(HANDOFF_READ)/%.netlist.log: $(HANDOFF)/%.v flow/scripts/handoff_read_netlist.
 
 # Parasitics and constraints in OpenSTA on the level's netlist
 $(HANDOFF_READ)/%.spef.log: $(HANDOFF)/%.v $(HANDOFF)/%_slow.spef $(HANDOFF)/%_fast.spef \
-		flow/scripts/handoff_read_sta.tcl flow/scripts/handoff_lib.tcl
+		flow/scripts/handoff_read_sta.tcl flow/scripts/handoff_lib.tcl flow/scripts/annotation.tcl
 	mkdir -p $(@D)
 	HANDOFF_CELL=$* HANDOFF_WORK=$(HANDOFF_WORK)/read HANDOFF_NETLIST=$(HANDOFF)/$*.v \
 		HANDOFF_SLOW_SPEF=$(HANDOFF)/$*_slow.spef HANDOFF_FAST_SPEF=$(HANDOFF)/$*_fast.spef $(call handoff_libs,$*) \

@@ -5,45 +5,13 @@ source [file dirname [info script]]/handoff_lib.tcl
 set cell $::env(HANDOFF_CELL)
 handoff_design handoff_read_sta $cell $::env(HANDOFF_WORK)
 
-proc load_count {net} {
-  set count [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
-  incr count [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
-  return $count
-}
+source [file dirname [info script]]/annotation.tcl
 
-# Parasitics: every driver with a load annotated at both corners. Drivers of nets without a
-# load (unused outputs, the tree's dummy loads) need none.
+# Parasitics: every driver with a load annotated at both corners
 proc check_annotation {cell corner} {
   sta::redirect_string_begin
   report_parasitic_annotation -name $corner -report_unannotated
-  set report [sta::redirect_string_end]
-  set missing {}
-  set open 0
-  set reading ""
-  foreach line [split $report \n] {
-    if {[regexp {^Found [0-9]+ (unannotated|partially unannotated) drivers} $line -> reading]} {
-      continue
-    }
-    set name [string trim $line]
-    if {$reading eq "" || $name eq ""} {
-      continue
-    }
-    set net ""
-    set driver [get_ports -quiet $name]
-    if {[llength $driver] == 1} {
-      set net [get_nets -quiet $name]
-    } else {
-      set driver [get_pins -quiet $name]
-      if {[llength $driver] == 1} {
-        set net [get_nets -quiet -of_objects $driver]
-      }
-    }
-    if {$reading eq "unannotated" && [llength $driver] == 1 && ($net eq "" || [load_count $net] == 0)} {
-      incr open
-      continue
-    }
-    lappend missing $name
-  }
+  lassign [unannotated_drivers [sta::redirect_string_end]] missing open
   set spef [file tail $::env(HANDOFF_[string toupper $corner]_SPEF)]
   set drivers [llength [get_pins -hierarchical -quiet -filter "direction==output"]]
   puts "handoff_read_sta: $spef on $cell at $corner, $drivers cell outputs, [llength $missing] loaded\

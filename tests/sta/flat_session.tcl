@@ -67,41 +67,11 @@ read_all_parasitics
 
 # Every driver annotated, save those that drive nothing: unused ports, and the tree builder's
 # dummy loads, whose outputs are left open
-proc load_count {net} {
-  set count [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
-  incr count [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
-  return $count
-}
-
+source $root/flow/scripts/annotation.tcl
 report_parasitic_annotation -report_unannotated > $out/annotation.txt
 set file [open $out/annotation.txt]
-set lines [split [read $file] \n]
+lassign [unannotated_drivers [read $file]] missing open
 close $file
-set missing {}
-set reading ""
-foreach line $lines {
-  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> reading]} {
-    continue
-  }
-  set name [string trim $line]
-  if {$reading eq "" || $name eq ""} {
-    continue
-  }
-  set net ""
-  set driver [get_ports -quiet $name]
-  if {[llength $driver] == 1} {
-    set net [get_nets -quiet $name]
-  } else {
-    set driver [get_pins -quiet $name]
-    if {[llength $driver] == 1} {
-      set net [get_nets -quiet -of_objects $driver]
-    }
-  }
-  if {$reading eq "unannotated" && [llength $driver] == 1 && ($net eq "" || [load_count $net] == 0)} {
-    continue
-  }
-  lappend missing $name
-}
 puts "FLAT unannotated [llength $missing] [lrange $missing 0 9]"
 
 # Slack

@@ -87,7 +87,7 @@ run_session() {
   exec 9> "$build/$session.lock"
   flock 9
   key=$( (stat -c '%n %s %Y' "$part_netlist" "$top_netlist" "$part_spef/$corner.spef" "$top_spef/$corner.spef"
-    cat tests/sta/flat_session.tcl "flow/sdc/slc_top.$mode.sdc" "$build/liberty/$corner.list") | sha1sum)
+    cat tests/sta/flat_session.tcl flow/scripts/annotation.tcl "flow/sdc/slc_top.$mode.sdc" "$build/liberty/$corner.list") | sha1sum)
   if [ -f "$folder/key" ] && [ "$(cat "$folder/key")" = "$key" ] && grep -qx 'FLAT DONE' "$folder/session.log"; then
     echo "$session: inputs unchanged, kept"
     return 0

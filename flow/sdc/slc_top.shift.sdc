@@ -12,6 +12,11 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable high: every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
+# Both resets held inactive while the chains shift, as the shift procedure requires. With
+# the synchronizers bypassed a reset pin reaches flop data inputs directly, which no flop
+# takes in shift, and without this its hold was timed from the register clock's mean into core
+# flops about 450 ps later.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 # Loads and drivers
 set_load 4 [all_outputs]
@@ -30,7 +35,7 @@ set outside [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
 # Ports of the core domain
-set core_in [get_ports {rst_n line_toggle axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast pose_valid pose_data[*] pix_ready}]
+set core_in [get_ports {line_toggle axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast pose_valid pose_data[*] pix_ready}]
 set core_out [get_ports {axi_arvalid axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready pose_ready pix_valid pix_data[*] pix_eol pix_eos}]
 set_input_delay {*}$outside -max 3000 $core_in
 set_input_delay {*}$outside -min 0 $core_in
@@ -38,24 +43,30 @@ set_output_delay {*}$outside -max 3000 $core_out
 set_output_delay {*}$outside -min 0 $core_out
 
 # Ports of the register domain
-set reg_in [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_out [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$register -max 3000 $reg_in
 set_input_delay {*}$register -min 0 $reg_in
 set_output_delay {*}$register -max 3000 $reg_out
 set_output_delay {*}$register -min 0 $reg_out
 
-# Scan chains run on both clocks, so their ends are timed against each
-set scan_in [get_ports scan_in*]
-set scan_out [get_ports scan_out*]
-set_input_delay {*}$outside -max 3000 $scan_in
-set_input_delay {*}$outside -min 0 $scan_in
-set_input_delay {*}$register -max 3000 $scan_in -add_delay
-set_input_delay {*}$register -min 0 $scan_in -add_delay
-set_output_delay {*}$outside -max 3000 $scan_out
-set_output_delay {*}$outside -min 0 $scan_out
-set_output_delay {*}$register -max 3000 $scan_out -add_delay
-set_output_delay {*}$register -min 0 $scan_out -add_delay
+# Chain ends, each on its own chain's clock: chains 0 to 34 shift on clk and chain 35 on
+# reg_clk. Timed against both, chains 32 to 34 missed hold by 400 ps from the register
+# clock's mean at their first flops, and scan_out[35] by 210 ps against the core clock's.
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_chain_in [get_ports "scan_in\[$chain\]"]
+  lappend core_chain_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max 3000 $core_chain_in
+set_input_delay {*}$outside -min 0 $core_chain_in
+set_output_delay {*}$outside -max 3000 $core_chain_out
+set_output_delay {*}$outside -min 0 $core_chain_out
+set_input_delay {*}$register -max 3000 [get_ports {scan_in[35]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$register -max 3000 [get_ports {scan_out[35]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[35]}]
 
 # Clock domain crossings, register to register
 set port_registers [all_registers -clock reg_clk]

@@ -82,7 +82,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 # Clock tree of our own (flow/scripts/top_tree.tcl): from the port at the middle of the north
 # edge, a trunk of SLVT buffers down the upper row's centre channel to the spine's centre line
 # and an H-tree of equal branches to one end a column, in stages of at most 200 um, its nets
-# on M6 and M7 at twice the width and spacing; at each end a buffer for the column's two
+# on M6 and M7 at three times the width and spacing; at each end a buffer for the column's two
 # partitions and a tap for the top's loads nearest it, root gates cloned per column, the
 # units' trees as in the partition, and delay buffers of 25 ps ahead of early loads
 export TOP_TREE = 1
@@ -96,7 +96,9 @@ export TREE_BUFFER = BUFx24_ASAP7_75t_L
 export TREE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TREE_TRUNK_SPACING = 200
 export TREE_TRUNK_LAYERS = M6 M7
-export TREE_TRUNK_RULE = 2
+# Three times the width and spacing: the deck forbids an even multiple of the minimum width
+# on M6 and M7 (M6.W.3 and M7.W.3), which the double-width trunk broke at its wire ends (run 77)
+export TREE_TRUNK_RULE = 3
 export TREE_DELAY_BUFFER = BUFx12_ASAP7_75t_L
 export TREE_DELAY_STEP = 25
 export TREE_BALANCE_ROUNDS = 8

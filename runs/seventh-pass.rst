@@ -96,7 +96,10 @@ top's clk registers: 10%, median, max  453.6 / 480.1 / 605.0 ps    422.3 / 448.4
 
 The latest register is 81 ps earlier than run 62's and now under the 600 ps cap. Run 73 is
 a new placement as well as a new balance, so not all of that is the balance's; the spread from 379.5 to 523.6 ps is still over the 100 ps skew cap.
-Global route was in its setup repair at -46.2 ps (TNS -636.3 ps) when the session had to land,
-and was stopped there: it gave no final figure.
+Global route was in its hold repair when the session had to land, and was stopped there: it
+gave no final figure. Its last lines read -46.2 ps and -636.3 ps, which were taken for setup at
+the time; the same placement and tree run again (run 76, `eighth pass`_) show them to be the
+hold repair's worst slack and total, on its way to +10 ps.
 
 .. _sixth pass: sixth-pass.rst
+.. _eighth pass: eighth-pass.rst

@@ -8,7 +8,7 @@ include flow/handoff.mk
 
 # The test command of the README, run by CI
 .PHONY: test
-test: lock function model-test unit reset-paths fourstate ci-top-synth early
+test: lock function root-gates model-test unit reset-paths fourstate ci-top-synth early
 
 # Constraints and taps of the partition after global placement, and of the top's netlist
 PART_CI_DB := build/flow/slc_part/results/asap7/slc_part/ci/3_3_place_gp.odb
@@ -48,6 +48,12 @@ unit:
 .PHONY: bench
 bench:
 	bash tests/bench/run_bench.sh
+
+# The workload run with the root gates watched through its quiet stretch (tb/slc_tb_gates.sv,
+# bound into the design, so sign-off's bench leaves it out)
+.PHONY: root-gates
+root-gates:
+	JOBS=1 bash tests/bench/run_bench.sh +test=workload
 
 # Netlists that sign-off reads, from the flow's results
 build/slc_part/synth.v: build/flow/slc_part/results/asap7/slc_part/base/1_2_yosys.v

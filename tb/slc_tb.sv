@@ -12,6 +12,10 @@ module slc_tb;
   // First slice of a frame: eight rows per strip and layer (4,096 beats) come before it
   localparam int FRAME_START_LIMIT = 12000;
   localparam int LATCH_SLACK = 16;
+  // Root gates close within this many cycles of the last read beat and pixel beat: the wake
+  // registers hold 4 (top) and 8 (partitions) cycles after the last activity, which the
+  // partition's pipeline and lane drain and the spine registers follow
+  localparam int GATE_SETTLE = 16;
   localparam int STALL_LIMIT = 40000;
   // A held pixel stream fills the lanes (32 pixels, the pixel unit's five and its output
   // queue) within about 120 cycles
@@ -150,6 +154,12 @@ module slc_tb;
   // Pose variants for the register run
   bit     stamped_poses;
   bit     skip_first_pose;
+
+  // Root gates closed from gates_from, after the read or pixel beat at last_transfer. The
+  // project's own bench run binds a watch of the gate enables to these (tb/slc_tb_gates.sv).
+  bit     gates_quiet;
+  longint gates_from;
+  longint last_transfer;
 
   // Slice measurements of the current pass
   longint measured [MAX_SLICES];
@@ -897,6 +907,19 @@ module slc_tb;
   //--------------------------------------------------------------------------------------------
   // Runs
 
+  // From the end of slice k, once reads and pixels have settled, every root gate must stay
+  // closed until the next slice is let come
+  task automatic gates_closed_after(input int k);
+    wait (u_pixels.slices_done > k);
+    wait_axi_idle(GATE_SETTLE, 60000);
+    while (cycle - u_pixels.last_beat_cycle < GATE_SETTLE) begin
+      @(posedge clk);
+    end
+    gates_from = cycle;
+    last_transfer = u_axi.last_beat_cycle > u_pixels.last_beat_cycle ? u_axi.last_beat_cycle : u_pixels.last_beat_cycle;
+    gates_quiet = 1'b1;
+  endtask
+
   // A case through every slice; the workload adds the figure and a quiet stretch
   task automatic test_stream(input bit workload, input bit limit_slices);
     int quiet_after;
@@ -905,11 +928,17 @@ module slc_tb;
     quiet_after = workload ? (slice_count >= 4 ? 2 : slice_count - 2) : -1;
     start_pass(slice_count, quiet_after >= 0 ? quiet_after + 1 : slice_count);
     for (int k = 0; k < pass_slices; k++) begin
+      if (k == quiet_after) begin
+        fork
+          gates_closed_after(k);
+        join_none
+      end
       if (k == quiet_after + 1 && quiet_after >= 0) begin
         // Quiet stretch for the idle share of the power figure
         lines_hold = 1'b1;
         due_allowed = slice_count;
         step = "quiet stretch";
+        wait (gates_quiet);
         wait_axi_idle(300, 60000);
         quiet_start = $realtime;
         activity = u_axi.bursts_accepted + u_pixels.beats;
@@ -919,6 +948,7 @@ module slc_tb;
         end
         $display("FIGURE quiet_start_ns %0.1f", quiet_start);
         $display("FIGURE quiet_end_ns %0.1f", $realtime);
+        gates_quiet = 1'b0;
         lines_hold = 1'b0;
       end
       wait_slice(k);
@@ -1437,6 +1467,9 @@ module slc_tb;
     pass_start_cycle = 0;
     stamped_poses = 1'b0;
     skip_first_pose = 1'b0;
+    gates_quiet = 1'b0;
+    gates_from = 0;
+    last_transfer = 0;
     axi_error_base = 0;
     frame_gap = 458170;
     update_count = 0;

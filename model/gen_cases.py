@@ -188,6 +188,47 @@ def limits():
     return case
 
 
+def horizon_layer(base, stride, horizon, u_centre, v_centre, u_spread):
+    """A plane seen from above its horizon: W = horizon - py + (px - 960) / 32 in pixels, so W
+    falls to zero between grid rows 0 and 16 along a line that rises to the right, and u =
+    u_centre + u_spread * (px - 960) / W, v = v_centre + py / (4 W)."""
+    w_row = (1 / 32, -1.0, (horizon - 960) / FOCAL)
+    rows = ((u_centre * w_row[0] + u_spread, u_centre * w_row[1], u_centre * w_row[2]),
+            (v_centre * w_row[0], v_centre * w_row[1] + 0.25, v_centre * w_row[2] + 0.25 * 960 / FOCAL),
+            w_row)
+    return Layer(base, stride, 1920, 1920, transform(rows))
+
+
+def horizon():
+    # Layer 0's lower grid row is valid from point 61 on, its upper row from point 29; layer 1's
+    # lower row from point 31 and its upper row throughout. So cell 0 of strip 4 in layer 0 and
+    # of strip 2 in layer 1 has its left lower point alone invalid. Layer 1's u falls to the
+    # right, so its slopes across are negative.
+    layer0 = horizon_layer(LAYER0_BASE, 8192, 16, 1200.0, 500.0, 0.25)
+    layer1 = horizon_layer(LAYER1_BASE, 7744, 31, 700.0, 900.0, -0.25)
+    poses = [pose(time=slice_time(s)) for s in range(2)]
+    return Case(config(layer0, layer1), poses, 2000)
+
+
+def window_edge():
+    # u = 1.125 (px - 960) + 0.5 (py - 960) + 1582 and v = (px - 960) / 32 + py + 140: the
+    # strips are wider than their windows, so their right ends clamp, and the sheared u moves
+    # each origin up one group at every new grid row pair. Every output row spans more than
+    # eight source rows, so it is row-clamped, fills the ring and fetches its last row itself.
+    # At the first output row of slices 2 and 4 the right end's quad then pairs the last row
+    # of the old origin with the first of the new one.
+    rows = ((1.125 * FOCAL, 0.5 * FOCAL, 1582.0),
+            (FOCAL / 32, FOCAL, 140.0 + 960),
+            (0, 0, 1))
+    layer0 = Layer(LAYER0_BASE, 8192, 1920, 1920, transform(rows))
+    layer1 = Layer(LAYER1_BASE, 7744, 1920, 1920, unit_projection(963.5, 961.25))
+    poses = [pose(time=slice_time(s)) for s in range(WINDOW_EDGE_SLICES)]
+    return Case(config(layer0, layer1, layer1_enabled=False), poses, 2000)
+
+
+WINDOW_EDGE_SLICES = 6
+
+
 def commit():
     # Frames of two slices. The second frame's set is written while the first runs, with a slice
     # start in the middle of the writes, then committed; writes after the commit belong to a
@@ -243,6 +284,8 @@ CASES = {
     "overrun": lambda: workload(2, 300),
     "boundary": boundary,
     "commit": commit,
+    "horizon": horizon,
+    "window_edge": window_edge,
 }
 
 

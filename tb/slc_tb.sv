@@ -1010,7 +1010,8 @@ module slc_tb;
     expect_reg(counter, 32'h0, $sformatf("the %s counter after a write", name));
   endtask
 
-  // The next case of a run: the block is disabled and its counters cleared first
+  // The next case of a run: the block is disabled and its counters and sticky status bits
+  // cleared first
   task automatic next_case(input string name);
     step = "next case";
     lines_on = 1'b0;
@@ -1018,6 +1019,7 @@ module slc_tb;
     for (int a = 8'h30; a <= 8'h34; a++) begin
       reg_write(8'(a), 32'h0);
     end
+    reg_write(STATUS, 32'h6);
     case_name = name;
     load_case();
   endtask
@@ -1517,7 +1519,13 @@ module slc_tb;
         u_axi.set_latency(80, 80);
         test_stream(1'b1, 1'b1);
       end
-      "lastrows", "roll15": begin
+      "roll15": begin
+        test_stream(1'b0, 1'b0);
+      end
+      // Then the rows of two window origins in one quad at a window's upper edge
+      "lastrows": begin
+        test_stream(1'b0, 1'b0);
+        next_case("window_edge");
         test_stream(1'b0, 1'b0);
       end
       // Footprints that lengthen to the right, then to the left, so every tap count meets
@@ -1546,6 +1554,9 @@ module slc_tb;
         end
         test_stream(1'b0, 1'b0);
         status_clear_checks(2, AXI_ERRORS, "AXI_ERROR");
+        // The horizon between the two grid rows of a slice
+        next_case("horizon");
+        test_stream(1'b0, 1'b0);
       end
       "overrun": begin
         test_stream(1'b0, 1'b0);

@@ -216,3 +216,51 @@ def test_commit_settings(generated):
     assert (second.layer1, second.aniso) == (True, False)
     assert (second.display_cx, second.display_cy, second.focal) == (952, 968, 1040)
     assert dict(case.updates[commit_at:])[FOCAL] != second.focal
+
+
+def test_horizon(generated):
+    case, result = generated["horizon"]
+    assert len(case.poses) == 2 and case.config.layer1
+    for layer, first_lower in ((0, 61), (1, 31)):
+        u, v, ok = grid_points(case, 0, layer)
+        assert ok[1, first_lower:].all() and not ok[1, :first_lower].any()
+        # the cell whose left lower point alone is invalid
+        assert ok[0, first_lower - 1] and ok[0, first_lower]
+    # layer 1's u falls to the right over its valid cells, so its slopes across are negative
+    u, v, ok = grid_points(case, 0, 1)
+    both = ok[0] & ok[1]
+    cells = both[:-1] & both[1:]
+    assert cells.any() and (np.diff(u[0])[cells] < 0).all()
+
+
+def test_window_edge(generated, monkeypatch):
+    # Taps past the upper edge of the even row's window and inside the odd row's, with a
+    # zero fraction, below 1,024 texels: only an exact compare with each origin counts them
+    case, _ = generated["window_edge"]
+    row_clamp = sample.row_clamp
+    window_clamp = sample.window_clamp
+    rows = {}
+    found = []
+
+    def recorded_row_clamp(v, qmin, qmax):
+        rows["y"], weight = row_clamp(v, qmin, qmax)
+        return rows["y"], weight
+
+    def recorded_window_clamp(u, width, x0a, x0b):
+        clamp = window_clamp(u, width, x0a, x0b)
+        even_row = rows["y"] % 2 == 0
+        even = np.where(even_row, x0a, x0b)
+        odd = np.where(even_row, x0b, x0a)
+        ui = clamp[3]
+        column = ui >> 8
+        found.append(int(((even < odd) & (even + 256 < 1024) & (column >= even + 256)
+                          & (column < odd + 256) & (ui & 255 == 0) & clamp[2]).sum()))
+        return clamp
+
+    monkeypatch.setattr(sample, "row_clamp", recorded_row_clamp)
+    monkeypatch.setattr(sample, "window_clamp", recorded_window_clamp)
+    result = run(case.config, case.poses)
+    assert result.timing_dependent_taps == 0
+    assert sum(found) > 0
+    origins = [o[0][0] for o in result.origins]
+    assert origins[0] < origins[2] < origins[4]

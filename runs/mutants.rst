@@ -55,3 +55,33 @@ the partition 28 of 30 and 18 of 20. Survivors:
 - Top 14: the lost reset of ``tex_count`` in a partition's fetch, as before.
 - Top control: ``grid_busy`` in a walker's busy term, as before.
 - Partition 17 and 28, and the control survivors 98 and 100: as before.
+
+On the RTL of commit ``d4bde20``, with the bench of commit ``cf6da2d``, ``signoff run
+signoff/slc_part.toml --only lock,design,bench,coverage,mutants -j 3`` caught 30 of 30 and 19
+of 20, and the same run of ``signoff/slc_top.toml`` 28 of 30 and 19 of 20 (mutant 1 of the top
+was proved to change no output and replaced). The partition's survivors 17, 28 and 100 are
+caught by two new cases:
+
+- ``horizon`` (in the ``limits`` run) puts the horizon of both layers between the two grid
+  rows of its slices, so one cell of each layer has its left lower point alone invalid
+  (partition 100, ``bottom_ok[0]`` stuck at 1 in ``cell_ok``), and its layer 1 runs right to
+  left, so the slopes across are negative and bit 20 of ``u_across`` is set (partition 17).
+- ``window_edge`` (in the ``lastrows`` run) moves each window origin up one group at every new
+  grid row pair while every output row fills the ring, so the quads at the right end of a strip
+  pair the last row of the old origin, on the even row, with the first row of the new one. A
+  tap with a zero fraction in the eight columns between the two windows' upper edges is a window
+  clamp only by the even row's own compare. Partition 28 sets bit 7 of that row's upper edge,
+  which matters only for an edge below 1,024 texels (not at 1,024 texels or more, as said
+  above), and the case's WINDOW_CLAMPS reads 7,560 against 7,562.
+
+Each of the three, applied by hand to a copy of the RTL, fails the bench before the draw was
+run again. Survivors that remain, and why no output can change:
+
+- Top 4: ``state == MATH`` stuck at 0 in the scheduler's ``slice_go_next``, as before.
+- Top 14: the lost reset of ``tex_count`` in partition 2's fetch, as before.
+- Top 98 and partition 98 (control): ``grid_busy`` stuck at 1 in partition 7's walker, and
+  ``reads_pending || tex_valid`` stuck at 1 in the fetch's ``fetch_busy``. Both only hold a
+  partition's root clock gate open. The project's own workload run (``make root-gates``)
+  watches every root gate enable through the quiet stretch between slices and fails on both,
+  applied by hand. Sign-off's bench cannot take that watch, because it is bound into the
+  design's clock gate wrappers, so the draw still counts them as survivors.

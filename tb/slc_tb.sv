@@ -34,6 +34,8 @@ module slc_tb;
   // then the 16-cycle stretch and the units' own reset registers follow
   localparam int TEST_MODE_RESET_EDGES = 2;
   localparam int TEST_MODE_RELEASE_EDGES = 18;
+  // Through the synchronizer the release takes its two stages more
+  localparam int CORE_RELEASE_EDGES = TEST_MODE_RELEASE_EDGES + 2;
 
   // Register map
   localparam logic [7:0] CTRL = 8'h00;
@@ -1035,6 +1037,30 @@ module slc_tb;
     status_clear_checks(1, OVERRUNS, "OVERRUN");
   endtask
 
+  // A pose offered while the core reset lasts is taken at the clk edge at which pose_ready
+  // rises, the core's first cycle out of reset
+  task automatic pose_after_core_reset();
+    int taken;
+    taken = poses_accepted;
+    for (int edge_count = 1; edge_count <= CORE_RELEASE_EDGES; edge_count++) begin
+      @(posedge clk);
+      #0.1;
+      if (pose_ready !== (edge_count == CORE_RELEASE_EDGES)) begin
+        complain($sformatf("pose_ready %b after clk edge %0d of the core reset's release, expected it to rise at edge %0d",
+                           pose_ready, edge_count, CORE_RELEASE_EDGES));
+        return;
+      end
+    end
+    if (pose_valid !== 1'b1 || poses_accepted != taken) begin
+      complain($sformatf("pose_valid %b with %0d poses taken before pose_ready rose", pose_valid, poses_accepted - taken));
+    end
+    @(posedge clk);
+    #0.1;
+    if (poses_accepted != taken + 1) begin
+      complain("the pose offered through the core reset was not taken at the first edge with pose_ready high");
+    end
+  endtask
+
   // Core resets in slice 1 with reads outstanding and a request held on the address channel.
   // One reset sees the request accepted while it lasts. With two resets the request waits
   // until after the second, and the fabric holds the reads from before the first until then.
@@ -1072,14 +1098,20 @@ module slc_tb;
         u_axi.hold_arready = 1'b0;
       end
       repeat (20) @(posedge clk);
+      u_pose.push(case_poses[0]);
       core_reset_end();
 
-      // First reg_clk cycle after the release
+      // First reg_clk cycle after the release, and a pose offered through the reset
       step = "access after the core reset";
-      u_regs.access(1'b1, FOCAL, 32'h123, value, completed);
-      if (!completed) begin
-        complain("the write in the first reg_clk cycle after the core reset did not complete");
-      end
+      fork
+        pose_after_core_reset();
+        begin
+          u_regs.access(1'b1, FOCAL, 32'h123, value, completed);
+          if (!completed) begin
+            complain("the write in the first reg_clk cycle after the core reset did not complete");
+          end
+        end
+      join
       expect_reg(FOCAL, 32'h123, "write in the first reg_clk cycle after the core reset");
       expect_reg(CTRL, reset_value(CTRL), "CTRL after the core reset");
       expect_reg(SLICES, 32'h0, "SLICES after the core reset");

@@ -25,8 +25,9 @@ after the last pixel beat of slice 2. The four-state run covers ``power_up`` and
 
 The unit test checks every quad of an 8-beat burst that arrives while quads issue every
 cycle, a refill, a new frame and a row with no window (15,770 taps and texels, 8,051 window
-clamps), and the latency is the largest seen. The workload's slices 1 to 3 took 5,280 to 5,292
-cycles from the line edge that made them due, and ``LAST_SLICE_CYCLES`` read 5 cycles less.
+clamps), and the latency is the largest seen. The workload's slices 1 to 3 took 5,275 to 5,292
+cycles from the line edge that made them due (slice 0, after the frame start fill, 6,887), and
+``LAST_SLICE_CYCLES`` read 5 cycles less.
 
 Resets
 ------

@@ -39,10 +39,11 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-# Unit test of the fetch and the ring
+# Unit tests of the fetch and the ring, and of the blend over every premultiplied sample
 .PHONY: unit
 unit:
 	bash tests/unit/run_fetch_ring.sh
+	bash tests/unit/run_blend.sh
 
 # Own run of the top-level bench, outside sign-off
 .PHONY: bench

@@ -14,7 +14,7 @@ BUILD = ROOT / "build" / "reset-paths"
 RAW_RESETS = ["rst_n", "reg_rst_n"]
 TEST_MODE = "test_mode"
 SYNCHRONIZER = "slc_sync"
-KEPT = ["slc_sync", "slc_icg", "slc_part"]
+KEPT = ["slc_sync", "slc_icg"]
 MOST_PRINTS = 25
 
 # Kit cells the wrappers instantiate, as empty boxes
@@ -43,7 +43,8 @@ def clocked(cell):
 
 
 def netlist():
-    # Functional mode: test_mode tied low. The wrappers stay cells and the partition a box.
+    # Functional mode: test_mode tied low. The wrappers stay cells, and the partitions are read
+    # in full, so a flop cleared asynchronously inside one is a source too.
     design = json.loads((ROOT / "designs" / "slc_top.json").read_text())
     top = design["top"]
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -55,7 +56,6 @@ def netlist():
         f"read_verilog -sv -lib {boxes}",
         f"read_slang --top {top} --ignore-assertions --keep-hierarchy " + " ".join(design["files"]),
         f"hierarchy -top {top}",
-        "blackbox slc_part$*",
         "setattr -mod -set keep_hierarchy 1 " + " ".join(f"{name}$*" for name in KEPT),
         "proc",
         "flatten",

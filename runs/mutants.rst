@@ -59,7 +59,9 @@ the partition 28 of 30 and 18 of 20. Survivors:
 On the RTL of commit ``d4bde20``, with the bench of commit ``cf6da2d``, ``signoff run
 signoff/slc_part.toml --only lock,design,bench,coverage,mutants -j 3`` caught 30 of 30 and 19
 of 20, and the same run of ``signoff/slc_top.toml`` 28 of 30 and 19 of 20 (mutant 1 of the top
-was proved to change no output and replaced). The partition's survivors 17, 28 and 100 are
+was proved to change no output and replaced). Both runs gave the same counts and survivors
+again at commit ``5597c20``, whose bench also checks the pose taken after a core reset. The
+partition's survivors 17, 28 and 100 are
 caught by two new cases:
 
 - ``horizon`` (in the ``limits`` run) puts the horizon of both layers between the two grid

@@ -4,7 +4,7 @@ Integration notes
 The headset SoC carries two instances of ``slc_top``, one per eye, each driving one 1,920 x
 1,920 panel at 90 Hz. The instances share nothing, and each has its own clocks, resets, register
 port, AXI read port, pose input, pixel stream and scanline toggle. An instance is planned at
-about 664 x 332 um (see the sizes and budgets) and holds 64 ``fakeram_256x64`` macros, so the
+721.6 x 360.8 um and holds 64 ``fakeram_256x64`` macros, so the
 SoC holds 128. Behaviour is in the specification and the ports and registers in the interface
 description.
 
@@ -24,8 +24,9 @@ the channel between the second and third partitions of the upper row. The SoC's 
 reach the block there. ``reg_clk`` is on the west edge with the register port. The fabric port,
 the tracking unit's pose output and the display pipe's input must run on ``clk``, since the
 block has no crossing on those ports. Port delays count from the mean clock arrival at the
-block's port registers, and the Liberty view carries the block's clock insertion (about 500 ps
-at SS, an estimate until the top is routed again) for the SoC's tree to balance.
+block's port registers, and the Liberty view carries the block's clock insertion for the SoC's
+tree to balance. On the last routed top (run 76) the registers see ``clk`` 365 to 495 ps after
+the pin at SS, 419 ps on average, and the port registers 450 ps on average.
 
 Resets
 ------
@@ -129,9 +130,21 @@ port                         use
                              ``reg_clk``)
 ===========================  ======================================================
 
-In function ``test_mode`` and ``scan_en`` are held at 0. Every port has 3 ns in shift, and no
-chain mixes clocks. The ASAP7 scan flop has only an inverting output, so data inverts at each
-flop of a chain.
+In function ``test_mode`` and ``scan_en`` are held at 0. To shift, the tester sets
+``test_mode`` and ``scan_en`` to 1, holds ``rst_n`` and ``reg_rst_n`` at 1, and runs both clocks at
+up to 100 MHz. Each chain's ports are timed against its own clock with 3 ns for the tester.
+No chain mixes clocks. The ASAP7 scan flop has only an inverting output, so data inverts at
+each flop of a chain.
+
+=============  ===========  ======  ==========================================
+chains         clock        flops   where
+=============  ===========  ======  ==========================================
+4p to 4p + 3   ``clk``      2,240   partition p, one of the four has 2,241
+32 to 34       ``clk``      3,251   the top's own registers
+35             ``reg_clk``  79      the register port
+=============  ===========  ======  ==========================================
+
+A load therefore takes 3,251 shift cycles, 32.5 us at 100 MHz.
 
 Supply
 ------
@@ -142,7 +155,10 @@ the block, VDD and VSS alternating so that each rail's bumps stand 61 um apart o
 diagonal; each 16 um pad lands on one strap of its rail. That is 16 x 8 bumps over the
 721.6 x 360.8 um outline, and sign-off takes each pad as three points along its strap
 (``signoff/slc_top.bumps.toml``, made by ``flow/scripts/bumps.py`` from the floorplan). The
-static drop is shared out as 2% in the top's grid and 1% inside a partition.
+static drop is shared out as 2% in the top's grid and 1% inside a partition. The partition
+reads 0.45% (run 75). The top reads 6.0% on VDD and 3.9% on VSS from these bumps (run 77), so
+its grid does not yet meet its share; both figures rest on 2.0 mW per active SRAM and are
+estimates.
 
 Memory release
 --------------
@@ -179,3 +195,23 @@ netlist    gate-level Verilog of ``slc_top`` and ``slc_part``, with scan
 SPEF       parasitics of both levels at SS and at FF
 SDC        constraints of ``slc_top`` for the ``func`` and ``shift`` modes
 =========  ==========================================================================
+
+Open items
+----------
+
+The top is not signed off. What an integrator should know of each item in
+``signoff/pending``:
+
+- Timing at the top's own boundary: two AXI read inputs miss setup by up to 24 ps, and some
+  pose inputs and chain steps near the register file miss hold at FF by up to 15 ps. The
+  fabric's 470 ps and the tracking unit's 380 ps budgets must therefore not be used to the
+  last picosecond until the top's ECO is done.
+- In shift, the first flops of chains 32 to 34 miss hold by about 80 ps, so those three chain
+  inputs need about 100 ps of delay on the tester side, or the top's ECO.
+- Clock skew over all registers is 130 ps against the 100 ps target; insertion is within
+  600 ps.
+- Static IR drop at the top is 6% from the stated bump grid. Until the grid is mended, the
+  bumps should be placed no coarser than stated, and the drop rechecked with the SoC's real
+  bump map.
+- Layout: 10 DRC markers at the clock trunk's wire ends (wire width an even multiple of the
+  minimum), to be cleared before tape-out.

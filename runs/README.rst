@@ -80,12 +80,17 @@ run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell are
 71   ``slc_part``  ECO        5.1       0          \-    \-        0    \-           `seventh pass`_, rebuilt from an empty build folder
 72   ``slc_part``  hand-off   5.9       0          9.8   \-        0    \-           `seventh pass`_, run 71 signed off: PASS
 73   ``slc_top``   tree       \-        \-         \-    \-        \-   \-           `seventh pass`_, rebuilt, latest register 523.6 ps; global route stopped
+74   ``slc_part``  ECO        5.1       0          \-    \-        0    \-           `eighth pass`_, rebuilt again from an empty build folder
+75   ``slc_part``  hand-off   5.9       0          9.8   \-        0    7,523 um2    `eighth pass`_, run 74 signed off: PASS
+76   ``slc_top``   routed     -24.3     -43.9      \-    0         0    \-           `eighth pass`_, flow's final report; routed in 22 min
+77   ``slc_top``   routed     -24.2     -43.8      -404  \-        10   \-           `eighth pass`_, run 76 signed off: FAIL
+78   ``slc_top``   routed     -24.2     -43.8      -89   \-        \-   \-           `eighth pass`_, run 77's slack check, shift constraints mended
 ===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
 
 Overflow is global route's. Number 64 was given to no run. The top's area counts the partitions. For the tree rounds 11 to
 13, WNS and TNS are after the flow's repair at the tree and hold is the SRAM inputs' worst
 before it; run 14's, 16's, 17's, 21's, 29's, 31's, 33's, 35's and 47's figures are sign-off's (35's from its timing checks alone), and runs 15, 19, 20, 22 to 26, 30, 34, 36 and 45 the flow's
-(after the tree's repair, and after global route's repair); runs 27, 28, 42 and 43 are before any repair. Run 51's, 60's, 67's and 68's figures are sign-off's, and run 51's DRC column counts the router's markers of run 50,
+(after the tree's repair, and after global route's repair); runs 27, 28, 42 and 43 are before any repair. Run 51's, 60's, 67's, 68's, 75's, 77's and 78's figures are sign-off's (77's DRC column counts sign-off's markers in its sample of windows), and run 51's DRC column counts the router's markers of run 50,
 which sign-off's DRC and LVS do not find; runs 52, 58 and 62 are the global route step's final
 report, run 54's WNS is global route's repair, runs 59's and 66's from the ECO's own session with
 sign-off's parasitics, and run 65's from the flow's final report, which times a routed level
@@ -93,7 +98,8 @@ as sign-off does.
 Runs 39 and 44 give sign-off's figures from its timing and electrical checks alone, and run 50 the ECO's own session with sign-off's parasitics of its routed database.
 
 Other records: `release`_ (memory release), `CI gates`_ (bad inputs), `window guard`_ (model, full frames),
-`lane credits`_ (bench, slice cycles), `mutants`_.
+`lane credits`_ (bench, slice cycles), `mutants`_, `final RTL figures`_ (bench and unit tests on
+the final RTL), `hand-off`_ (views and their read-backs).
 
 .. _first synthesis: first-synthesis.rst
 .. _placement: placement.rst
@@ -105,10 +111,13 @@ Other records: `release`_ (memory release), `CI gates`_ (bad inputs), `window gu
 .. _fifth pass: fifth-pass.rst
 .. _sixth pass: sixth-pass.rst
 .. _seventh pass: seventh-pass.rst
+.. _eighth pass: eighth-pass.rst
 .. _release: release.rst
 .. _CI gates: ci-gates.rst
 .. _window guard: window-guard.rst
 .. _lane credits: lane-credits.rst
 .. _mutants: mutants.rst
+.. _final RTL figures: final-rtl-figures.rst
+.. _hand-off: handoff.rst
 .. _ECO: eco.rst
 .. _correlation: correlation.rst

@@ -7,24 +7,25 @@ layers through a projective grid, and filters them from rings of source rows fet
 It is built for ASAP7 at 1.06 GHz as a top level `slc_top` with eight hardened partitions
 `slc_part`, each holding eight single-port 256x64 SRAMs (64 in all).
 
-<img src="runs/pictures/slc_part_final.png" width="300" alt="slc_part routed"> <img src="runs/pictures/slc_top_gds_run21.png" width="420" alt="slc_top routed">
+<img src="runs/pictures/slc_part_final.png" width="300" alt="slc_part routed"> <img src="runs/pictures/slc_top_gds_run76.png" width="420" alt="slc_top routed">
 
 Left, the signed-off partition (run 66, [sixth pass](runs/sixth-pass.rst)): eight SRAMs in two
 facing column pairs on the far side from the spine, logic in the band along the spine edge,
-signal wires to M5. Right, the last routed top (run 21, [second pass](runs/second-pass.rst)),
-M1 to M7 of the merged GDS: two rows of four partitions about the spine, the AXI data rising
-from the south edge at the centre.
+signal wires to M5. Right, the routed top (run 76, [eighth pass](runs/eighth-pass.rst)), M1 to
+M7 of the merged GDS: two rows of four partitions about the spine, the register file at the
+spine's west end, the AXI data rising from the south edge at the centre.
 
 The partition is signed off: with its clock tree built in zones between the SRAM columns,
 routed, and mended by the ECO stage (run 66), it passes every check of `signoff` (SIGNOFF
 PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the hand-off. Built
-again by make from an empty build folder (run 71, [seventh pass](runs/seventh-pass.rst)), it
-comes out with run 66's figures and passes `signoff` again (run 72). The top is not signed off. With its clock entering at the
-middle of the north edge, its trunk on M6 and M7 and its loads balanced on a global route, it
-was routed to three router markers, all at the clock pin (run 69); that database was lost with
-the machine before its sign-off, and the pin's cause is mended in the flow (commit `8192bcc`).
-Its last signed-off layout is still run 21's ([second pass](runs/second-pass.rst)). Every
-miss is listed in `signoff/pending` and below.
+again by make from an empty build folder twice (runs 71 and 74), it comes out with run 66's
+figures and passes `signoff` again (runs 72 and 75). The top is not signed off, so the design
+is not. With its clock entering at the middle of the north edge and its trunk on M6 and M7, it
+was routed to no router marker in 22 minutes (run 76) and run through `signoff` (run 77,
+[eighth pass](runs/eighth-pass.rst)): 20 checks pass, LVS, the RTL comparison and gatesim
+among them, and setup, hold, slew, port skew, IR drop, DRC at the clock trunk's wire ends and
+the abstract's SLVT obstructions still fail. Every miss is listed in `signoff/pending` and
+below, with its cause.
 
 ## RTL freeze
 
@@ -77,22 +78,24 @@ commits `eb6a35b` and `8221c0e`, run 68's at `78e9433`. Runs 32 to 36 were made 
 `2bf62e6` to `90e73d3` from the frozen RTL ([fourth pass](runs/fourth-pass.rst)), runs 29 to
 31 at commits `ed13327` to `1b11f3d` ([third pass](runs/third-pass.rst)), and runs 17 to 21
 from the RTL of commit `382a4ec` ([second pass](runs/second-pass.rst)); run 21, the last routed
-top, was signed off at commit `034427f`. The top's flow has changed since run 21 in ways that
-only a new routed top will show. SRAM timing rests on the kit's typical-only view, so every
+top before this pass, was signed off at commit `034427f`. Runs 74 to 78 were made from the
+empty build folder of a new machine with the flow of commit `d4bde20` ([eighth
+pass](runs/eighth-pass.rst)); run 77's sign-off ran at commit `d1141a4`, and run 78 (its slack
+check again) and the own checks on run 76 with the shift constraints of commit `c714ccf`. SRAM timing rests on the kit's typical-only view, so every
 figure through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS 5% OCV | no violation | partition passes, +5.9 ps (run 65 before its ECO: -16.4 ps on 1 endpoint); top -254.1 ps in `func` routed (run 21, the pixel unit's root gate, since moved to an enable register beside the gate), -17.8 ps after global route in the flow's estimate (run 62) | runs 67, 21 and 62 |
-| hold, SS and FF | no violation | partition passes, +9.8 ps at FF; top -171.9 ps in `func` and -894.2 ps in `shift` routed (run 21), met to the flow's 10 ps margin after global route (run 62) | runs 67, 21 and 62 |
-| SLVT share of cells | at most 25% | partition 385 of 52,004 cells (0.74%), the clock tree's buffers and gates; the top's trunk adds 11 (run 45) | run 66 netlist, run 45 |
-| core clock skew / insertion, flat | 100 ps / 600 ps | not met on the last routed top: 638.8 ps of skew and 306.6 to 945.3 ps of insertion (run 21). Partition alone, late arrivals at SS with sign-off's parasitics: registers 222.3 to 280.7 ps (spread 58.4 ps; sign-off's clock skew 56.3 ps), every sink from 201.9 ps, so 78.8 ps over all its sinks (run 66; run 59 with run 47's tree: 114.2 ps). Top after global route: partition pins 185.3 to 189.2 ps, the top's registers at a median of 480.1 ps and up to 605.0 ps (run 62, estimate) | `make clock-skew` (run 21), runs 66 and 62, [clock trees](runs/clock-tree.rst) |
-| idle standard-cell power | at most 15% of full load | 4.98% at SS (6.63 of 133.2 mW), estimate: the routed partition and the routed top, wires estimated from the placement | `make idle-power`, runs 17 and 21 |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.45% (run 67); top 0.71% on VDD with ideal supplies at its M9 pins (run 21); the top's bump grid is set up as sign-off's sources (`signoff/slc_top.bumps.toml`), not yet run (estimates) | runs 67 and 21 |
-| quad address to registered texels | at most 3 cycles | 3 cycles | `make unit` |
-| pose latch to last pixel, two-layer slice with resident rows | at most 6,000 cycles | 5,292 cycles, from the line edge that makes the slice due | bench `+test=workload` |
+| setup, both modes, SS 5% OCV | no violation | partition passes, +5.9 ps; top -24.2 ps in `func` on 2 endpoints (`axi_rid[0]` to the prefetcher's `fill_valid`), shift met (run 77; run 21: -254.1 ps on 329) | runs 75 and 77 |
+| hold, SS and FF | no violation | partition passes, +9.8 ps at FF; top `func` -14.7 ps at FF on 24 endpoints (run 77), `shift` -78.0 ps at SS and -89.2 ps at FF at the top's three `clk` chain inputs (run 78; run 21: -894.2 ps) | runs 75, 77 and 78 |
+| SLVT share of cells | at most 25% | 0.66% flat (3,091 of 468,429 cells), partition 0.74%, the top's own cells 0.02% (the clock trees' buffers and gates) | `make slvt-share` on runs 74 and 76 |
+| core clock skew / insertion, flat | 100 ps / 600 ps | insertion met, skew not: registers 365.2 to 495.3 ps, skew 130.0 ps over 81,441 registers; the top's own registers span 365.2 to 495.3 ps, the partitions' 384.1 to 462.8 ps, the SRAMs' clock pins 366.7 to 396.3 ps (run 76; run 21: 306.6 to 945.3 ps, 638.8 ps) | `make clock-skew` on run 76, [eighth pass](runs/eighth-pass.rst) |
+| idle standard-cell power | at most 15% of full load | 6.27% at SS (8.56 of 136.6 mW), estimate: routed netlists of both levels, wires estimated from the placement, SRAMs left out (run 76; run 21: 4.98%) | `make idle-power` on runs 74 and 76 |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.45% (run 67, 75); top 6.0% on VDD and 3.9% on VSS from the bump grid of `signoff/slc_top.bumps.toml` (run 77; run 21 read 0.71% with every M9 pin an ideal source); estimates, on 2.0 mW per active SRAM | runs 75 and 77 |
+| quad address to registered texels | at most 3 cycles | 3 cycles | `make unit`, [final RTL figures](runs/final-rtl-figures.rst) |
+| pose latch to last pixel, two-layer slice with resident rows | at most 6,000 cycles | 5,292 cycles, from the line edge that makes the slice due | bench `+test=workload`, sign-off's bench (runs 75 and 77), [final RTL figures](runs/final-rtl-figures.rst) |
 | partition cells (planned 26,000, ceiling 52,000) | at most 78,000 logic cells at synthesis | 47,001 logic cells (50,182 with buffers) in run 47 | run 47 |
-| top's own cells (planned 16,000, ceiling 32,000) | at most 48,000 logic cells at synthesis | 37,508 logic cells at commit `897fbac`; not counted again since | `make size` |
+| top's own cells (planned 16,000, ceiling 32,000) | at most 48,000 logic cells at synthesis | 37,508 logic cells at commit `897fbac`; sign-off's size check passes at 45,861 cells with buffers (run 77) | `make size`, run 77 |
 
 ## Status
 
@@ -105,17 +108,22 @@ Closed:
 - Reference model (model/) and the bench cases it writes (tests/cases/).
 - RTL of every unit at full size, eight partitions `u_part0` to `u_part7`, 64 SRAMs, with the
   changes after the freeze listed above.
-- Top-level bench, twelve runs, all passing against the model's streams, with the RTL's
-  assertions checked. Coverage is 100% of lines and branches at both levels with three listed
-  exclusions; mutants at both levels are above their bars (top 28 of 30 and 19 of 20,
-  partition 28 of 30 and 18 of 20). CI runs all of it.
+- Top-level bench, twelve runs over fourteen cases, all passing against the model's streams,
+  with the RTL's assertions checked. Coverage is 100% of lines and branches at both levels
+  with three listed exclusions; mutants at both levels are above their bars (top 28 of 30 and
+  19 of 20, partition 30 of 30 and 19 of 20, commit `5597c20`'s tests). A watch bound into
+  the clock gates fails the workload run if any root gate is open in the quiet stretch
+  between slices (`make root-gates`), and unit tests cover the fetch and ring and the blend
+  over every premultiplied sample. The final RTL's figures (fetch latency, slice cycles, each
+  reset alone, four-state run) were measured again ([final RTL
+  figures](runs/final-rtl-figures.rst)). CI runs all of it.
 - Memory release: the flow's kit copy has no 256x128 SRAM, and an instance of it fails
   synthesis ([release](runs/release.rst)).
 - Scan: four chains in each partition and four of the top's own (three on `clk`, one on
   `reg_clk`), stitched by location and put in clock tree order, each chain's `scan_in` through
   a buffer of its own, 36 scan ports at the top. The shift simulation passes through the four
-  chains of the routed partition (runs 17, 33, 47 and the hand-off, run 66) and through all 36 chains of the routed
-  top with its eight partitions (run 21).
+  chains of the routed partition (runs 17, 33, 47, 66 and 74) and through all 36 chains of
+  the routed top with its eight partitions (runs 21 and 76).
 - Flow and sign-off agree: the flow's final report times a routed level as sign-off does, to
   0.0 ps on every register of run 33 and within 1.5 ps of its setup
   ([correlation](runs/correlation.rst), run 37).
@@ -134,7 +142,8 @@ Closed:
 - The top's clock enters at the middle of the north edge, and its trunk is built as an H-tree
   of SLVT buffers to the four partition columns (run 38, `flow/scripts/top_tree.tcl`) and
   routed on M6 and M7 (run 58: partition pins at 185.0 to 191.5 ps after global route); the
-  floorplan check holds the pin there.
+  floorplan check holds the pin there. On the routed top every register sees the clock
+  within 495.3 ps of the pin, under the 600 ps insertion cap (run 76, `make clock-skew`).
 - The project's own checks under make: floorplan and scan targets with the chains, reset
   paths, the four-state run after reset, scan shift, flat timing, clock skew and insertion,
   SLVT share and idle power. Each was seen to fail on a bad input; idle power's comparison
@@ -143,34 +152,36 @@ Closed:
 Open:
 
 - The top is not signed off, so the design is not. `make signoff` has not run as one
-  command; its partition half was run target by target from an empty build folder (run 71)
-  and gave run 66's figures and SIGNOFF PASS again (run 72).
-- The partition's tree misses its own target of 250 ps with a spread of 40 ps: the hand-off's
-  registers sit 222.3 to 280.7 ps behind the pin (late arrival at SS in sign-off's
-  parasitics, spread 58.4 ps). The root gate's long wires to the grid unit's gates and the
-  unequal leaves (8 to 35 registers) remain (runs 54 and 66).
-- The top's registers miss the flat skew cap in the tree step's own route: with each tap's
-  shared run sized by its latest load, they read 379.5 to 523.6 ps (median 448.4 ps) against
-  the partitions' target of 434.6 ps (run 73, tree step; run 62: up to 605.0 ps). The latest
-  is under the 600 ps cap, the spread is not under 100 ps.
-- The top has no signed-off layout since run 21; its sign-off rows carry run 21's figures
-  (setup and hold at the root gates and chain inputs, slew, unbuffered `scan_in[32]` to
-  `[35]`, clock slew, port skew, DRC at the grid's via pads and in `u_part6`'s margin, the
-  LVS short, macros and rtl). Each has a mend in the flow or the RTL since (see
-  `signoff/pending`), which only a new routed top will show. Run 69 routed run 62's global
-  route in 1 h 10 min on 8 threads (run 21: 3 h 52 min) to three markers, all Rect Only on M7
-  where the double-width trunk rule met the clock pin; the rule now starts below the entry
-  buffer (commit `8192bcc`), and that run's database was lost with the machine before its
-  finish and sign-off. Why run 21 routed so slowly was not measured. The markers that run
-  61 left after two iterations in the spine's dense west end, which the sixth pass took for a
-  density problem, were cleared by run 69's later iterations.
-- The top's IR drop is set up from a bump grid (`make top-bumps`) but has not run on a routed
-  top; flat timing, clock skew, SLVT share and idle power have not run on this pass's
-  layouts, and `make signoff` has not run end to end as one command.
-- Known weaknesses of the tests: the four-state run leaves out the one concurrent assertion,
-  which Icarus cannot take; the reset path check reads the top's RTL with the partitions as
-  boxes; the blend's saturation is excluded from coverage by argument, not tested; flat timing's exemption for
-  drivers that drive nothing, widened in this pass to the tree's dummy loads, has not been
+  command; both levels were rebuilt target by target from an empty build folder (runs 74 and
+  76), and the partition gave SIGNOFF PASS again (run 75).
+- The top's sign-off (run 77) fails on: setup -24.2 ps on 2 endpoints at an AXI input; hold
+  at FF -14.7 ps on 24 endpoints, chain steps and pose inputs at the spine's west end that met
+  the flow's 10 ps margin at global route; hold at the top's three `clk` chain inputs in shift
+  (-78.0 ps at SS after the shift constraints were mended, run 78), which the flow's own
+  constraints kept from hold repair until commit `4e2a3ef`; 50 slew pins, most at input port
+  buffers that stand far from their pins; port skew 83.6 ps against 47.2 ps on 5 of 691 port
+  registers; IR drop 6.0% on VDD from the bump grid, against the top's 2% share; 10 DRC markers
+  (M6.W.3, M7.W.3) where the double-width clock trunk's wire ends are an even multiple of the
+  minimum width, which the trunk at three times the width (commit `b233546`) is meant to
+  avoid; and the macros check, since the top is placed with the partition's placed abstract,
+  which lacks the routed one's SLVT implant obstructions. The project has no ECO stage for the
+  top yet, which is where the timing and slew misses belong.
+- Flat clock skew is 130.0 ps against 100 ps (run 76); insertion is met at 495.3 ps. The top's
+  own registers span 365.2 to 495.3 ps around the partitions' 384.1 to 462.8 ps, and the
+  partition pins of the two west columns read 21 ps later than the east ones, which the tree
+  step's own route read as equal. The partition's tree misses its own target of 250 ps with a
+  spread of 40 ps: the hand-off's registers sit 222.3 to 280.7 ps behind the pin (spread 58.4
+  ps, runs 54 and 66).
+- Detailed routing of the top took 22 minutes with nothing left after the eighth iteration
+  (run 76). Run 69's 1 h 10 min went on iterations 7 to 64 over three markers at the clock pin
+  that the router could not clear, now mended (commit `8192bcc`); run 21's later iterations
+  were never read, so its 3 h 52 min is put down to the same kind of cause without proof.
+
+- Known weaknesses of the tests: the four-state run leaves out the lane buffer's concurrent
+  assertion, which Icarus cannot take, and it carries no pixels; the root gate watch is bound
+  into the design, so sign-off's bench and mutants leave it out, and the two busy-term control
+  mutants stay survivors there (they fail the watch when applied by hand); flat timing's
+  exemption for drivers that drive nothing, widened to the tree's dummy loads, has not been
   tried on a bad input since.
 - Known weaknesses of the flow: the tree step's estimate holds the registers' mean within
   6 ps of the routed figure but reads about half the routed spread (run 37), and reads the
@@ -191,7 +202,7 @@ Verilog, and Python 3 with NumPy and pytest (Debian's python3-numpy and python3-
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: lock, design, bench, coverage and mutants at both levels, model tests, the fetch unit test, the reset path check, the four-state run, the partition through global placement with its gates, the top's synthesis, and signoff's early check of both levels |
+| `make test` | the CI set: lock, design, bench, coverage and mutants at both levels, the root gate watch, model tests, the unit tests, the reset path check, the four-state run, the partition through global placement with its gates, the top's synthesis, and signoff's early check of both levels |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, then every own check below (one level after the other: the rules order the steps for a serial make only) |
 | `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and pictures (the top's also from its merged GDS, `flow/scripts/gds_picture.py`); the partition also with its abstract and one timing view per corner, each in a session of its own and timed with sign-off's parasitics |
 | `make part-eco` | an ECO stage on a routed partition (`ECO_SOURCE`, base by default): with sign-off's parasitics, surplus hold buffers come off paths that miss setup, long nets over the slew limit are split, setup and hold are repaired, and only the nets whose pins changed are routed again; `make part-eco-signoff` judges its result; `PART_HANDOFF_VARIANT` hands a variant off |
@@ -201,7 +212,9 @@ Verilog, and Python 3 with NumPy and pytest (Debian's python3-numpy and python3-
 | `make top-pdn-check` | the top grid's M6 via pads against M6's 640 nm maximum width (a rule sign-off's DRC only samples) |
 | `make top-bumps` | sign-off's supply points of the top, a bump grid over its M9 straps, written to `signoff/slc_top.bumps.toml` |
 | `make check-floorplan` | the placed levels against the floorplan and scan targets, chains included |
-| `make reset-paths` | the raw reset pins reach only the reset synchronizers |
+| `make reset-paths` | the raw reset pins reach only the reset synchronizers, with the partitions read in full |
+| `make root-gates` | the workload run with every root clock gate watched through the quiet stretch between slices |
+| `make unit` | unit tests of the fetch and ring (bank map, three-cycle fetch) and of the blend over every premultiplied sample |
 | `make fourstate` | Icarus run of the top after its resets: no control output unknown (design review finding 1) |
 | `make scan-shift` | a pattern through every chain of the final netlists, the partition alone and the top with its partitions |
 | `make flat-timing` | setup and hold across the hierarchy in sta, both modes, SS and FF, from sign-off's netlists and parasitics |

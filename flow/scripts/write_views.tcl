@@ -72,6 +72,27 @@ write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/slc_part.lef
 set die [[ord::get_db_block] getDieArea]
 set box [format "RECT  %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns [$die xMin]] \
   [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+
+# Before the tree, the implant layers of the tree's own cells are blocked too, since the tree
+# step places them (SLVT). Run 77's top, built on the placed abstract, differed from the
+# routed one by exactly the SLVTN and SLVTP obstructions.
+set implants {}
+if {!$tree} {
+  foreach name [array names ::env TREE_*] {
+    set master [[ord::get_db] findMaster $::env($name)]
+    if {$master eq "NULL"} {
+      continue
+    }
+    foreach shape [$master getObstructions] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "IMPLANT"} {
+        lappend implants [$layer getName]
+      }
+    }
+  }
+  set implants [lsort -unique $implants]
+}
+
 set file [open $::env(VIEWS)/slc_part.lef]
 set lines [split [read $file] \n]
 close $file
@@ -83,6 +104,16 @@ foreach line $lines {
     set in_obstruction 1
   } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
     set in_obstruction 0
+  } elseif {$in_obstruction && [regexp {^(\s*)LAYER (\S+) ;} $line -> indent name]} {
+    # The implants go ahead of the first metal, in the technology's order
+    if {[[[ord::get_db_tech] findLayer $name] getType] eq "IMPLANT"} {
+      set implants [lsearch -all -inline -exact -not $implants $name]
+    } else {
+      foreach layer $implants {
+        lappend out "${indent}LAYER $layer ;" "$indent $box"
+      }
+      set implants {}
+    }
   } elseif {$in_obstruction && [regexp {^(\s*)RECT\s} $line -> indent]} {
     set line "$indent$box"
     incr count

@@ -80,3 +80,36 @@ Not run
 Nothing of the top was run, since no routed top exists. The partition's rules did not run on
 its signed-off hand-off database or its signed-off parasitics, and the ECO variant was not
 used. A SPEF or SDC cut on a line boundary was not tried.
+
+Hand-off of runs 74 and 76
+--------------------------
+
+``make handoff HANDOFF_CORES=2`` ran on the partition's hand-off (run 74, signed off in run 75)
+and on the top of run 76, which is not signed off (run 77), with sign-off's netlists and
+parasitics of runs 75 and 77. Every view was written and read back::
+
+    handoff_read_gds: fakeram_256x64 placed 64 times (expected 64), shapes on 0 layers
+    handoff_read_views: slc_top abstract 721.648 x 360.824 um, 868 signal pins on M4 M7, supply pins on M9: VSS 33, VDD 33 shapes
+    handoff_read_views: slc_top_slow 1280 timing arc sets, ports as in slc_top.lef; through u_view with ideal ports, setup slack -197.9 ps, hold 29.8 ps
+    handoff_read_netlist: slc_top links, with scan_in, scan_out and scan flops, and slc_part 8
+    handoff_read_sta: slc_top_slow.spef on slc_top at slow, 52733 cell outputs, 0 loaded drivers without parasitics, 4 without a load
+    handoff_read_sta: slc_top.func.sdc on slc_top, clocks clk 943.0 ps, reg_clk 5000.0 ps, check_setup clean but for 43 ports and endpoints reached only through the file's exceptions
+    handoff_read_sta: slc_top.shift.sdc on slc_top, clocks clk 10000.0 ps, reg_clk 10000.0 ps, check_setup clean but for 0 ports and endpoints reached only through the file's exceptions
+
+The partition's abstract, written again from the routed database, equals the one in
+``build/slc_part`` byte for byte. Sign-off extracts one set of RC rules for every corner, so
+each level's SS and FF SPEF files are the same file. The top's views carry its open misses
+(signoff/pending), and its Liberty's setup through the wrapper reflects run 76's boundary
+paths at ideal ports, not a sign-off figure.
+
+The top showed two faults of the hand-off scripts, both mended. The constraints writer printed
+its clocks with one ``get_name`` on a list of two and stopped after writing the file. The
+constraints read-back wanted ``check_setup`` silent, and the top's functional mode has three
+asynchronous inputs with a delay bound instead of an input delay, and 40 endpoints reached only
+from them or from false-path chain inputs, all as meant. It now accepts an unclocked input, or
+an endpoint all of whose startpoints are ports, only where the file names those ports in a
+false path or a delay bound. With the input delay of ``pose_valid`` or the output delay of
+``pix_eol`` taken out of the written file, it fails::
+
+    FAIL handoff_read_sta: check_setup with /tmp/bad_func.sdc is not clean: {input ports missing set_input_delay: pose_valid}
+    FAIL handoff_read_sta: check_setup with /tmp/bad_func.sdc is not clean: {output port missing set_output_delay: pix_eol} {unconstrained endpoints: pix_eol}

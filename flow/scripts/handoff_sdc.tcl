@@ -16,4 +16,4 @@ if {[llength [all_clocks]] == 0} {
   handoff_fail handoff_sdc "$::env(HANDOFF_SDC) creates no clock"
 }
 write_sdc -no_timestamp -digits 3 $::env(HANDOFF_OUT)
-puts "handoff_sdc: $::env(HANDOFF_SDC) on $cell written to $::env(HANDOFF_OUT), clocks [get_name [all_clocks]]"
+puts "handoff_sdc: $::env(HANDOFF_SDC) on $cell written to $::env(HANDOFF_OUT), clocks [lmap clock [all_clocks] {get_name $clock}]"

@@ -194,6 +194,22 @@ Open:
 - Mutant survivors listed in [mutants](runs/mutants.rst). The Booth multiplier functions of
   `slc_grid` and `slc_xform` repeat one shape.
 
+## Hand-off views
+
+`make handoff` writes these into `build/handoff` and reads each back once
+([hand-off](runs/handoff.rst)). The last ones were made from the partition of run 74, which is
+signed off (run 75), and the top of run 76, which is not (run 77), so the top's views carry
+its open misses.
+
+| view | `slc_part` | `slc_top` | read back by |
+|---|---|---|---|
+| GDS | run 74 | run 76, partitions merged, SRAMs as empty cells | KLayout |
+| LEF | signal pins on M5, supply on M5 | signal pins on M4 and M7, supply on M9 | OpenROAD |
+| Liberty, SS and FF | a session a corner, sign-off's parasitics | the same | OpenSTA |
+| netlist, with scan | run 75's | run 77's | Yosys |
+| SPEF, SS and FF | run 75's (one RC set for both) | run 77's (one RC set for both) | OpenSTA |
+| SDC, `func` and `shift` | resolved on the netlist | resolved on the netlist, with commit `c714ccf`'s shift constraints | OpenSTA |
+
 ## Use
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
@@ -204,6 +220,7 @@ Verilog, and Python 3 with NumPy and pytest (Debian's python3-numpy and python3-
 |---|---|
 | `make test` | the CI set: lock, design, bench, coverage and mutants at both levels, the root gate watch, model tests, the unit tests, the reset path check, the four-state run, the partition through global placement with its gates, the top's synthesis, and signoff's early check of both levels |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, then every own check below (one level after the other: the rules order the steps for a serial make only) |
+| `make handoff` | the hand-off views of both levels above, each read back; `HANDOFF_CORES` threads |
 | `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and pictures (the top's also from its merged GDS, `flow/scripts/gds_picture.py`); the partition also with its abstract and one timing view per corner, each in a session of its own and timed with sign-off's parasitics |
 | `make part-eco` | an ECO stage on a routed partition (`ECO_SOURCE`, base by default): with sign-off's parasitics, surplus hold buffers come off paths that miss setup, long nets over the slew limit are split, setup and hold are repaired, and only the nets whose pins changed are routed again; `make part-eco-signoff` judges its result; `PART_HANDOFF_VARIANT` hands a variant off |
 | `make part-tree-report` | the partition's clock tree at the slow corner: insertion, spread, clock pin slew, levels and slack (runs/clock-tree.rst) |

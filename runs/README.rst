@@ -85,12 +85,13 @@ run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell are
 76   ``slc_top``   routed     -24.3     -43.9      \-    0         0    \-           `eighth pass`_, flow's final report; routed in 22 min
 77   ``slc_top``   routed     -24.2     -43.8      -404  \-        10   \-           `eighth pass`_, run 76 signed off: FAIL
 78   ``slc_top``   routed     -24.2     -43.8      -89   \-        \-   \-           `eighth pass`_, run 77's slack check, shift constraints mended
+79   ``slc_top``   routed     -50.7     -201.7     -76   0         0    \-           `eighth pass`_, trunk at three times the width, signed off: FAIL, DRC clean
 ===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
 
 Overflow is global route's. Number 64 was given to no run. The top's area counts the partitions. For the tree rounds 11 to
 13, WNS and TNS are after the flow's repair at the tree and hold is the SRAM inputs' worst
 before it; run 14's, 16's, 17's, 21's, 29's, 31's, 33's, 35's and 47's figures are sign-off's (35's from its timing checks alone), and runs 15, 19, 20, 22 to 26, 30, 34, 36 and 45 the flow's
-(after the tree's repair, and after global route's repair); runs 27, 28, 42 and 43 are before any repair. Run 51's, 60's, 67's, 68's, 75's, 77's and 78's figures are sign-off's (77's DRC column counts sign-off's markers in its sample of windows), and run 51's DRC column counts the router's markers of run 50,
+(after the tree's repair, and after global route's repair); runs 27, 28, 42 and 43 are before any repair. Run 51's, 60's, 67's, 68's, 75's, 77's, 78's and 79's figures are sign-off's (77's DRC column counts sign-off's markers in its sample of windows), and run 51's DRC column counts the router's markers of run 50,
 which sign-off's DRC and LVS do not find; runs 52, 58 and 62 are the global route step's final
 report, run 54's WNS is global route's repair, runs 59's and 66's from the ECO's own session with
 sign-off's parasitics, and run 65's from the flow's final report, which times a routed level

@@ -81,7 +81,9 @@ from the RTL of commit `382a4ec` ([second pass](runs/second-pass.rst)); run 21, 
 top before this pass, was signed off at commit `034427f`. Runs 74 to 78 were made from the
 empty build folder of a new machine with the flow of commit `d4bde20` ([eighth
 pass](runs/eighth-pass.rst)); run 77's sign-off ran at commit `d1141a4`, and run 78 (its slack
-check again) and the own checks on run 76 with the shift constraints of commit `c714ccf`. SRAM timing rests on the kit's typical-only view, so every
+check again) and the own checks on run 76 with the shift constraints of commit `c714ccf`. Run
+79 is run 76's placement routed again with the flow of commit `b233546` and signed off at
+commit `5e46279`. SRAM timing rests on the kit's typical-only view, so every
 figure through an SRAM is an estimate.
 
 | target | limit | measured | run |
@@ -162,10 +164,15 @@ Open:
   buffers that stand far from their pins; port skew 83.6 ps against 47.2 ps on 5 of 691 port
   registers; IR drop 6.0% on VDD from the bump grid, against the top's 2% share; 10 DRC markers
   (M6.W.3, M7.W.3) where the double-width clock trunk's wire ends are an even multiple of the
-  minimum width, which the trunk at three times the width (commit `b233546`) is meant to
-  avoid; and the macros check, since the top is placed with the partition's placed abstract,
-  which lacks the routed one's SLVT implant obstructions. The project has no ECO stage for the
-  top yet, which is where the timing and slew misses belong.
+  minimum width, gone with the trunk at three times the width (commit `b233546`, run 79); and
+  the macros check, since the top is placed with the partition's placed abstract,
+  which lacks the routed one's SLVT implant obstructions (the placed abstract blocks them since
+  commit `d8a4470`, not yet placed on). The project has no ECO stage for the top yet, which
+  is where the timing and slew misses belong. Run 79 took run 76's placement through the tree
+  and routing again with the trunk at three times the width and the flow keeping the chain
+  inputs' hold checks: sinks 30 ps earlier, skew 123.3 ps, 35 slew pins, but setup -50.7 ps on
+  19 endpoints at the west end, and the chain inputs still -60.8 ps in shift; its DRC is clean, so the trunk's markers are
+  mended (run 79, 23 checks pass).
 - Flat clock skew is 130.0 ps against 100 ps (run 76); insertion is met at 495.3 ps. The top's
   own registers span 365.2 to 495.3 ps around the partitions' 384.1 to 462.8 ps, and the
   partition pins of the two west columns read 21 ps later than the east ones, which the tree

@@ -24,7 +24,8 @@ is not. With its clock entering at the middle of the north edge and its trunk on
 was routed to no router marker in 22 minutes (run 76) and run through `signoff` (run 77,
 [eighth pass](runs/eighth-pass.rst)): 20 checks pass, LVS, the RTL comparison and gatesim
 among them, and setup, hold, slew, port skew, IR drop, DRC at the clock trunk's wire ends and
-the abstract's SLVT obstructions still fail. Every miss is listed in `signoff/pending` and
+the abstract's SLVT obstructions still fail. With the trunk at three times the width (run 79)
+DRC is clean and 23 checks pass. Every miss is listed in `signoff/pending` and
 below, with its cause.
 
 ## RTL freeze

@@ -105,8 +105,10 @@ the clock entry's move to the north edge.
        clock entry): no overflow; 41.9% of M2, 18.6% of M4 and 2.7% of M6. Run 62 (run record
        ``sixth-pass``): no overflow; the first two detailed-route iterations on run 58's global
        route (run 61) leave half of their 2,671 markers in the spine's west end, where its
-       cells are densest (45 to 53% of a 40 um tile), so the spine's width holds at global
-       route but its west end is still to be shown through detailed routing.
+       cells are densest (45 to 53% of a 40 um tile). Run 76 (run record ``eighth-pass``): no
+       overflow (M2 26.1%, M4 20.5% over the die), and detailed routing ends with no marker
+       after its eighth iteration in 22 minutes, the west end included; sign-off's routing
+       check passes (runs 77 and 79).
    * - 9
      - The locked cell ceilings are twice the estimates, so a partition of 70,000 cells would
        pass the size check.
@@ -167,7 +169,9 @@ the clock entry's move to the north edge.
        With the trunk held to M6 and M7 (run 58), global route reads the partition pins at
        185.0 to 191.5 ps, which confirms the share to the pins; the top's own registers read
        up to 650.0 ps there, since their balance rests on the tree step's estimate.
-       ``make clock-skew`` on routed levels has not run since.
+       ``make clock-skew`` on the routed top of run 76: every register within 365.2 to 495.3
+       ps, so the 600 ps cap holds, but the skew is 130.0 ps (run 79, the trunk at three times
+       the width: 338.1 to 461.5 ps, 123.3 ps), in ``signoff/pending``.
    * - 15
      - The SRAMs' lead on their bank request registers is clock-tree delay, so it shrinks to
        about half at FF while the SRAMs' 50 ps hold does not, and the plan left the SRAM clock
@@ -182,8 +186,9 @@ the clock entry's move to the north edge.
        at 197.8 to 279.4 ps at SS, sign-off's hold +3.2 ps at FF; run 66, the hand-off, with
        the tree in zones: SRAM clock pins at 201.9 to 209.7 ps and registers at 222.3 to 280.7
        ps as late arrivals at SS, 78.8 ps over every sink, sign-off's hold +9.8 ps at FF);
-       ``make clock-skew``, which counts every SRAM clock pin with the registers, not yet run
-       on these layouts.
+       ``make clock-skew`` over every SRAM clock pin and register of routed run 76: SRAM pins
+       366.7 to 396.3 ps, registers 365.2 to 495.3 ps, so the SRAM lead stays inside the
+       registers' window, whose 130.0 ps spread misses the 100 ps cap (``signoff/pending``).
    * - 16
      - With every port register about 500 ps behind the clock pin, input and output delays
        timed from the pin leave the AXI outputs about 210 ps late and the pose inputs failing
@@ -193,7 +198,8 @@ the clock entry's move to the north edge.
        times them, and sign-off's port skew check bounds how far a port register may stand
        from that mean.
      - Sign-off's port budget and port skew checks at both levels (run 33: partition port skew
-       33.1 ps against 47.2 ps; the top's last figure, run 21, is in ``signoff/pending``).
+       33.1 ps against 47.2 ps; the top's, 83.6 ps in run 77 and 81.3 ps in run 79 on 5 of 691
+       port registers, is in ``signoff/pending``).
 
 The case of a fill beat meeting a quad held by pixel backpressure did not hold: no stage after
 tap issue stalls, and the walker issues a pixel only while a lane entry is free. Bench run

@@ -113,8 +113,8 @@ output hold, shift     -210.5 ps at ``scan_out[35]``       met
 
 The three left at SS are ``scan_in[32]`` to ``scan_in[34]`` into their first flops, clocked
 about 85 ps after ``clk``'s mean. The flow never repaired them, because its constraints made
-both chain ends false paths, so the flow now keeps their hold checks (commit ``4e2a3ef``, not
-yet run). The functional hold misses at FF are chain steps between gated subtrees at the
+both chain ends false paths, so the flow now keeps their hold checks (commit ``4e2a3ef``); run
+79 shows that this alone does not mend them. The functional hold misses at FF are chain steps between gated subtrees at the
 spine's west end (``u_pose/held[114]`` to ``u_sched/start_index[2]``, the capture clocked 83
 ps later) and pose inputs, which met the flow's 10 ps margin at global route and lost about 25
 ps in detailed routing. They, the two setup endpoints and the slew pins are work for an ECO

@@ -28,8 +28,8 @@ if {[info exists ::env(HANDOFF_SLOW_SPEF)]} {
   check_annotation $cell fast
 }
 
-# Constraints, checked as sign-off's constrained check does; the make rule also fails on any
-# warning of the reader that names the file
+# Constraints: they read, create a clock and leave check_setup nothing but what their own
+# exceptions mean; the make rule also fails on any warning of the reader that names the file
 if {[info exists ::env(HANDOFF_SDC)]} {
   set sdc $::env(HANDOFF_SDC)
   if {[catch {read_sdc $sdc} message]} {

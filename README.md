@@ -161,7 +161,7 @@ Open:
   at FF -14.7 ps on 24 endpoints, chain steps and pose inputs at the spine's west end that met
   the flow's 10 ps margin at global route; hold at the top's three `clk` chain inputs in shift
   (-78.0 ps at SS after the shift constraints were mended, run 78), which the flow's own
-  constraints kept from hold repair until commit `4e2a3ef`; 50 slew pins, most at input port
+  constraints kept from hold repair until commit `4e2a3ef` (not mended by that alone, run 79); 50 slew pins, most at input port
   buffers that stand far from their pins; port skew 83.6 ps against 47.2 ps on 5 of 691 port
   registers; IR drop 6.0% on VDD from the bump grid, against the top's 2% share; 10 DRC markers
   (M6.W.3, M7.W.3) where the double-width clock trunk's wire ends are an even multiple of the

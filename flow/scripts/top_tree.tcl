@@ -140,54 +140,6 @@ foreach load $top_loads {
   }
 }
 
-# Balance loads below a root gate that drives unit gates: each unit gate, and the centre of
-# its free registers. Their trees differ in depth of load, so one delay ahead of the root gate
-# cannot balance them: run 79 read the prefetch's free registers at 380 ps and its unit gates
-# at 416 to 460 ps, all behind one root gate.
-proc top_tree_parts {net} {
-  set parts {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match ctree_feed_* [$inst getName]] || [string match ctree_drive_* [$inst getName]]} {
-      lappend parts {*}[top_tree_parts [[$inst findITerm Y] getNet]]
-    } else {
-      lappend parts $iterm
-    }
-  }
-  return $parts
-}
-
-# A root gate stands beside the register that drives its enable, which may lie far from its
-# unit: the prefetch's gate stands 130 um west of the prefetch, and its net of 7 loads took
-# 84 ps from the gate to a feed buffer at the placement's estimate. Each load further from
-# the gate than a leaf's span gets a driver of its own beside the gate, so that the long
-# wires are nets of two pins driven by a clock buffer.
-proc top_tree_drive {gate net} {
-  lassign [[$gate findITerm GCLK] getAvgXY] -> gate_x gate_y
-  set span [ord::microns_to_dbu $::env(TREE_LEAF_SPAN)]
-  set far {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] -> x y
-    if {[$iterm isInputSignal] && abs($x - $gate_x) + abs($y - $gate_y) > $span} {
-      lappend far $iterm
-    }
-  }
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect [tree_buffer drive $::env(TREE_BUFFER) $net $gate_x $gate_y]
-  }
-}
-
-# Clock gates in the level's own master where it names one (SLVT, as in the partition's tree)
-proc top_tree_swap {inst variable} {
-  if {[info exists ::env($variable)] && [string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster $::env($variable)]
-  }
-}
-
 # Each column end: a buffer for its two partitions, and beside it a tap for the top's loads
 # nearest the column, so that the trunk's last nets are alike in every column
 set taps [dict create]
@@ -225,19 +177,8 @@ dict for {column net} $column_nets {
     }
   }
   foreach gate $gates {
-    set output [[[$gate getInst] findITerm GCLK] getNet]
-    tree_gate $output
-    top_tree_drive [$gate getInst] $output
-    set parts [top_tree_parts $output]
-    top_tree_swap [$gate getInst] TREE_ROOT_GATE
-    foreach part $parts {
-      top_tree_swap [$part getInst] TREE_UNIT_GATE
-    }
-    if {[llength $parts] > 1} {
-      lappend tap_loads {*}$parts
-    } else {
-      lappend tap_loads $gate
-    }
+    tree_gate [[[$gate getInst] findITerm GCLK] getNet]
+    lappend tap_loads $gate
   }
   if {[llength $free]} {
     lassign [tree_build $free 1] inputs levels
@@ -278,18 +219,12 @@ foreach name $::env(TREE_OTHER_PORTS) {
 }
 
 # Parasitics as the flow estimates them, except on the trunk's nets, which are estimated on
-# the trunk's layers in a pass of their own: the estimator takes one wire for every clock
-# net. At the rule's width the resistance falls by the rule's factor; the capacitance is the
-# layer's own, the wider spacing taken to offset the wider wire (an estimate). The rule is off
-# the nets during that pass, since some versions of the estimator divide by its width
-# themselves. The flow's own wires are the same in both directions, so their mean restores
-# them.
-#
-# Both passes are written out and joined into one file a corner, which is read in full. With
-# corners defined, reading a file of the trunk's nets alone drops the estimate of every other
-# net: runs up to 79 balanced the placement on the top's registers without their wires, so
-# every load read 88 to 168 ps early and got 133 delay buffers, of which global route's
-# rounds then took back 59.
+# the trunk's layers in a pass of their own and read back over the rest: the estimator takes
+# one wire for every clock net. At the rule's width the resistance falls by the rule's
+# factor; the capacitance is the layer's own, the wider spacing taken to offset the wider
+# wire (an estimate). The rule is off the nets during that pass, since some versions of the
+# estimator divide by its width themselves. The flow's own wires are the same in both
+# directions, so their mean restores them.
 proc top_tree_estimate {} {
   set saved {}
   foreach scene [sta::scenes] {
@@ -315,8 +250,7 @@ proc top_tree_estimate {} {
     est::set_v_wire_clk_rc_cmd $scene {*}$trunk(VERTICAL)
   }
   set base [file join $::env(OBJECTS_DIR) top_tree_trunk]
-  set flow [file join $::env(OBJECTS_DIR) top_tree_flow]
-  file delete {*}[glob -nocomplain ${base}* ${flow}*]
+  file delete {*}[glob -nocomplain ${base}*]
   estimate_parasitics -placement -spef_file $base.spef
   foreach name [lrange $::top_tree_trunk_nets 1 end] {
     [$block findNet $name] setNonDefaultRule $rule
@@ -328,71 +262,46 @@ proc top_tree_estimate {} {
     est::set_h_wire_clk_rc_cmd $scene $clock_resistance $clock_capacitance
     est::set_v_wire_clk_rc_cmd $scene $clock_resistance $clock_capacitance
   }
-  estimate_parasitics -placement -spef_file $flow.spef
+  estimate_parasitics -placement
 
   set files [lsort [glob ${base}*.spef]]
   foreach file $files {
-    set suffix [string range $file [string length $base] end]
-    set sections [dict create]
     set in [open $file]
-    set name ""
+    set out [open $file.nets w]
+    set header 1
+    set keep 0
+    set found 0
     while {[gets $in line] >= 0} {
       if {[string match {\*D_NET *} $line]} {
-        set name [lindex [split $line] 1]
-        if {$name ni $::top_tree_trunk_nets} {
-          set name ""
-        }
+        set header 0
+        set keep [expr {[lindex [split $line] 1] in $::top_tree_trunk_nets}]
+        incr found $keep
       }
-      if {$name ne ""} {
-        dict append sections $name "$line\n"
-      }
-    }
-    close $in
-    if {[dict size $sections] != [llength $::top_tree_trunk_nets]} {
-      utl::error FLW 955 "top_tree: [dict size $sections] of [llength $::top_tree_trunk_nets] trunk nets in $file"
-    }
-    set in [open $flow$suffix]
-    set out [open $file.joined w]
-    set skip 0
-    while {[gets $in line] >= 0} {
-      if {[string match {\*D_NET *} $line]} {
-        set name [lindex [split $line] 1]
-        set skip [dict exists $sections $name]
-        if {$skip} {
-          puts -nonewline $out [dict get $sections $name]
-        }
-      }
-      if {!$skip} {
+      if {$header || $keep} {
         puts $out $line
       }
     }
     close $in
     close $out
+    if {$found != [llength $::top_tree_trunk_nets]} {
+      utl::error FLW 955 "top_tree: $found of [llength $::top_tree_trunk_nets] trunk nets in $file"
+    }
     if {[llength $files] == 1} {
-      read_spef $file.joined
+      read_spef $file.nets
     } else {
-      read_spef -corner [string range [file rootname $file] [string length ${base}_] end] $file.joined
+      read_spef -corner [string range [file rootname $file] [string length ${base}_] end] $file.nets
     }
   }
 }
 
-# The middle of the partition's sinks, from its pin: halfway between the shortest clock tree
-# path (its SRAMs) and the longest (its latest registers) in the slow view
 proc top_tree_view_latency {} {
   foreach lib $::env(SLOW_LIB_FILES) {
     if {[string match *slc_part_slow.lib $lib]} {
       set file [open $lib]
       set text [read $file]
       close $file
-      set values {}
-      foreach kind {min max} {
-        if {[regexp [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
-          $kind] $text -> value]} {
-          lappend values $value
-        }
-      }
-      if {[llength $values] == 2} {
-        return $values
+      if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
+        return $value
       }
     }
   }
@@ -400,19 +309,15 @@ proc top_tree_view_latency {} {
 }
 
 # Balance: delay buffers ahead of each tap load whose registers' mean arrival is early
-# against the middle of the partitions' sinks (pin plus the mean of the slow view's shortest
-# and longest clock tree path). Runs up to 79 took the longest path alone, so the top's
-# registers stood at the partitions' latest and their whole spread lay beyond it.
+# against the partitions' registers (pin plus the latency in the partition's slow view).
 # Legalized now and held (FIRM), so that later legalizing moves only the delay buffers.
 tree_legalize
 
 set ::clock_tree_built 1
 read_sdc $::env(SLC_SDC_FILE)
 set_propagated_clock [all_clocks]
-lassign [top_tree_view_latency] shortest longest
-set latency [expr {($shortest + $longest) / 2}]
-puts [format "top_tree: partition clock latency %.1f to %.1f ps in its slow view, target pin plus %.1f ps" \
-  $shortest $longest $latency]
+set latency [top_tree_view_latency]
+puts [format "top_tree: partition clock latency %.1f ps in its slow view" $latency]
 set step $::env(TREE_DELAY_STEP)
 set registers [dict create]
 foreach load $tap_loads {
@@ -524,35 +429,13 @@ for {set round 0} {$round <= $::env(TREE_ROUTE_ROUNDS)} {incr round} {
   set means [lsort -real $means]
   set arrivals [lsort -real $arrivals]
   set sinks [llength $arrivals]
-  set columns_late {}
-  dict for {column pins} $partition_pins {
-    lappend columns_late [format %.1f [tree_mean [lmap iterm $pins {
-      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-    }]]]
-  }
-  puts [format "top_tree: route %d, partition pins %.1f ps (%s by column), target %.1f ps, delay buffer %.1f ps" \
-    $round $pin_mean [join $columns_late " / "] $target $step]
+  puts [format "top_tree: route %d, partition pins %.1f ps, target %.1f ps, delay buffer %.1f ps" \
+    $round $pin_mean $target $step]
   puts [format "top_tree: route %d, load means %.1f to %.1f ps, registers %.1f / %.1f / %.1f / %.1f / %.1f ps (min, 10%%, median, 90%%, max)" \
     $round [lindex $means 0] [lindex $means end] [lindex $arrivals 0] \
     [lindex $arrivals [expr {int($sinks * 0.1)}]] [lindex $arrivals [expr {$sinks / 2}]] \
     [lindex $arrivals [expr {int($sinks * 0.9)}]] [lindex $arrivals end]]
   if {$round == $::env(TREE_ROUTE_ROUNDS)} {
-    set low [expr {min([lindex $arrivals 0], [tcl::mathfunc::min {*}$columns_late] + $shortest)}]
-    set high [expr {max([lindex $arrivals end], [tcl::mathfunc::max {*}$columns_late] + $longest)}]
-    puts [format "top_tree: route %d, flat %.1f to %.1f ps, spread %.1f ps (partitions by their pins and slow view)" \
-      $round $low $high [expr {$high - $low}]]
-    set order [lsort -real -index 1 [lmap {load value} $early {list $load $value}]]
-    foreach entry [concat [lrange $order 0 4] [lrange $order end-4 end]] {
-      lassign $entry load value
-      set delays 0
-      set driver [[$load getNet] getFirstOutput]
-      while {$driver ne "NULL" && [string match ctree_delay_* [[$driver getInst] getName]]} {
-        incr delays
-        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-      }
-      puts [format "top_tree: route %d, %-40s %5d registers, %6.1f ps early, %d delay buffers" $round \
-        [[$load getInst] getName] [llength [dict get $registers $load]] $value $delays]
-    }
     break
   }
   set added 0

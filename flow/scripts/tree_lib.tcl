@@ -255,11 +255,11 @@ proc tree_gate {net} {
       lappend fed $gate
     }
   }
-  # Feed buffers of at most the fanout each: the prefetch's 78 unit gates on one feed put
-  # out their clocks 35 ps apart (run 79)
   if {[llength $fed]} {
-    foreach input [tree_level feed $::env(TREE_BUFFER) [tree_points $fed] $::env(TREE_FANOUT)] {
-      $input connect $net
+    lassign [tree_centre [tree_points $fed]] x y
+    set feed [tree_buffer feed $::env(TREE_BUFFER) $net $x $y]
+    foreach gate $fed {
+      $gate connect $feed
     }
   }
   return $centre
@@ -406,40 +406,20 @@ proc tree_undelay {iterm count} {
   return $removed
 }
 
-# What one more delay buffer adds (ps, late): the mean from a delay buffer's input to the
-# next one's, over the runs' inner buffers. A buffer's own input to output counts the last of
-# each run too, which drives the run's load: on run 76's placement that read 34 to 38 ps at
-# global route where the inner steps took 29 to 30 ps.
+# Mean late delay of the delay buffers (ps), input to output
 proc tree_delay_mean {} {
   set sum 0.0
   set count 0
-  set single 0.0
-  set singles 0
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![string match ctree_delay_* $name]} {
-      continue
-    }
-    set input [get_property [sta::find_pin $name/A] arrival_max_rise]
-    set single [expr {$single + [get_property [sta::find_pin $name/Y] arrival_max_rise] - $input}]
-    incr singles
-    set loads {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] == 1 && [string match ctree_delay_* [[lindex $loads 0] getName]]} {
-      set next [[lindex $loads 0] getName]
-      set sum [expr {$sum + [get_property [sta::find_pin $next/A] arrival_max_rise] - $input}]
+    if {[string match ctree_delay_* [$inst getName]]} {
+      set name [$inst getName]
+      set sum [expr {$sum + [get_property [sta::find_pin $name/Y] arrival_max_rise] \
+        - [get_property [sta::find_pin $name/A] arrival_max_rise]}]
       incr count
     }
   }
-  if {$singles == 0} {
-    utl::error FLW 956 "tree: no delay buffer to measure"
-  }
   if {$count == 0} {
-    return [expr {$single / $singles}]
+    utl::error FLW 956 "tree: no delay buffer to measure"
   }
   return [expr {$sum / $count}]
 }

@@ -5,11 +5,9 @@
 # names a database whose tree is measured as it stands instead.
 
 set top [expr {[info exists ::env(TOP_TREE)] && $::env(TOP_TREE)}]
-
-# Libraries by corner, as the tree step reads them: with one corner the parasitics behave
-# differently (top_tree.tcl), and the trial must see the tree that the flow builds
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
 if {[info exists ::env(TRIAL_DB)]} {
   read_db $::env(TRIAL_DB)
 } else {

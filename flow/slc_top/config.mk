@@ -84,33 +84,26 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 # and an H-tree of equal branches to one end a column, in stages of at most 200 um, its nets
 # on M6 and M7 at three times the width and spacing; at each end a buffer for the column's two
 # partitions and a tap for the top's loads nearest it, root gates cloned per column, the
-# units' trees as in the partition, and delay buffers ahead of early loads that bring the
-# top's registers to the middle of the partitions' sinks
+# units' trees as in the partition, and delay buffers of 25 ps ahead of early loads
 export TOP_TREE = 1
 export TREE_CLOCK_PORT = clk
 export TREE_OTHER_PORTS = reg_clk
 export TREE_LEAF = 30
 export TREE_LEAF_SPAN = 60
 export TREE_FANOUT = 14
-# The units' trees in SLVT as the partition's tree is: in LVT the median load's registers
-# arrived 85 ps after the middle of the partitions' sinks before any delay buffer, in SLVT
-# 42 ps (run 76's placement)
-export TREE_ROOT_GATE = ICGx4_ASAP7_75t_SL
-export TREE_UNIT_GATE = ICGx4_ASAP7_75t_SL
-export TREE_LEAF_BUFFER = BUFx12_ASAP7_75t_SL
-export TREE_BUFFER = BUFx24_ASAP7_75t_SL
+export TREE_LEAF_BUFFER = BUFx12_ASAP7_75t_L
+export TREE_BUFFER = BUFx24_ASAP7_75t_L
 export TREE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TREE_TRUNK_SPACING = 200
 export TREE_TRUNK_LAYERS = M6 M7
 # Three times the width and spacing: the deck forbids an even multiple of the minimum width
 # on M6 and M7 (M6.W.3 and M7.W.3), which the double-width trunk broke at its wire ends (run 77)
 export TREE_TRUNK_RULE = 3
-# An SLVT delay buffer adds 24 ps at global route, an LVT one 29 ps
-export TREE_DELAY_BUFFER = BUFx12_ASAP7_75t_SL
+export TREE_DELAY_BUFFER = BUFx12_ASAP7_75t_L
 export TREE_DELAY_STEP = 25
 export TREE_BALANCE_ROUNDS = 8
 # Then the balance again on a global route of every net, as the global route step lays it out
-export TREE_ROUTE_ROUNDS = 3
+export TREE_ROUTE_ROUNDS = 2
 export TREE_ROUTE_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export TREE_ROUTE_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export TREE_ROUTE_ADJUSTMENT = 0.25

@@ -45,6 +45,36 @@ file mkdir $::env(VIEWS)
 set view $::env(VIEWS)/slc_part_$corner.lib
 write_timing_model -library_name slc_part_$corner -cell_name slc_part $view
 
+# Every input pin states the standard cells' slew limit, since each leads to standard cells
+# inside and the model's setup and hold values are scalars that no input slew moves. Without
+# it, neither the top's repair nor sign-off judged the edges arriving at the partitions: on
+# run 84, with sign-off's parasitics, 1,006 partition input pins read over 288 ps, chain
+# inputs up to 4.0 ns (u_part3/scan_in[2], one buffer 551 um away on M2).
+set limit {}
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  if {[string match asap7sc7p5t_* [file tail $lib]]} {
+    set reader [expr {[string match *.gz $lib] ? "zcat" : "cat"}]
+    if {[regexp {default_max_transition\s*:\s*([0-9.]+)} [exec sh -c "$reader $lib | head -200"] \
+        -> value] && ($limit eq {} || $value < $limit)} {
+      set limit $value
+    }
+  }
+}
+if {$limit eq {}} {
+  utl::error FLW 961 "write_views: no slew limit in the standard cell libraries"
+}
+set file [open $view]
+set text [read $file]
+close $file
+set count [regsub -all {(\n( *)direction : input;)} $text "\\1\n\\2max_transition : $limit;" text]
+if {$count == 0} {
+  utl::error FLW 962 "write_views: no input pin in $view"
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+puts "write_views: $count input pins and buses state max_transition $limit"
+
 # Before the tree is built the partition's clock is ideal, as the top's is, and the setup
 # and hold values above count from an ideal clock. The model's clock tree path, measured
 # along the unbuffered clock net, would add nanoseconds at the top, so it is zero then.

@@ -159,23 +159,23 @@ define pd_signoff_config
 		-e 's|^gds = .*|gds = "$(dir $(2))6_final.gds"|' -e 's|"flow/sdc/$(1)\.|"$(basename $(3)).|' >$(3)
 endef
 
-# $(1) level
+# $(1) level, $(2) routed variant
 define pd_base_spef
-	$(call pd_signoff_config,$(1),$(call pd_results,$(1),$(ECO_SOURCE))/6_final.odb,$(PD_BUILD)/signoff/$(1)-$(ECO_SOURCE).toml)
-	$(SIGNOFF) run $(PD_BUILD)/signoff/$(1)-$(ECO_SOURCE).toml --only parasitics --out $(PD_BUILD)/signoff/$(1)-$(ECO_SOURCE)
+	$(call pd_signoff_config,$(1),$(call pd_results,$(1),$(2))/6_final.odb,$(PD_BUILD)/signoff/$(1)-$(2).toml)
+	$(SIGNOFF) run $(PD_BUILD)/signoff/$(1)-$(2).toml --only parasitics --out $(PD_BUILD)/signoff/$(1)-$(2)
 endef
 
-# $(1) level, $(2) variant
+# $(1) level, $(2) variant, $(3) the routed variant that it starts from
 define pd_eco
 	rm -rf $(call pd_results,$(1),$(2)) $(PD_BUILD)/flow/$(1)/objects/asap7/$(1)/$(2)
 	mkdir -p $(call pd_logs,$(1),$(2)) $(call pd_reports,$(1),$(2))
-	cp -rp $(call pd_results,$(1),$(ECO_SOURCE)) $(call pd_results,$(1),$(2))
+	cp -rp $(call pd_results,$(1),$(3)) $(call pd_results,$(1),$(2))
 	# The copied GDS is this rule's target: a stopped ECO must not leave it behind
 	rm $(call pd_results,$(1),$(2))/6_final.gds
-	cp -rp $(PD_BUILD)/flow/$(1)/objects/asap7/$(1)/$(ECO_SOURCE) $(PD_BUILD)/flow/$(1)/objects/asap7/$(1)/$(2)
+	cp -rp $(PD_BUILD)/flow/$(1)/objects/asap7/$(1)/$(3) $(PD_BUILD)/flow/$(1)/objects/asap7/$(1)/$(2)
 	$(call pd_signoff_config,$(1),$(call pd_results,$(1),$(2))/6_1_fill.odb,$(PD_BUILD)/signoff/$(1)-$(2)-route.toml)
 	$(call pd_signoff_config,$(1),$(call pd_results,$(1),$(2))/6_final.odb,$(PD_BUILD)/signoff/$(1)-$(2).toml)
-	$(call pd_run,$(1),$(2),eco) ECO_SPEF=$(PD_BUILD)/signoff/$(1)-$(ECO_SOURCE)/parasitics \
+	$(call pd_run,$(1),$(2),eco) ECO_SPEF=$(PD_BUILD)/signoff/$(1)-$(3)/parasitics \
 		ECO_SIGNOFF_TOML=$(PD_BUILD)/signoff/$(1)-$(2)-route.toml \
 		ECO_SIGNOFF_OUT=$(PD_BUILD)/signoff/$(1)-$(2)-route \
 		SLC_SDC_FILE=$(PD_BUILD)/signoff/$(1)-$(2).func.sdc
@@ -186,27 +186,34 @@ endef
 ECO_CHECKS ?= parasitics,slack,electrical
 pd_comma := ,
 
-# ECO rules of a level: $(1) level, $(2) its targets' prefix. Sign-off's parasitics of the
-# source are made from the database, not the GDS: the flow's finish streams the GDS again at
-# every call.
+# ECO rules of a level: $(1) level, $(2) its targets' prefix, $(3) the routed variant that
+# the round starts from, $(4) the round's variant, $(5) the round's target, $(6) the target
+# that makes $(3), $(7) the file of $(3) that the parasitics follow: the database after the
+# flow's finish, which streams the GDS again at every call, and an ECO round's GDS, which
+# its rule makes last
 define pd_eco_rules
-$(PD_BUILD)/signoff/$(1)-$(ECO_SOURCE)/parasitics/SS.spef: $(call pd_results,$(1),$(ECO_SOURCE))/6_final.odb
-	$$(call pd_base_spef,$(1))
+$(PD_BUILD)/signoff/$(1)-$(3)/parasitics/SS.spef: $(call pd_results,$(1),$(3))/$(7)
+	$$(call pd_base_spef,$(1),$(3))
 
-$(call pd_results,$(1),$(ECO_VARIANT))/6_final.gds: $(PD_BUILD)/signoff/$(1)-$(ECO_SOURCE)/parasitics/SS.spef \
+$(call pd_results,$(1),$(4))/6_final.gds: $(PD_BUILD)/signoff/$(1)-$(3)/parasitics/SS.spef \
 		flow/scripts/eco.tcl
-	$$(call pd_eco,$(1),$(ECO_VARIANT))
+	$$(call pd_eco,$(1),$(4),$(3))
 
-.PHONY: $(2)-eco $(2)-eco-signoff
-$(2)-eco: $(2)-final
-	$$(MAKE) --no-print-directory $(call pd_results,$(1),$(ECO_VARIANT))/6_final.gds
+.PHONY: $(2)-$(5) $(2)-$(5)-signoff
+$(2)-$(5): $(6)
+	$$(MAKE) --no-print-directory $(call pd_results,$(1),$(4))/6_final.gds
 
-$(2)-eco-signoff: $(2)-eco
-	$$(SIGNOFF) run $(PD_BUILD)/signoff/$(1)-$(ECO_VARIANT).toml --only $$(ECO_CHECKS) \
-		-j $$(SIGNOFF_JOBS) --out $(PD_BUILD)/signoff/$(1)-$(ECO_VARIANT)-$$(subst $$(pd_comma),-,$$(ECO_CHECKS))
+$(2)-$(5)-signoff: $(2)-$(5)
+	$$(SIGNOFF) run $(PD_BUILD)/signoff/$(1)-$(4).toml --only $$(ECO_CHECKS) \
+		-j $$(SIGNOFF_JOBS) --out $(PD_BUILD)/signoff/$(1)-$(4)-$$(subst $$(pd_comma),-,$$(ECO_CHECKS))
 endef
-$(eval $(call pd_eco_rules,slc_part,part))
-$(eval $(call pd_eco_rules,slc_top,top))
+$(eval $(call pd_eco_rules,slc_part,part,$(ECO_SOURCE),$(ECO_VARIANT),eco,part-final,6_final.odb))
+$(eval $(call pd_eco_rules,slc_top,top,$(ECO_SOURCE),$(ECO_VARIANT),eco,top-final,6_final.odb))
+# The top takes a second round on the first one's result with sign-off's parasitics of it:
+# nets that the first round routed again are timed there only on estimates, and run 84's
+# round left one port net that it read under the slew limit at 337.4 ps once routed (run 86)
+ECO_VARIANT2 ?= eco2
+$(eval $(call pd_eco_rules,slc_top,top,$(ECO_VARIANT),$(ECO_VARIANT2),eco2,top-eco,6_final.gds))
 
 # The partition is handed off after its ECO, whose result signs off where the flow's own route
 # missed setup and slew (runs 60, 67 and 68); PART_HANDOFF_VARIANT=base hands off that route.
@@ -258,8 +265,9 @@ $(call pd_results,slc_top)/6_final.gds: $(call pd_results,slc_top)/5_route.odb $
 top-final: top-route part-handoff
 	$(MAKE) --no-print-directory $(call pd_results,slc_top)/6_final.gds
 
-# The top is handed off after its ECO; TOP_HANDOFF_VARIANT=base hands off the flow's route
-TOP_HANDOFF_VARIANT ?= $(ECO_VARIANT)
+# The top is handed off after its second ECO round; TOP_HANDOFF_VARIANT=base hands off the
+# flow's route
+TOP_HANDOFF_VARIANT ?= $(ECO_VARIANT2)
 TOP_HANDOFF_RESULTS := $(call pd_results,slc_top,$(TOP_HANDOFF_VARIANT))
 
 $(TOP_HANDOFF)/final.gds: $(TOP_HANDOFF_RESULTS)/6_final.gds
@@ -268,7 +276,7 @@ $(TOP_HANDOFF)/final.gds: $(TOP_HANDOFF_RESULTS)/6_final.gds
 	cp $(TOP_HANDOFF_RESULTS)/6_final.odb $(@D)/final.odb
 	cp $< $@
 
-top-handoff: top-eco $(TOP_HANDOFF)/final.gds
+top-handoff: top-eco2 $(TOP_HANDOFF)/final.gds
 	mkdir -p $(PD_PICTURES)
 	$(call pd_run,slc_top,$(TOP_HANDOFF_VARIANT),report_final) PICTURE=$(PD_PICTURES)/slc_top_final.png
 	$(PD_KLAYOUT_PYTHON) flow/scripts/gds_picture.py $(TOP_HANDOFF)/final.gds $(PD_PICTURES)/slc_top_gds.png 1600

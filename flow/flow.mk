@@ -156,7 +156,7 @@ define pd_signoff_config
 	$(call pd_source,flow/sdc/$(1).shift.sdc) >$(basename $(3)).shift.sdc
 	$(call pd_source,signoff/$(1).toml) | sed \
 		-e 's|^synth = .*|synth = "$(dir $(2))1_2_yosys.v"|' -e 's|^odb = .*|odb = "$(2)"|' \
-		-e 's|^gds = .*|gds = "$(dir $(2))6_final.gds"|' -e 's|"flow/sdc/$(1)\.|"$(basename $(3)).|' >$(3)
+		-e '0,/^gds = /s|^gds = .*|gds = "$(dir $(2))6_final.gds"|' -e 's|"flow/sdc/$(1)\.|"$(basename $(3)).|' >$(3)
 endef
 
 # $(1) level, $(2) routed variant

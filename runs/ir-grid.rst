@@ -44,11 +44,13 @@ Trials
 
 Each trial is sign-off's ir check (``--only ir``) on run 76's routed database with the grid
 rebuilt by pdngen in a scratch session and the bumps generated from that database. Signal
-routing was left as it was, so supply-to-signal shorts were not looked at. The check ran from
-a separate build folder, which holds no partition run. Sign-off then counted each partition
-at 0 W and passed at 0.83% with no note of it, so the trials' configurations state the
+routing was left as it was, so supply-to-signal shorts were not looked at. A first try
+counted each partition at 0 W and passed at 0.83%, so the trials' configurations state the
 partition's power of run 75 (``macro_mw.slc_part = 35.83`` mW), as run 77 counted it. The
-control trial gives run 77's figures exactly.
+control trial gives run 77's figures exactly. The cause of the 0 W was ours, found in the
+tenth pass: the configurations were made by the flow's substitution, which then also named
+the top's GDS as the partition's (commit ``d5c459b`` mends it), and with the partition's own
+GDS named sign-off counts its run's 35.83 mW.
 
 =========  ===========================================  ============  ============  ==========  ==========
 trial      grid                                         VDD           VSS           own cells   own cells

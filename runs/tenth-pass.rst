@@ -1,0 +1,112 @@
+Tenth pass
+==========
+
+This pass routed the top with the new supply grid, gave the partition's views the pin slew
+limit that they lacked, and took the top through two ECO rounds to sign-off. Figures are at SS
+unless a line says otherwise; the SRAMs' timing rests on the kit's typical-only view, so every
+figure through an SRAM is an estimate.
+
+The tree scripts of run 80
+--------------------------
+
+The merged tree of the ninth pass (commit ``3b5c420``) was not fit to route: on run 80's
+placement it missed setup by 133.5 ps at the register file and the clock slew limit at the
+register file's gates, and its flat skew of 111.3 ps still missed 100 ps (runs 87 and 88). Its
+edits to ``tree_lib.tcl`` also reach the partition's tree, so a clean run would no longer have
+made the signed-off partition of runs 74 and 75. Commit ``9a6437d`` put ``top_tree.tcl``,
+``tree_lib.tcl`` and ``tree_trial.tcl`` back to commit ``16c463b``, the scripts of runs 74 and
+80, and kept the new grid. The trials stay in `tree balance`_.
+
+Slew at the partitions' pins
+----------------------------
+
+The partition's timing views give each input pin scalar setup and hold values, which no input
+slew moves, and no slew limit. Neither the top's repair nor sign-off therefore judged the edges
+that reach the partitions. Timed with sign-off's parasitics of run 84, 1,006 partition input
+pins read over 288 ps (90% of the libraries' 320 ps), and 13 chain inputs over 1 ns:
+
+.. code-block:: text
+
+    over u_part3/scan_in[2] 4013.4
+    over u_part3/scan_in[0] 3709.1
+    over u_part3/scan_in[1] 3412.5
+    over u_part7/scan_in[0] 2209.8
+
+``u_part3/scan_in[1]`` is fed by one BUFx12f near the west edge over 551 um of M2. Commit
+``b0bde52`` makes ``write_views.tcl`` state the standard cells' ``default_max_transition``
+(320 ps, read from the corner's libraries) on every input pin and bus of each view, since each
+pin leads to standard cells inside. The views otherwise equal run 74's. The top's repair and
+sign-off's electrical check now see these pins.
+
+Runs 89 and 90: the new grid from the floorplan
+-----------------------------------------------
+
+Run 89 took the top from its floorplan with the new grid and run 80's tree (variant ``grid``,
+8 threads). Placement came out as run 80's. Global route's hold repair inserted 3,950 buffers
+in 41 min, and the incremental global route after it was still running after 6 min, where run
+80's took 51 s. Its stack was in FastRoute's maze routing under ``updateDirtyRoutes``, the step
+that routes the repaired nets again and, while any 2D overflow is left, adds the nets crossing
+it and routes them again. Run 85 had stopped at the same step. The run was stopped.
+
+Run 90 started from the floorplan too, with the new grid and the partition views that state
+the pin limit (variant ``lim``, 7 threads). Placement's repair found 122 slew violations and
+inserted 213 buffers on 112 nets (run 89: 198 and 221), global route's repair 466 buffers on
+297 nets (run 89: 383 on 266).
+
+Run 90's global route was stopped by hand during its hold repair and started again from its
+tree database (8 threads). Its hold repair inserted 2,410 buffers in 34 min, and its
+incremental route then stalled in the same loop as run 89's (stack taken after 5 min), so it
+was stopped too. Commit ``70e0f80`` lets the top's incremental routes keep the overflow they
+cannot clear (``-allow_congestion`` on each ``-end_incremental``), for detailed routing to
+take, and run 93 below routes run 90's tree again with it.
+
+Run 91: feed buffers for far tap loads (not merged)
+---------------------------------------------------
+
+Run 84's register file was the latest group of top registers (up to 460.4 ps flat) because
+column 0's tap drove 51 loads over 136 um, and the far ones, the register file's gates at the
+west end, took their clock 76 to 86 ps after the tap's output at slews up to 265 ps. The
+partitions' clock pins in columns 2 and 3 also read 19.5 ps before those of columns 0 and 1
+in sign-off's parasitics (181.2 against 201.1 ps). Run 91 (worktree branch ``tap``, 6
+threads, on run 90's placement) tried two changes: tap loads beyond 30 um hang on feed
+buffers over their groups, and the ECO brings each column's partition clock pins up to the
+latest column with delay buffers.
+
+================  ======================================================================
+step              result
+================  ======================================================================
+tree              41 of tap 8's loads on feeds; last route round: registers 364.7 / 407.0 /
+                  424.9 / 473.3 / 517.1 ps (min, 10%, median, 90%, max; run 90: 363.2 /
+                  405.1 / 450.9 / 470.5 / 491.5 ps)
+global route      468 repair buffers, 1,982 hold buffers, hold met; setup -0.30 ps; the
+                  incremental route after hold repair took 11 s
+detailed route    29 min 23 s, 0 violations
+final report      setup -43.3 ps (TNS -203.2 ps); 19 slew pins, worst
+                  ``u_part3/fill_data[120]`` at 646 ps under the views' new limit
+================  ======================================================================
+
+In a session with sign-off's parasitics the register file's gates came earlier, but the
+prefetch's root gate, far from its tap and already late, got one stage more: the top's
+registers read 370 to 548 ps (run 84: 360 to 500 ps; late arrivals at SS), with the prefetch's
+950 or so registers at 490 to 548 ps. The ECO on it (run 92) found 39 of the prefetch's AXI
+port registers 26 to 29 ps past its window (37 ps from the mean), which would fail sign-off's
+port skew limit of 47.2 ps, and it read -89.3 ps of setup after its route, at
+``axi_rvalid`` into ``u_prefetch/axi_error`` behind two new hold buffers. One delay buffer
+took the east columns' partition pins from 185.8 and 184.4 ps to 221.5 and 219.9 ps against
+the latest 212.1 ps (estimates on the new nets). The change was not merged and the second
+round was not run.
+
+Sign-off's ir check on run 91's routed database is the first on a routed layout with the new
+grid:
+
+.. code-block:: text
+
+    PASS  ir           2 of 2 items passed, 696 s
+    drop/VDD: 1.7706 % (at most 2), 12.4 mV at u_part4 (87.432, 71.654)
+    drop/VSS: 1.8819 % (at most 2), 13.2 mV at u_part7 (634.152, 71.657)
+
+These are trial N's figures of `IR grid`_ to the digit. Two earlier runs of the same check
+passed at 0.66% with the drop at a top cell, because their configurations, made by the
+flow's substitution, named the top's GDS as the partition's, and sign-off then counted each
+partition at 0 W. Commit ``d5c459b`` mends the substitution; the ninth pass had put this down
+to running from another build folder.

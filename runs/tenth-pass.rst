@@ -58,7 +58,18 @@ tree database (8 threads). Its hold repair inserted 2,410 buffers in 34 min, and
 incremental route then stalled in the same loop as run 89's (stack taken after 5 min), so it
 was stopped too. Commit ``70e0f80`` lets the top's incremental routes keep the overflow they
 cannot clear (``-allow_congestion`` on each ``-end_incremental``), for detailed routing to
-take, and run 93 below routes run 90's tree again with it.
+take. Run 93 routed run 90's tree again with it (10 threads): hold repair inserted the same
+2,410 buffers, and the incremental route ended after 14 min with congestion left::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 22%
+    [WARNING GRT-0115] Global routing finished with congestion.
+    ...
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The flow's antenna step sets the allowance back to off with its own call, so no routes were
+left to estimate from, and the step failed. The stall is congestion after hold repair, which
+run 91 below did not meet, so commit ``bd787ea`` takes the setting out again. Its cause in the
+grid (the stacks over M6) or in the hold buffers is not settled.
 
 Run 91: feed buffers for far tap loads (not merged)
 ---------------------------------------------------

@@ -161,6 +161,47 @@ eco_estimate
 eco_report "after the hold buffers' removal"
 report_checks -path_delay max -format full -digits 1
 
+# Clock pins of the hardened blocks, net by net, are brought up to the latest one by delay
+# buffers. The routed trunk gives the west half-branch more wire than global route shows
+# (run 79: 26.0 against 18.0 fF over 183 um), so the tree cannot balance the west columns'
+# 17 to 19 ps lag. A buffer goes in while the lag exceeds half the delay step.
+if {[info exists ::env(ECO_BLOCK_CLOCK)]} {
+  lassign $::env(ECO_BLOCK_CLOCK) block_master block_pin
+  set block_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $block_master} {
+      dict lappend block_nets [[[$inst findITerm $block_pin] getNet] getName] \
+        "[$inst getName]/$block_pin"
+    }
+  }
+  proc eco_pins_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property [sta::find_pin $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+  set latest 0.0
+  dict for {name pins} $block_nets {
+    set latest [expr {max($latest, [eco_pins_arrival $pins])}]
+  }
+  dict for {name pins} $block_nets {
+    set driver [[$block findNet $name] getFirstOutput]
+    lassign [$driver getAvgXY] -> x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set step 0} {$step < 4} {incr step} {
+      set arrival [eco_pins_arrival $pins]
+      puts [format "eco: %s at %.1f ps, latest %.1f ps" $pins $arrival $latest]
+      if {$latest - $arrival <= $::env(TREE_DELAY_STEP) / 2.0} {
+        break
+      }
+      insert_buffer -buffer_cell $::env(TREE_DELAY_BUFFER) -load_pins [lmap pin $pins {sta::find_pin $pin}] \
+        -location $location -buffer_name eco_block_clock -net_name eco_block_clock_net
+      eco_estimate
+    }
+  }
+}
+
 # Registers that a port reaches through standard cells alone: $direction INPUT walks
 # forward from the port's net, OUTPUT back
 proc eco_port_registers {net direction depth} {
@@ -217,8 +258,33 @@ if {[info exists ::env(ECO_PORT_SKEW)]} {
     [dict size $port_clock_pins] $port_clock $mean]
   dict for {clock_pin register} $port_clock_pins {
     set late [expr {[dict get $arrivals $clock_pin] - $mean - $port_window}]
+    # A late one takes its clock from the input of the buffer that drives it, one stage
+    # nearer the root, where that brings it earlier without leaving the window's early side
     if {$late > 0} {
-      puts [format "eco: %s %.1f ps past the window, left" $clock_pin $late]
+      set clock_iterm [$register findITerm CLK]
+      set driver [[[$clock_iterm getNet] getFirstOutput] getInst]
+      set moved 0
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        set upper [[$driver findITerm A] getNet]
+        set clock_net [$clock_iterm getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect $upper
+        eco_estimate
+        set arrival [get_property [sta::find_pin $clock_pin] arrival_max_rise]
+        if {$arrival < [dict get $arrivals $clock_pin] && $arrival >= $mean - $port_window} {
+          set moved 1
+          puts [format "eco: %s %.1f ps past the window, moved ahead of %s: %.1f ps" \
+            $clock_pin $late [$driver getName] $arrival]
+        } else {
+          $clock_iterm disconnect
+          $clock_iterm connect $clock_net
+          eco_estimate
+        }
+      }
+      if {!$moved} {
+        puts [format "eco: %s %.1f ps past the window, left" $clock_pin $late]
+      }
+      continue
     }
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set location [lmap value [$register getLocation] {expr {double($value) / $units}}]

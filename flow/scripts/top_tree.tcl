@@ -140,6 +140,31 @@ foreach load $top_loads {
   }
 }
 
+# A tap's loads beyond TREE_TAP_SPAN from it hang on feed buffers over their groups. Column
+# 0's tap drove 51 loads over 136 um, and the register file's gates at its west end took
+# their clock 76 to 86 ps after the tap's output at slews up to 265 ps (run 84), which left the
+# register file about 28 ps behind the partitions' latest registers.
+proc top_tree_feed_far {net} {
+  lassign [[$net getFirstOutput] getAvgXY] -> tap_x tap_y
+  set span [ord::microns_to_dbu $::env(TREE_TAP_SPAN)]
+  set far {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] -> x y
+    if {[$iterm isInputSignal] && abs($x - $tap_x) + abs($y - $tap_y) > $span} {
+      lappend far $iterm
+    }
+  }
+  foreach iterm $far {
+    $iterm disconnect
+  }
+  if {[llength $far]} {
+    foreach input [tree_level feed $::env(TREE_BUFFER) [tree_points $far] $::env(TREE_FANOUT)] {
+      $input connect $net
+    }
+  }
+  puts [format "top_tree: tap %s, %d of its loads on feed buffers" [$net getName] [llength $far]]
+}
+
 # Each column end: a buffer for its two partitions, and beside it a tap for the top's loads
 # nearest the column, so that the trunk's last nets are alike in every column
 set taps [dict create]
@@ -189,6 +214,7 @@ dict for {column net} $column_nets {
     }
     lappend tap_loads [[[$centre getFirstOutput] getInst] findITerm A]
   }
+  top_tree_feed_far $tap
   lappend tap_inputs [list $tap_input [lrange $tap_loads $first end]]
 }
 puts [format "top_tree: %d columns, %d trunk nets, %d top loads on %d taps (%d of them cloned root gates), %d clock buffers" \

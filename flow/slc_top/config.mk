@@ -90,6 +90,7 @@ export TREE_CLOCK_PORT = clk
 export TREE_OTHER_PORTS = reg_clk
 export TREE_LEAF = 30
 export TREE_LEAF_SPAN = 60
+export TREE_TAP_SPAN = 30
 export TREE_FANOUT = 14
 export TREE_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 export TREE_BUFFER = BUFx24_ASAP7_75t_L
@@ -132,4 +133,6 @@ export ECO_ROUTE_ITERATIONS = 10
 # Sign-off lets a port register stand 47.2 ps (5% of the period) from the clock's mean
 # arrival; the ECO brings early ones within 37 ps of it
 export ECO_PORT_SKEW = clk 37
+# The partitions' clock pins are balanced to the latest column (eco.tcl)
+export ECO_BLOCK_CLOCK = slc_part clk
 export ECO_PORT_NAMES = axi_* pose_* pix_*

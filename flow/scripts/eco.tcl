@@ -258,33 +258,8 @@ if {[info exists ::env(ECO_PORT_SKEW)]} {
     [dict size $port_clock_pins] $port_clock $mean]
   dict for {clock_pin register} $port_clock_pins {
     set late [expr {[dict get $arrivals $clock_pin] - $mean - $port_window}]
-    # A late one takes its clock from the input of the buffer that drives it, one stage
-    # nearer the root, where that brings it earlier without leaving the window's early side
     if {$late > 0} {
-      set clock_iterm [$register findITerm CLK]
-      set driver [[[$clock_iterm getNet] getFirstOutput] getInst]
-      set moved 0
-      if {[string match BUF* [[$driver getMaster] getName]]} {
-        set upper [[$driver findITerm A] getNet]
-        set clock_net [$clock_iterm getNet]
-        $clock_iterm disconnect
-        $clock_iterm connect $upper
-        eco_estimate
-        set arrival [get_property [sta::find_pin $clock_pin] arrival_max_rise]
-        if {$arrival < [dict get $arrivals $clock_pin] && $arrival >= $mean - $port_window} {
-          set moved 1
-          puts [format "eco: %s %.1f ps past the window, moved ahead of %s: %.1f ps" \
-            $clock_pin $late [$driver getName] $arrival]
-        } else {
-          $clock_iterm disconnect
-          $clock_iterm connect $clock_net
-          eco_estimate
-        }
-      }
-      if {!$moved} {
-        puts [format "eco: %s %.1f ps past the window, left" $clock_pin $late]
-      }
-      continue
+      puts [format "eco: %s %.1f ps past the window, left" $clock_pin $late]
     }
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set location [lmap value [$register getLocation] {expr {double($value) / $units}}]

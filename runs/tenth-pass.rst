@@ -121,3 +121,69 @@ passed at 0.66% with the drop at a top cell, because their configurations, made 
 flow's substitution, named the top's GDS as the partition's, and sign-off then counted each
 partition at 0 W. Commit ``d5c459b`` mends the substitution; the ninth pass had put this down
 to running from another build folder.
+
+Runs 94 and 95: the second ECO round and sign-off
+-------------------------------------------------
+
+With runs 89, 90 and 93 stopped in global route, run 91 was the only routed top with the new
+grid, so its line was taken on. Run 92's GDS was written, and the second ECO round (run 94,
+``make`` on variant ``tap-eco2``, 8 threads, commit ``e3f1911``) ran on it with sign-off's
+parasitics of run 92. It took 4 hold buffers off paths that missed setup and moved the 39 late
+prefetch port registers onto the input nets of their leaf buffers. Each move read earlier by
+itself, but together they loaded the unit gate's net, and the registers ended at 478.9 to
+508.8 ps against a mean of 447.0 ps. The round added 13 cells, routed 59 nets again without a
+marker and read -5.9 ps in its own session, at the asynchronous ``line_toggle`` input's
+bound.
+
+Run 95 is ``signoff run signoff/slc_top.toml -j 8`` on run 94 handed off into ``build/slc_top``
+(57 min, DRC 3,378 s of it):
+
+.. code-block:: text
+
+    FAIL  slack        29 of 30 items passed
+            fail output_setup/func/SS: -0.00294 ns, u_prefetch/ar_address[26]/QN to axi_araddr[31]
+    FAIL  clocks       12 of 16 items passed
+            fail port_skew/func/SS/clk: 0.058977 ns (at most 0.04715), u_prefetch/ar_address[34]/CLK
+              at 0.4734, mean 0.4144; 38 of 691 port registers over
+            fail slew/func/TT: 87.439 ps (at most 60), u_prefetch/ar_address[34]/CLK; 39 of 9832 pins over
+    FAIL  ir           2 of 3 items passed   (only the stale pending row)
+    FAIL  electrical   13 of 14 items passed (only the stale pending row)
+    SIGNOFF FAIL slc_top (not signed off): 25 passed; failed: ir, slack, clocks, electrical, record
+
+The IR drop (1.77% and 1.88%) and every slew pin now pass, as do DRC, LVS, routing, gatesim
+(24 runs), equivalence, rtl, macros, power and crossings. What fails is the prefetch's AXI
+address registers: their clock comes late from the tap feed of run 91's tree, and the move of
+run 94 gave them slow clock edges at TT as well. The move is taken out again (commit
+``b73cb50``) and has not been run since. The record check fails on the moved setup slack and
+wire length, which were not recorded again.
+
+The own checks on run 95's netlist and parasitics:
+
+==============  ======  ====================================================================
+check           result  figures
+==============  ======  ====================================================================
+clock-skew      FAIL    insertion 347.2 to 502.7 ps, skew 155.5 ps; the partitions' registers
+                        383.9 to 451.6 ps and SRAMs 366.4 to 384.9 ps (their columns within
+                        11 ps after the ECO's delay buffers), the top's registers 347.2 to
+                        502.7 ps
+flat-timing     FAIL    func setup -19.1 ps at SS on 4 endpoints (``spine_fill_data`` into
+                        ``u_part0``'s ring, and the late AXI address registers); hold +4.3 ps
+                        at FF in both modes
+scan-shift      PASS    the partition's 4 chains and the top's 36 chains
+slvt-share      PASS    flat 0.66%
+idle-power      PASS    6.18% of full load at SS (estimate)
+==============  ======  ====================================================================
+
+``make handoff`` then wrote every view from run 94's top and run 74's partition, and each read
+back passes.
+
+Not run or not settled
+----------------------
+
+- The ECO without the register move, and any layout with run 80's tree and the new grid that
+  gets through global route. The congestion after hold repair in runs 89, 90 and 93 is not
+  traced to its place.
+- The partition's tree (spread 56.3 ps) and the SRAMs' lead take 85 ps of the 100 ps skew
+  budget, so the top's registers must lie in a 15 ps band around them; neither tree tried
+  comes near that.
+- The partition was not run again; its views differ from run 74's by the input slew limit.

@@ -95,6 +95,13 @@ run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell are
 86   ``slc_top``   routed     16.6      0          5.1   \-        0    7,935 um2    `ninth pass`_, run 84 signed off: FAIL on 1 slew pin and IR drop, 24 checks pass
 87   ``slc_top``   routed     \-        \-         \-    0         0    \-           `ninth pass`_, run 80's placement through the new tree, no ECO
 88   ``slc_top``   routed     -133.5    \-         -12   \-        \-   \-           `ninth pass`_, run 87's sign-off timing checks: skew 111.3 ps, setup at the register file
+89   ``slc_top``   gl. route  \-        \-         \-    0         \-   \-           `tenth pass`_, new grid from the floorplan, run 80's tree: stalled after hold repair
+90   ``slc_top``   gl. route  \-        \-         \-    0         \-   \-           `tenth pass`_, as 89 with the views' pin slew limit: stalled after hold repair
+91   ``slc_top``   routed     -43.3     -203.2     \-    0         0    \-           `tenth pass`_, run 90's placement, tap feed buffers; flow's final report; sign-off's ir check 1.77% / 1.88%
+92   ``slc_top``   ECO        -89.3     -240.2     \-    \-        0    \-           `tenth pass`_, first ECO round on run 91, its own session with sign-off's parasitics
+93   ``slc_top``   gl. route  \-        \-         \-    \-        \-   \-           `tenth pass`_, run 90's tree with congestion allowed: failed (EST-0005)
+94   ``slc_top``   ECO        -5.9      -5.9       \-    \-        0    \-           `tenth pass`_, second ECO round on run 92, its own session with sign-off's parasitics
+95   ``slc_top``   routed     -2.9      -2.9       4.3   \-        0    7,968 um2    `tenth pass`_, run 94 signed off: FAIL on port skew, clock slew at TT and one output; IR and slew pass
 ===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
 
 Overflow is global route's. Number 64 was given to no run. The top's area counts the partitions. For the tree rounds 11 to
@@ -134,3 +141,4 @@ the final RTL), `hand-off`_ (views and their read-backs).
 .. _hand-off: handoff.rst
 .. _ECO: eco.rst
 .. _correlation: correlation.rst
+.. _tenth pass: tenth-pass.rst

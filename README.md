@@ -7,12 +7,12 @@ layers through a projective grid, and filters them from rings of source rows fet
 It is built for ASAP7 at 1.06 GHz as a top level `slc_top` with eight hardened partitions
 `slc_part`, each holding eight single-port 256x64 SRAMs (64 in all).
 
-<img src="runs/pictures/slc_part_final.png" width="300" alt="slc_part routed"> <img src="runs/pictures/slc_top_gds_run84.png" width="420" alt="slc_top routed">
+<img src="runs/pictures/slc_part_final.png" width="300" alt="slc_part routed"> <img src="runs/pictures/slc_top_gds_run94.png" width="420" alt="slc_top routed">
 
 Left, the signed-off partition (run 66, [sixth pass](runs/sixth-pass.rst)): eight SRAMs in two
 facing column pairs on the far side from the spine, logic in the band along the spine edge,
-signal wires to M5. Right, the routed top after its ECO (run 84, [ninth
-pass](runs/ninth-pass.rst)), M1 to M7 of the merged GDS: two rows of four partitions about
+signal wires to M5. Right, the routed top after its two ECO rounds (run 94, [tenth
+pass](runs/tenth-pass.rst)), M1 to M7 of the merged GDS: two rows of four partitions about
 the spine, the register file at the spine's west end, the AXI data rising from the south edge
 at the centre.
 
@@ -21,15 +21,14 @@ routed, and mended by the ECO stage (run 66), it passes every check of `signoff`
 PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the hand-off. Built
 again by make from an empty build folder twice (runs 71 and 74), it comes out with run 66's
 figures and passes `signoff` again (runs 72 and 75). The top is not signed off, so the design
-is not. Routed again from synthesis (run 80) and mended by the top's new ECO stage (run 84,
-[ninth pass](runs/ninth-pass.rst)), it passes 24 checks of `signoff` (run 86): setup (+16.6
-ps), hold in both modes (+5.1 ps), port skew, the macros check, DRC, LVS, routing, gatesim,
-equivalence and the RTL comparison among them. What sign-off still finds is one slew pin 17 ps
-over its limit and the static IR drop (6.0% against 2%). A new supply grid reads 1.77% in
-sign-off's check on a rebuilt database but has not been routed (run 85 was stopped in global
-route). A new clock tree, routed on run 80's placement (runs 87 and 88), takes the flat skew
-from 122.2 to 111.3 ps but misses setup by 133.5 ps at the register file. Every miss is listed
-in `signoff/pending` and below, with its cause.
+is not. Its latest layout (runs 91 to 94, commit `e3f1911`) carries the new supply grid and
+was built on partition views that now state the cells' 320 ps slew limit at every input
+pin. Its sign-off (run 95, [tenth pass](runs/tenth-pass.rst)) passes 25 checks, among them
+the static IR drop (1.77% and 1.88% against 2%), every slew pin, setup and hold in both modes
+but one output, DRC, LVS, routing, gatesim and equivalence. It fails at the prefetch's AXI
+address registers: their clock arrives 59.0 ps from the mean against the port skew limit of
+47.15 ps, their clock edges at TT reach 87.4 ps against 60 ps, and one address output misses
+setup by 2.9 ps. Every miss is listed in `signoff/pending` and below, with its cause.
 
 ## RTL freeze
 
@@ -90,17 +89,19 @@ check again) and the own checks on run 76 with the shift constraints of commit `
 commit `5e46279`. Run 80 was built at commit `b635529`, run 84 (its ECO) at commit `16c463b`,
 and run 86 (run 84's sign-off and the own checks on it) at commits `16c463b` to `d61b9e6`,
 whose changes after `16c463b` (the new grid and tree) it does not use ([ninth
-pass](runs/ninth-pass.rst)). SRAM timing rests on the kit's typical-only view, so every
+pass](runs/ninth-pass.rst)). Runs 91 to 94 (the top with the new grid, on partition views
+with the pin slew limit) were made with the flow of commit `e3f1911`, run 95 (their sign-off
+and own checks) at that commit too ([tenth pass](runs/tenth-pass.rst)). SRAM timing rests on the kit's typical-only view, so every
 figure through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS 5% OCV | no violation | partition passes, +5.9 ps; top passes, +16.6 ps (run 86; run 77 -24.2 ps); flat timing across both levels -49.8 ps on 5 endpoints where the register file's words reach the partitions (run 86) | runs 75 and 86, `make flat-timing` |
-| hold, SS and FF | no violation | partition passes, +9.8 ps at FF; top passes in both modes, +5.1 ps, the chain inputs' shift hold included (run 86; run 78: -78.0 ps); flat timing -3.7 ps at FF on five `pose_data` inputs | runs 75 and 86, `make flat-timing` |
-| SLVT share of cells | at most 25% | 0.66% flat (3,091 of 468,797 cells), partition 0.74%, the top's own cells 0.02% (run 86) | `make slvt-share` on runs 74 and 84 |
-| core clock skew / insertion, flat | 100 ps / 600 ps | insertion met, skew not: 338.2 to 460.4 ps, skew 122.2 ps over 81,441 registers; the top's own registers span 338.2 to 460.4 ps, the partitions' 356.9 to 432.1 ps, the SRAMs' clock pins 339.4 to 365.5 ps (run 86; run 21: 306.6 to 945.3 ps) | `make clock-skew` on runs 74 and 84 |
-| idle standard-cell power | at most 15% of full load | 6.28% at SS, estimate: routed netlists of both levels, wires estimated from the placement, SRAMs left out (run 84; run 21: 4.98%) | `make idle-power` on runs 74 and 84 |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.45% (runs 67, 75); top 6.0% on VDD and 3.9% on VSS from the bump grid (run 86), 1.77% and 1.88% in sign-off's check with the new grid rebuilt on run 76's database ([IR grid](runs/ir-grid.rst)); estimates, on 2.0 mW per active SRAM | runs 75 and 86 |
+| setup, both modes, SS 5% OCV | no violation | partition passes, +5.9 ps; top -2.9 ps at one AXI address output, every other endpoint met (run 95; run 86 +16.6 ps); flat timing across both levels -19.1 ps on 4 endpoints (run 95) | runs 75 and 95, `make flat-timing` |
+| hold, SS and FF | no violation | partition passes, +9.8 ps at FF; top passes in both modes, +4.3 ps (run 95); flat timing passes, +4.3 ps at FF (run 95) | runs 75 and 95, `make flat-timing` |
+| SLVT share of cells | at most 25% | 0.66% flat, partition 0.74%, the top's own cells 0.02% (run 95) | `make slvt-share` on runs 74 and 94 |
+| core clock skew / insertion, flat | 100 ps / 600 ps | insertion met, skew not: 347.2 to 502.7 ps, skew 155.5 ps over 81,441 registers; the top's own registers span 347.2 to 502.7 ps, the partitions' 383.9 to 451.6 ps, the SRAMs' clock pins 366.4 to 384.9 ps (run 95; run 86: 122.2 ps) | `make clock-skew` on runs 74 and 94 |
+| idle standard-cell power | at most 15% of full load | 6.18% at SS, estimate: routed netlists of both levels, wires estimated from the placement, SRAMs left out (run 95) | `make idle-power` on runs 74 and 94 |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.45% (runs 67, 75); top 1.77% on VDD and 1.88% on VSS from the bump grid with the new grid (run 95; run 86: 6.0% and 3.9%); estimates, on 2.0 mW per active SRAM | runs 75 and 95 |
 | quad address to registered texels | at most 3 cycles | 3 cycles | `make unit`, [final RTL figures](runs/final-rtl-figures.rst) |
 | pose latch to last pixel, two-layer slice with resident rows | at most 6,000 cycles | 5,292 cycles, from the line edge that makes the slice due | bench `+test=workload`, sign-off's bench (runs 75 and 77), [final RTL figures](runs/final-rtl-figures.rst) |
 | partition cells (planned 26,000, ceiling 52,000) | at most 78,000 logic cells at synthesis | 47,001 logic cells (50,182 with buffers) in run 47 | run 47 |
@@ -151,8 +152,11 @@ Closed:
 - The ECO stage on the routed top (`make top-eco`, the partition's `eco.tcl`, [ninth
   pass](runs/ninth-pass.rst)) also brings port registers that the tree clocks early within
   the port skew limit, splits long nets every 120 um, and takes the libraries' slew limit,
-  which leaves the partitions' pins unlimited as in sign-off. On run 80 it added 360 cells and routed 708 nets again without a marker (run
-  84), and sign-off's setup, hold, port skew and every other timing check then pass (run 86).
+  which the partition's views now state at every input pin as well (commit `b0bde52`). On run
+  80 it added 360 cells and routed 708 nets again without a marker (run 84), and sign-off's
+  setup, hold, port skew and every other timing check then passed (run 86). A second round
+  (`make top-eco2`) starts from the first one's result with sign-off's parasitics of it; on
+  run 91's line the two rounds left every slew pin within the limit (run 95).
 - The top's clock enters at the middle of the north edge, and its trunk is built as an H-tree
   of SLVT buffers to the four partition columns (run 38, `flow/scripts/top_tree.tcl`) and
   routed on M6 and M7 (run 58: partition pins at 185.0 to 191.5 ps after global route); the
@@ -167,39 +171,32 @@ Open:
 
 - The top is not signed off, so the design is not. `make signoff` has not run as one
   command; both levels were rebuilt target by target from an empty build folder (runs 74 and
-  76), and the partition gave SIGNOFF PASS again (run 75). The top's routed database of run 84
-  (run 80 and its ECO) was not yet handed off as views; the views below are still run 76's.
-- The top's sign-off (run 86) fails on one slew pin, the port buffer `input67/A` at 337.4 ps
-  against 320, whose net the ECO read under the limit and which read over it once routed, and
-  on the static IR drop, 6.0% on VDD and 3.9% on VSS against the top's 2%. The drop is read at
-  the middle of `u_part7`'s pins, where sign-off's analysis draws each partition's whole
-  current ([IR grid](runs/ir-grid.rst)). The grid of commit `3b5c420` (partition M8 straps
-  with a pair at each partition's half height, six-row stacks, dense M9) reads 1.77% and
-  1.88% in sign-off's check on run 76's database with the grid rebuilt, about 11 to 12 mV of
-  its 12 to 13 mV being that analysis' concentration by our own estimate. No layout has been
-  routed with it: run 85, the top from its floorplan with that grid and the new tree, was
-  stopped when global route's incremental step ran over an hour where run 80's took 51 s,
-  cause not found.
-- Flat clock skew is 122.2 ps against 100 ps (run 86); insertion is met at 460.4 ps. The tree
-  balanced the top's registers to the partitions' latest registers on estimates without
-  wires; commit `3b5c420` aims them at the middle of the partitions' window, with SLVT units'
-  trees and finer delay steps ([tree balance](runs/tree-balance.rst)), which reads 88.9 ps in
-  the tree step's global route estimate. Routed on run 80's placement without an ECO (runs
-  87 and 88) it gives 322.7 to 434.0 ps, skew 111.3 ps: the top's registers spread over 102.2
-  ps where the estimate read 57.5 ps, setup misses by 133.5 ps at the register file's words
-  behind its reset, and the register file's gates get clock edges of up to 455 ps. Run 85's
-  stall is put down to the grid, since run 87's global route took 56 s for the same step. The west columns' partition pins read 18 ps later
-  than the east ones, from the routed trunk, and the partition's own tree misses its target
-  of 250 ps with a spread of 40 ps (registers 222.3 to 280.7 ps behind the pin, runs 54 and 66).
-- Flat timing (run 86) misses setup by 49.8 ps where one buffer drives the register file's
-  width and height words into four partitions' pins: the partition's view states no slew
-  limit there, so neither sign-off nor the ECO repairs these nets, and sign-off's timing of
-  the top with the view meets them. Flat hold misses by 3.7 ps at five `pose_data` inputs at
-  FF, which sign-off passes.
-- Detailed routing of the top took 22 minutes with nothing left after the eighth iteration
-  (run 76). Run 69's 1 h 10 min went on iterations 7 to 64 over three markers at the clock pin
-  that the router could not clear, now mended (commit `8192bcc`); run 21's later iterations
-  were never read, so its 3 h 52 min is put down to the same kind of cause without proof.
+  76), and the partition gave SIGNOFF PASS again (run 75). A clean rebuild of commit
+  `e3f1911` would make runs 91 to 94 again; the current commit differs from it only by the
+  ECO's register move, taken out after run 95 and not run since.
+- Port skew, clock slew and one output at the prefetch (run 95). The tree step's feed buffers
+  for a tap's far loads (commit `e3f1911`) brought the register file's gates earlier but put
+  the prefetch's root gate, already late and far from its tap, one stage later, so 38 of its
+  691 port registers stand up to 59.0 ps from the clock's mean (limit 47.15 ps) and
+  `axi_araddr[31]` misses setup by 2.9 ps. The ECO's move of those registers onto their unit
+  gate's net read no earlier and gave them 87.4 ps clock edges at TT (limit 60 ps). Run 86,
+  with run 80's tree, passed all three.
+- Global route with the new grid and run 80's tree does not finish: after hold repair the
+  incremental route stays in FastRoute's maze routing for over an hour (runs 89 and 90), and
+  allowed to keep its overflow it ends with congestion (GRT-0704, run 93). Where the overflow
+  sits is not traced; run 91's tree passed the same step in 11 s.
+- Flat clock skew is 155.5 ps against 100 ps (run 95, `make clock-skew`); insertion is met at
+  502.7 ps. The ECO's delay buffers put the partitions' clock pins within 11 ps of each
+  other, and the partitions' registers and SRAMs now take 366.4 to 451.6 ps, but the top's
+  registers span 347.2 to 502.7 ps. The partition's own tree (spread 56.3 ps, target 40 ps)
+  and the SRAMs' lead use 85 ps of the 100 ps, so the top's registers would have to lie in a
+  15 ps band around the partitions' window; neither the tree of commit `3b5c420` (111.3 ps,
+  runs 87 and 88) nor the tap feeds come near it ([tree balance](runs/tree-balance.rst),
+  [tenth pass](runs/tenth-pass.rst)).
+- Flat timing (run 95) misses setup by 19.1 ps on 4 endpoints, `spine_fill_data` into
+  `u_part0`'s ring and the late AXI address registers; flat hold passes (+4.3 ps at FF).
+- The record check fails on the setup slack and wire length that moved from run 86's; they
+  were not recorded again.
 
 - Known weaknesses of the tests: the four-state run leaves out the lane buffer's concurrent
   assertion, which Icarus cannot take, and it carries no pixels; the root gate watch is bound
@@ -213,7 +210,7 @@ Open:
   its balance on a global route (run 62); the ECO's new cells are padded by a site, which
   cleared run 50's router markers but whose cause in the router was not found; the ECO's session picks its port-budget reference with
   both corners loaded and reads 1.5 to 1.8 ps pessimistic, and it calls sign-off's parasitics
-  check from inside its OpenROAD session; the top's ECO takes the libraries' slew limit, so nets into the partitions' pins, which no view limits, are neither split nor repaired (a design-wide limit made it buffer 506 of them and draw about a thousand hold buffers, run 83); the scan enable reaches some spine registers through
+  check from inside its OpenROAD session; the scan enable reaches some spine registers through
   a string of 65 buffers that the placer's repair built (run 45).
 - Mutant survivors listed in [mutants](runs/mutants.rst). The Booth multiplier functions of
   `slc_grid` and `slc_xform` repeat one shape.
@@ -222,16 +219,16 @@ Open:
 
 `make handoff` writes these into `build/handoff` and reads each back once
 ([hand-off](runs/handoff.rst)). The last ones were made from the partition of run 74, which is
-signed off (run 75), and the top of run 76, which is not (run 77), so the top's views carry
-its open misses.
+signed off (run 75), and the top of run 94, which is not (run 95), so the top's views carry
+its open misses. Each was read back and passed.
 
 | view | `slc_part` | `slc_top` | read back by |
 |---|---|---|---|
-| GDS | run 74 | run 76, partitions merged, SRAMs as empty cells | KLayout |
+| GDS | run 74 | run 94, partitions merged, SRAMs as empty cells | KLayout |
 | LEF | signal pins on M5, supply on M5 | signal pins on M4 and M7, supply on M9 | OpenROAD |
-| Liberty, SS and FF | a session a corner, sign-off's parasitics | the same | OpenSTA |
-| netlist, with scan | run 75's | run 77's | Yosys |
-| SPEF, SS and FF | run 75's (one RC set for both) | run 77's (one RC set for both) | OpenSTA |
+| Liberty, SS and FF | a session a corner, sign-off's parasitics, input pins with the cells' 320 ps slew limit | a session a corner, sign-off's parasitics | OpenSTA |
+| netlist, with scan | run 75's | run 95's | Yosys |
+| SPEF, SS and FF | run 75's (one RC set for both) | run 95's (one RC set for both) | OpenSTA |
 | SDC, `func` and `shift` | resolved on the netlist | resolved on the netlist, with commit `c714ccf`'s shift constraints | OpenSTA |
 
 ## Use
@@ -246,7 +243,7 @@ Verilog, and Python 3 with NumPy and pytest (Debian's python3-numpy and python3-
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, then every own check below (one level after the other: the rules order the steps for a serial make only) |
 | `make handoff` | the hand-off views of both levels above, each read back; `HANDOFF_CORES` threads |
 | `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and pictures (the top's also from its merged GDS, `flow/scripts/gds_picture.py`); the partition also with its abstract and one timing view per corner, each in a session of its own and timed with sign-off's parasitics |
-| `make top-eco` | the same ECO stage on the routed top, which also delays the clocks of port registers that stand too early; `make top-eco-signoff` judges its result, and the top is handed off after it (`TOP_HANDOFF_VARIANT`) |
+| `make top-eco`, `make top-eco2` | the same ECO stage on the routed top, which also delays the clocks of port registers that stand too early and brings the partitions' clock pins up to the latest column, then a second round on its result; `make top-eco-signoff` and `make top-eco2-signoff` judge them, and the top is handed off after the second (`TOP_HANDOFF_VARIANT`) |
 | `make part-eco` | an ECO stage on a routed partition (`ECO_SOURCE`, base by default): with sign-off's parasitics, surplus hold buffers come off paths that miss setup, long nets over the slew limit are split, setup and hold are repaired, and only the nets whose pins changed are routed again; `make part-eco-signoff` judges its result; `PART_HANDOFF_VARIANT` hands a variant off |
 | `make part-tree-report` | the partition's clock tree at the slow corner: insertion, spread, clock pin slew, levels and slack (runs/clock-tree.rst) |
 | `make part-tree-trial`, `make top-tree-trial` | a level's own clock tree alone on its placement, before repair, with its arrivals, slews and latest clock path; the top's with the routed partition's views, its partition pins and a stage-by-stage path from the north pin (run 38) |

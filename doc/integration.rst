@@ -157,11 +157,10 @@ diagonal; each 16 um pad is centred between a VSS and a VDD strap and covers thr
 its rail. That is 16 x 8 bumps over the 721.6 x 360.8 um outline, and sign-off takes three
 points on each strap under a pad (``signoff/slc_top.bumps.toml``, made by
 ``flow/scripts/bumps.py`` from the floorplan). The static drop is shared out as 2% in the
-top's grid and 1% inside a partition. The partition reads 0.45% (run 75). The last routed top
-(run 84) still has the earlier grid, M9 straps of 1.6 um at 21.6 um with one strap under each
-pad, and reads 6.0% on VDD and 3.9% on VSS (run 86). The present grid reads 1.77% and 1.88%
-in sign-off's check on run 76's database with the grid rebuilt, but it has not been routed.
-All these figures rest on 2.0 mW per active SRAM and are estimates.
+top's grid and 1% inside a partition. The partition reads 0.45% (run 75), and the last routed
+top with this grid 1.77% on VDD and 1.88% on VSS (run 95), both read at a partition's pins.
+The earlier grid, M9 straps of 1.6 um at 21.6 um with one strap under each pad, read 6.0% and
+3.9% (run 86). All these figures rest on 2.0 mW per active SRAM and are estimates.
 
 Memory release
 --------------
@@ -205,16 +204,15 @@ Open items
 The top is not signed off. What an integrator should know of each item in
 ``signoff/pending``:
 
-- Timing at the top's ports, setup and hold in both modes and the chain inputs in shift, is
-  met in sign-off after the top's ECO (run 86). Flat timing across both levels still finds
-  five pose inputs 4 ps short of hold at FF, so the tracking unit's 380 ps budget should not be
-  used to the last picosecond.
-- Inside the block, flat timing misses setup by 50 ps where the register file's width and
-  height words reach four partitions through one buffer.
-- One port buffer's input (``input67/A``) reads 337 ps of slew against 320.
-- Clock skew over all registers is 122 ps against the 100 ps target; insertion is within
-  600 ps.
-- Static IR drop at the top is 6% from the stated bump grid on the last routed top. The
-  present grid meets 2% in sign-off's check but is not yet routed. Until it is, the bumps
-  should be placed no coarser than stated, and the drop rechecked with the SoC's real bump
-  map.
+- The prefetch's AXI address registers are clocked up to 59 ps after the clock's mean in
+  the last routed top (run 95), beyond the 47 ps that the port budgets allow, and
+  ``axi_araddr[31]`` misses setup by 3 ps. Until this is mended the fabric should not use the
+  AR channel's 470 ps output budget to the last picosecond. Every other port meets setup and
+  hold in both modes.
+- Inside the block, flat timing misses setup by 19 ps on four endpoints, two of them fill data
+  into ``u_part0``'s ring and two the late address registers. Flat hold is met.
+- Clock skew over all registers is 156 ps against the 100 ps target; insertion is within
+  600 ps (503 ps).
+- Static IR drop at the top is 1.77% on VDD and 1.88% on VSS from the stated bump grid on the
+  last routed top (run 95), within the top's 2%. The bumps should be placed no coarser than
+  stated, and the drop rechecked with the SoC's real bump map.

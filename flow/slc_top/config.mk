@@ -53,7 +53,7 @@ export MAX_ROUTING_LAYER = M7
 # up, and run 45 laid the trunk on M4: a spine register read 652 ps against the 411 ps that
 # the tree was balanced to.
 export MIN_CLK_ROUTING_LAYER = M6
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/slc_top/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/slc_top/clock_layers.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M7
 

@@ -68,7 +68,7 @@ take. Run 93 routed run 90's tree again with it (10 threads): hold repair insert
 
 The flow's antenna step sets the allowance back to off with its own call, so no routes were
 left to estimate from, and the step failed. The stall is congestion after hold repair, which
-run 91 below did not meet, so commit ``bd787ea`` takes the setting out again. Its cause in the
+run 91 below did not meet, so commit ``1ea64dd`` takes the setting out again. Its cause in the
 grid (the stacks over M6) or in the hold buffers is not settled.
 
 Run 91: feed buffers for far tap loads (not merged)
@@ -79,7 +79,7 @@ column 0's tap drove 51 loads over 136 um, and the far ones, the register file's
 west end, took their clock 76 to 86 ps after the tap's output at slews up to 265 ps. The
 partitions' clock pins in columns 2 and 3 also read 19.5 ps before those of columns 0 and 1
 in sign-off's parasitics (181.2 against 201.1 ps). Run 91 (worktree branch ``tap``, 6
-threads, on run 90's placement) tried two changes: tap loads beyond 30 um hang on feed
+threads, on run 90's placement) tried two changes (commit ``b96c133`` on that branch): tap loads beyond 30 um hang on feed
 buffers over their groups, and the ECO brings each column's partition clock pins up to the
 latest column with delay buffers.
 
@@ -127,7 +127,7 @@ Runs 94 and 95: the second ECO round and sign-off
 
 With runs 89, 90 and 93 stopped in global route, run 91 was the only routed top with the new
 grid, so its line was taken on. Run 92's GDS was written, and the second ECO round (run 94,
-``make`` on variant ``tap-eco2``, 8 threads, commit ``e3f1911``) ran on it with sign-off's
+``make`` on variant ``tap-eco2``, 8 threads, the register move of commit ``e3f1911``) ran on it with sign-off's
 parasitics of run 92. It took 4 hold buffers off paths that missed setup and moved the 39 late
 prefetch port registers onto the input nets of their leaf buffers. Each move read earlier by
 itself, but together they loaded the unit gate's net, and the registers ended at 478.9 to

@@ -21,7 +21,7 @@ routed, and mended by the ECO stage (run 66), it passes every check of `signoff`
 PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the hand-off. Built
 again by make from an empty build folder twice (runs 71 and 74), it comes out with run 66's
 figures and passes `signoff` again (runs 72 and 75). The top is not signed off, so the design
-is not. Its latest layout (runs 91 to 94, commit `e3f1911`) carries the new supply grid and
+is not. Its latest layout (runs 91 to 94, commits `b96c133` and `e3f1911`) carries the new supply grid and
 was built on partition views that now state the cells' 320 ps slew limit at every input
 pin. Its sign-off (run 95, [tenth pass](runs/tenth-pass.rst)) passes 25 checks, among them
 the static IR drop (1.77% and 1.88% against 2%), every slew pin, setup and hold in both modes
@@ -90,8 +90,9 @@ commit `5e46279`. Run 80 was built at commit `b635529`, run 84 (its ECO) at comm
 and run 86 (run 84's sign-off and the own checks on it) at commits `16c463b` to `d61b9e6`,
 whose changes after `16c463b` (the new grid and tree) it does not use ([ninth
 pass](runs/ninth-pass.rst)). Runs 91 to 94 (the top with the new grid, on partition views
-with the pin slew limit) were made with the flow of commit `e3f1911`, run 95 (their sign-off
-and own checks) at that commit too ([tenth pass](runs/tenth-pass.rst)). SRAM timing rests on the kit's typical-only view, so every
+with the pin slew limit) were made with the flow of commit `e3f1911` (runs 91 and 92 from its
+branch's commit `b96c133`, which lacks only the register move), run 95 (their sign-off and
+own checks) at commit `e3f1911` ([tenth pass](runs/tenth-pass.rst)). SRAM timing rests on the kit's typical-only view, so every
 figure through an SRAM is an estimate.
 
 | target | limit | measured | run |
@@ -171,9 +172,10 @@ Open:
 
 - The top is not signed off, so the design is not. `make signoff` has not run as one
   command; both levels were rebuilt target by target from an empty build folder (runs 74 and
-  76), and the partition gave SIGNOFF PASS again (run 75). A clean rebuild of commit
-  `e3f1911` would make runs 91 to 94 again; the current commit differs from it only by the
-  ECO's register move, taken out after run 95 and not run since.
+  76), and the partition gave SIGNOFF PASS again (run 75). The current commit holds the flow
+  of runs 91 to 94 except the ECO's register move of run 94, taken out after run 95 and not
+  run since, so a clean rebuild would not repeat run 95's clock slew and port skew figures
+  exactly.
 - Port skew, clock slew and one output at the prefetch (run 95). The tree step's feed buffers
   for a tap's far loads (commit `e3f1911`) brought the register file's gates earlier but put
   the prefetch's root gate, already late and far from its tap, one stage later, so 38 of its

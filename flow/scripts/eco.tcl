@@ -174,23 +174,17 @@ if {[info exists ::env(ECO_BLOCK_CLOCK)]} {
         "[$inst getName]/$block_pin"
     }
   }
-  proc eco_pins_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-      set sum [expr {$sum + [get_property [sta::find_pin $pin] arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-  }
+  source $::env(PROJECT_ROOT)/flow/scripts/tree_lib.tcl
   set latest 0.0
   dict for {name pins} $block_nets {
-    set latest [expr {max($latest, [eco_pins_arrival $pins])}]
+    set latest [expr {max($latest, [tree_mean $pins])}]
   }
   dict for {name pins} $block_nets {
     set driver [[$block findNet $name] getFirstOutput]
     lassign [$driver getAvgXY] -> x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     for {set step 0} {$step < 4} {incr step} {
-      set arrival [eco_pins_arrival $pins]
+      set arrival [tree_mean $pins]
       puts [format "eco: %s at %.1f ps, latest %.1f ps" $pins $arrival $latest]
       if {$latest - $arrival <= $::env(TREE_DELAY_STEP) / 2.0} {
         break

@@ -133,6 +133,6 @@ export ECO_ROUTE_ITERATIONS = 10
 # Sign-off lets a port register stand 47.2 ps (5% of the period) from the clock's mean
 # arrival; the ECO brings early ones within 37 ps of it
 export ECO_PORT_SKEW = clk 37
+export ECO_PORT_NAMES = axi_* pose_* pix_*
 # The partitions' clock pins are balanced to the latest column (eco.tcl)
 export ECO_BLOCK_CLOCK = slc_part clk
-export ECO_PORT_NAMES = axi_* pose_* pix_*

@@ -162,7 +162,7 @@ Closed:
   of SLVT buffers to the four partition columns (run 38, `flow/scripts/top_tree.tcl`) and
   routed on M6 and M7 (run 58: partition pins at 185.0 to 191.5 ps after global route); the
   floorplan check holds the pin there. On the routed top every register sees the clock
-  within 460.4 ps of the pin, under the 600 ps insertion cap (run 86, `make clock-skew`).
+  within 502.7 ps of the pin, under the 600 ps insertion cap (run 95, `make clock-skew`; run 86: 460.4 ps).
 - The project's own checks under make: floorplan and scan targets with the chains, reset
   paths, the four-state run after reset, scan shift, flat timing, clock skew and insertion,
   SLVT share and idle power. Each was seen to fail on a bad input; idle power's comparison
@@ -198,7 +198,7 @@ Open:
 - Flat timing (run 95) misses setup by 19.1 ps on 4 endpoints, `spine_fill_data` into
   `u_part0`'s ring and the late AXI address registers; flat hold passes (+4.3 ps at FF).
 - The record check fails on the setup slack and wire length that moved from run 86's; they
-  were not recorded again.
+  were not recorded again and stand in `signoff/pending`.
 
 - Known weaknesses of the tests: the four-state run leaves out the lane buffer's concurrent
   assertion, which Icarus cannot take, and it carries no pixels; the root gate watch is bound

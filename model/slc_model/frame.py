@@ -6,7 +6,7 @@ import numpy as np
 
 from . import sample
 from .grid import grid
-from .prefetch import StripLayer
+from .prefetch import StripLayer, chain_origin
 from .source import texel_array
 from .transform import rotation, warp
 from .walker import row_range, start_row
@@ -73,10 +73,12 @@ def strip_points(a):
 class Frame:
     """State that lives from frame start: prefetch pairs, rings, origins and counters."""
 
-    def __init__(self, config, error_address=None, filtering=True, origins=None):
+    def __init__(self, config, error_address=None, filtering=True, origins=None,
+                 observed_origins=False):
         self.config = config
         self.error_address = error_address
         self.filtering = filtering
+        self.observed_origins = observed_origins
         self.layers = (0, 1) if config.layer1 else (0,)
         self.pairs = [[StripLayer(p, l, config.layers[l].height) for l in (0, 1)]
                       for p in range(STRIPS)]
@@ -166,13 +168,33 @@ class Frame:
         if fetch.first_use is not None:
             return
         fetch.first_use = self.slice_index
-        origins = [self.origin_history[s][strip][layer]
-                   for s in range(fetch.grid_slice, self.slice_index + 1)]
-        fetch.x0_low = min(origins)
-        fetch.x0_high = max(origins)
+        self.bound_origin(fetch)
         self.x0_chosen[layer, strip, y] = fetch.x0
         self.x0_low[layer, strip, y] = fetch.x0_low
         self.x0_high[layer, strip, y] = fetch.x0_high
+
+    def bound_origin(self, fetch):
+        """x0_low and x0_high of a row and of the rows of its pair before it.
+
+        A row is requested after the row before it and before the walker first needs it, so
+        an earlier row that the walker never needed is requested by then too. Observed
+        origins are exact, because the bench checks every row's origin against the model's.
+        """
+        chain = []
+        while fetch is not None and fetch.x0_low is None:
+            chain.append(fetch)
+            fetch = fetch.previous
+        for fetch in reversed(chain):
+            if self.observed_origins:
+                fetch.x0_low = fetch.x0_high = fetch.x0
+                continue
+            origins = [self.origin_history[s][fetch.strip][fetch.layer]
+                       for s in range(fetch.grid_slice, self.slice_index + 1)]
+            low, high = min(origins), max(origins)
+            if fetch.previous is not None:
+                low = chain_origin(low, fetch.previous.x0_low)
+                high = chain_origin(high, fetch.previous.x0_high)
+            fetch.x0_low, fetch.x0_high = low, high
 
     def samples(self, l, points, ranges):
         """Samples of one layer as [channel][row][strip][column]; counts its window clamps."""
@@ -271,25 +293,27 @@ def beats(pixels):
     return stream
 
 
-def run_frame(config, poses, error_address=None, filtering=True, origins=None):
+def run_frame(config, poses, error_address=None, filtering=True, origins=None,
+              observed_origins=False):
     """Slices 0 .. len(poses) - 1 from frame start: the frame and its result."""
-    frame = Frame(config, error_address, filtering, origins)
+    frame = Frame(config, error_address, filtering, origins, observed_origins)
     for slice_index, pose in enumerate(poses):
         frame.run_slice(slice_index, pose)
     return frame, frame.finish()
 
 
-def run(config, poses, error_address=None, filtering=True):
+def run(config, poses, error_address=None, filtering=True, observed_origins=False):
     """Run slices 0 .. len(poses) - 1 from frame start after reset, one pose per slice."""
-    return run_frame(config, poses, error_address, filtering)[1]
+    return run_frame(config, poses, error_address, filtering, None, observed_origins)[1]
 
 
-def run_frames(frames, error_address=None, filtering=True):
+def run_frames(frames, error_address=None, filtering=True, observed_origins=False):
     """Frames in turn, each a (config, poses) pair run from its frame start. The counters add up."""
     total = Result(Counters())
     origins = None
     for config, poses in frames:
-        frame, result = run_frame(config, poses, error_address, filtering, origins)
+        frame, result = run_frame(config, poses, error_address, filtering, origins,
+                                  observed_origins)
         origins = frame.origins()
         total.beats += result.beats
         total.rows += result.rows

@@ -8,6 +8,9 @@ BEAT_BYTES = 32
 
 # Texels kept left of the strip's least u, so an origin taken one slice early still covers it
 WINDOW_GUARD = 4
+# Most texels between the origins of a pair's consecutive rows, so that a quad's window
+# [max(x0a, x0b), min(x0a, x0b) + 255] always holds two texels
+ORIGIN_STEP = 248
 
 
 @dataclass
@@ -15,7 +18,8 @@ class Fetch:
     """One fetched source row and the grid whose origin it took.
 
     The request may leave later than the release that allowed it, but before the walker
-    first needs the row, so x0_low and x0_high bound the origins it can have taken.
+    first needs the row, so x0_low and x0_high bound the origins it can have taken. The
+    origin is also held within ORIGIN_STEP of the pair's previous row, if any in the frame.
     """
     strip: int
     layer: int
@@ -23,6 +27,7 @@ class Fetch:
     x0: int
     grid_slice: int
     address: int
+    previous: "Fetch" = field(default=None, repr=False, compare=False)
     first_use: int = None
     x0_low: int = None
     x0_high: int = None
@@ -35,6 +40,11 @@ def window_origin(u, ok, width):
         return None
     umin = int(u[ok].min())
     return min(max(((umin >> 8) - WINDOW_GUARD) & ~7, 0), (width - 256) & ~7)
+
+
+def chain_origin(x0, previous):
+    """x0 held within ORIGIN_STEP of the origin of the pair's previous row."""
+    return min(max(x0, previous - ORIGIN_STEP), previous + ORIGIN_STEP)
 
 
 def first_row(v, ok, height):
@@ -53,6 +63,8 @@ class StripLayer:
     next_y: int = 0
     free: int = 0
     fetches: dict = field(default_factory=dict)
+    # The pair's last fetch in this frame
+    last: Fetch = field(default=None, repr=False, compare=False)
 
     def update_origin(self, u, ok, width):
         x0 = window_origin(u, ok, width)
@@ -62,20 +74,25 @@ class StripLayer:
     def start_frame(self, v, ok):
         self.next_y = first_row(v, ok, self.height)
         self.free = SLOTS
+        self.last = None
 
     def origin(self, width):
         """x0 as a request takes it: one kept from an earlier frame may lie past a narrower layer."""
         return min(self.x0, (width - 256) & ~7)
 
     def serve(self, slice_index, geometry, error_address):
-        """Request rows while a slot is free; each takes the origin that holds now."""
+        """Request rows while a slot is free; each takes the origin that holds now, held
+        near the previous row's."""
         while self.free > 0 and self.next_y < self.height:
             x0 = self.origin(geometry.width)
+            if self.last is not None:
+                x0 = chain_origin(x0, self.last.x0)
             address = geometry.base + self.next_y * geometry.stride + 4 * x0
-            fetch = Fetch(self.strip, self.layer, self.next_y, x0, slice_index, address)
+            fetch = Fetch(self.strip, self.layer, self.next_y, x0, slice_index, address, self.last)
             if error_address is not None and address <= error_address < address + ROW_BYTES:
                 fetch.error_beat = (error_address - address) // BEAT_BYTES
             self.fetches[self.next_y] = fetch
+            self.last = fetch
             self.next_y += 1
             self.free -= 1
 

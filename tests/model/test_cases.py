@@ -29,7 +29,9 @@ def test_files_are_current(name, generated, tmp_path):
     parts = ["regs", "poses", "beats", "meta"] + (["update"] if case.updates else [])
     for part in parts:
         written = (tmp_path / f"{part}.hex").read_text()
-        assert (CASES / name / f"{part}.hex").read_text() == written, (name, part)
+        # compared outside the assert, whose report would diff the whole files
+        current = (CASES / name / f"{part}.hex").read_text() == written
+        assert current, (name, part)
 
 
 @pytest.mark.parametrize("name", list(gen_cases.CASES))

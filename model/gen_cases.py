@@ -4,7 +4,7 @@
 import argparse
 import math
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -18,6 +18,7 @@ from slc_model.registers import LayerRegisters, frame_config, layer_words  # noq
 from slc_model.registers import FOCAL as FOCAL_WORD  # noqa: E402
 
 REPOSITORY = Path(__file__).resolve().parent.parent
+SLICE_BEATS = 1920
 FOCAL = 1024
 # Longer than any pause of the bench's line edges outside vertical blanking
 FRAME_GAP = 16000
@@ -33,6 +34,10 @@ class Case:
     # Writes made while the first frame runs, and the configuration of each frame
     updates: list = field(default_factory=list)
     frames: list = None
+    # Slices before this one are run but not compared
+    compare_from: int = 0
+    # The bench compares the origin of every fetched row with the model's
+    observed_origins: bool = False
 
 
 def fixed(value):
@@ -273,6 +278,52 @@ def commit():
     return Case(first, poses, 1000, updates=updates, frames=frames)
 
 
+TALL_LINES = 2064
+
+
+def tall_layer():
+    # 0.45 source rows per output row keeps the 2,064 rows of the frame inside 940 source rows
+    return Layer(LAYER0_BASE, 8192, 1920, 960, unit_projection(963.5, 440.25, 1.0, 0.45))
+
+
+def frames_of(active_lines, compare):
+    """A frame of active_lines rows and slice 0 of the next, with the last slices of the frame
+    and that slice 0 compared. The lines are as short as the bench allows, so the slices run
+    back to back."""
+    frame = config(tall_layer(), workload_layers()[1], aniso=False, layer1_enabled=False,
+                   active_lines=active_lines)
+    slices = active_lines // 8 + 1
+    poses = [pose(time=slice_time(s)) for s in range(slices)]
+    return Case(frame, poses, 16, frames=[frame, frame], compare_from=slices - 1 - compare)
+
+
+def tall():
+    # Slices 256 and 257 take grid rows 2,048 to 2,064, past what an 8-bit slice index reaches
+    return frames_of(TALL_LINES, 3)
+
+
+def rows1024():
+    # A frame of 128 slices, whose index wraps after slice 127
+    return frames_of(1024, 2)
+
+
+YAW_STEP_SLICES = 9
+
+
+def yaw_step():
+    # The pose turns between +16 and -16 degrees of yaw at every slice, so a strip's origin
+    # moves by about 620 texels from one grid to the next, and rows that one slice fetches
+    # pair in a quad with rows that the slice before fetched. DISPLAY_CY 40 puts the view
+    # centre among the slices' rows, so the yaw tilts their rows little. Which grid a request
+    # takes depends on its timing, so the bench compares every row's origin with the model's.
+    layer0 = Layer(LAYER0_BASE, 8192, 2048, 1200, unit_projection(1027.5, 60.25, 1.0, 0.5))
+    layer1 = Layer(LAYER1_BASE, 8448, 2048, 1200, unit_projection(1017.75, 65.5, 1.0, 0.5))
+    frame = replace(config(layer0, layer1, aniso=False), display_cy=40)
+    poses = [pose(yaw=16.0 if s % 2 == 0 else -16.0, time=slice_time(s))
+             for s in range(YAW_STEP_SLICES)]
+    return Case(frame, poses, 1000, observed_origins=True)
+
+
 CASES = {
     "workload": workload,
     "aniso": aniso,
@@ -286,6 +337,9 @@ CASES = {
     "commit": commit,
     "horizon": horizon,
     "window_edge": window_edge,
+    "tall": tall,
+    "rows1024": rows1024,
+    "yaw_step": yaw_step,
 }
 
 
@@ -302,6 +356,17 @@ def check(name, case, result):
             raise SystemExit(f"{name}: the error beat moves with the origin of its row")
 
 
+def compared_beats(case, result):
+    return result.beats[SLICE_BEATS * case.compare_from:]
+
+
+def fetched_rows(case, result):
+    """Byte address of every row the model fetches, when the bench compares them."""
+    if not case.observed_origins:
+        return []
+    return sorted(fetch.address for fetch in result.fetches)
+
+
 def write_case(folder, case, result):
     folder.mkdir(parents=True, exist_ok=True)
     writes = case.config.register_writes()
@@ -316,12 +381,19 @@ def write_case(folder, case, result):
         for slice_pose in case.poses:
             out.write(f"{slice_pose.word():032x}\n")
     with open(folder / "beats.hex", "w") as out:
-        for end_of_slice, end_of_line, data in result.beats:
+        for end_of_slice, end_of_line, data in compared_beats(case, result):
             out.write(f"{2 * end_of_slice + end_of_line:01x}{data:064x}\n")
+    rows = fetched_rows(case, result)
+    if rows:
+        with open(folder / "fetches.hex", "w") as out:
+            for address in rows:
+                out.write(f"{address:010x}\n")
     counters = result.counters
-    meta = [len(writes), len(case.poses), len(result.beats), counters.window_clamps,
-            counters.row_clamps, counters.axi_errors, case.config.ctrl(), case.line_period,
-            case.error_address, len(case.updates)]
+    meta = [len(writes), len(case.poses), len(compared_beats(case, result)),
+            counters.window_clamps, counters.row_clamps, counters.axi_errors, case.config.ctrl(),
+            case.line_period, case.error_address, len(case.updates)]
+    if case.compare_from or rows:
+        meta += [case.compare_from, len(rows)]
     with open(folder / "meta.hex", "w") as out:
         for value in meta:
             out.write(f"{value:08x}\n")
@@ -333,9 +405,11 @@ def generate(name):
         slices = case.config.active_lines // 8
         frames = [(frame, case.poses[slices * k:slices * (k + 1)])
                   for k, frame in enumerate(case.frames)]
-        result = run_frames(frames, error_address=case.error_address or None)
+        result = run_frames(frames, error_address=case.error_address or None,
+                            observed_origins=case.observed_origins)
     else:
-        result = run(case.config, case.poses, error_address=case.error_address or None)
+        result = run(case.config, case.poses, error_address=case.error_address or None,
+                     observed_origins=case.observed_origins)
     check(name, case, result)
     return case, result
 
@@ -349,7 +423,7 @@ def main():
         case, result = generate(name)
         write_case(arguments.out / name, case, result)
         counters = result.counters
-        print(f"{name}: {len(case.poses)} slices, {len(result.beats)} beats, "
+        print(f"{name}: {len(case.poses)} slices, {len(compared_beats(case, result))} beats, "
               f"window clamps {counters.window_clamps}, row clamps {counters.row_clamps}, "
               f"AXI errors {counters.axi_errors}")
 

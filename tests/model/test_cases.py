@@ -7,9 +7,14 @@ import numpy as np
 import pytest
 
 import gen_cases
+from slc_model import frame as frame_module
+from slc_model import grid as grid_module
+from slc_model import prefetch
 from slc_model.frame import strip_points
-from slc_model.grid import grid
+from slc_model.grid import grid, grid_rows
 from slc_model import run, sample
+from slc_model.frame import run_frames
+from slc_model.source import texel_array
 from slc_model.registers import COMMIT, CTRL, CTRL_ANISO, CTRL_LAYER1, DISPLAY_CX, DISPLAY_CY, FOCAL
 from slc_model.transform import rotation, warp
 from slc_model.walker import row_range
@@ -27,6 +32,7 @@ def test_files_are_current(name, generated, tmp_path):
     case, result = generated[name]
     gen_cases.write_case(tmp_path, case, result)
     parts = ["regs", "poses", "beats", "meta"] + (["update"] if case.updates else [])
+    parts += ["fetches"] if case.observed_origins else []
     for part in parts:
         written = (tmp_path / f"{part}.hex").read_text()
         # compared outside the assert, whose report would diff the whole files
@@ -165,7 +171,8 @@ def test_readme_table_matches(generated):
     for name, (case, result) in generated.items():
         (line,) = [line for line in lines if line.split()[:1] == [name]]
         counters = result.counters
-        expected = [name, len(case.poses), len(result.beats), f"0x{case.config.ctrl():x}",
+        expected = [name, len(case.poses), len(gen_cases.compared_beats(case, result)),
+                    f"0x{case.config.ctrl():x}",
                     case.line_period, counters.window_clamps, counters.row_clamps,
                     counters.axi_errors]
         assert line.split()[:8] == [str(value) for value in expected]
@@ -266,3 +273,100 @@ def test_window_edge(generated, monkeypatch):
     assert sum(found) > 0
     origins = [o[0][0] for o in result.origins]
     assert origins[0] < origins[2] < origins[4]
+
+
+def slice_beats(result, s):
+    return result.beats[1920 * s:1920 * (s + 1)]
+
+
+def frames_of(case):
+    slices = case.config.active_lines // 8
+    return [(config, case.poses[slices * k:slices * (k + 1)]) for k, config in enumerate(case.frames)]
+
+
+def test_tall(generated, monkeypatch):
+    # Slices 256 and 257 take grid rows 2,048 and 2,064. With the slice index taken modulo 256
+    # they would take the rows of slices 0 and 1, and the compared slices would differ.
+    case, result = generated["tall"]
+    assert case.config.active_lines == 2064 and not case.config.layer1
+    assert len(case.poses) == 259 and case.compare_from == 255 and case.line_period == 16
+    assert grid_rows(256) == grid_rows(257) == (2048, 2064)
+    assert result.counters.row_clamps == 0
+    # the next frame starts again from slice 0
+    assert slice_beats(result, 258) == slice_beats(result, 0)
+
+    rows = grid_module.grid_rows
+    monkeypatch.setattr(grid_module, "grid_rows", lambda s: rows(s & 255))
+    wrapped = run_frames(frames_of(case))
+    assert slice_beats(wrapped, 255) == slice_beats(result, 255)
+    for s in (256, 257):
+        assert slice_beats(wrapped, s) != slice_beats(result, s)
+    assert wrapped.counters.row_clamps > 0
+
+
+def test_rows1024(generated):
+    case, result = generated["rows1024"]
+    assert case.config.layers == generated["tall"][0].config.layers
+    assert case.config.active_lines == 1024 and len(case.poses) == 129
+    assert case.compare_from == 126
+    assert slice_beats(result, 128) == slice_beats(result, 0)
+    tall = generated["tall"][1]
+    assert slice_beats(result, 127) == slice_beats(tall, 127)
+
+
+def old_quads(monkeypatch):
+    """No step limit between a pair's rows, and quad texels read modulo 256 in each row's slot."""
+    def free(x0, previous):
+        return x0
+
+    def ring_texels(frame, l, strip, x, y):
+        x0 = frame.x0_chosen[l][strip, y]
+        return texel_array(l, x0 + ((x - x0) & 255), y)
+
+    monkeypatch.setattr(prefetch, "chain_origin", free)
+    monkeypatch.setattr(frame_module, "chain_origin", free)
+    monkeypatch.setattr(frame_module.Frame, "ring_texels", ring_texels)
+
+
+def differing_pixels(a, b):
+    count = 0
+    for (_, _, x), (_, _, y) in zip(a.beats, b.beats):
+        count += sum(((x ^ y) >> (32 * p)) & 0xFFFFFFFF != 0 for p in range(8))
+    return count
+
+
+def test_yaw_step(generated, monkeypatch):
+    case, result = generated["yaw_step"]
+    assert case.observed_origins and case.line_period == 1000
+    assert [layer.width for layer in case.config.layers] == [2048, 2048]
+    assert {(p.y > 0) for p in case.poses[0::2]} == {True}
+    assert {(p.y < 0) for p in case.poses[1::2]} == {True}
+    # a pair's consecutive rows lie at most 248 texels apart, though the grids of consecutive
+    # slices put its origins further apart
+    steps = [abs(f.x0 - f.previous.x0) for f in result.fetches if f.previous is not None]
+    wanted = [abs(result.origins[f.grid_slice][f.strip][f.layer] - f.previous.x0)
+              for f in result.fetches if f.previous is not None]
+    assert max(steps) == 248 and max(wanted) > 600
+    assert sum(w > 255 for w in wanted) > 100
+    # the window of every tap holds two texels
+    spans = []
+    window_clamp = sample.window_clamp
+
+    def recorded(u, width, x0a, x0b):
+        known = (x0a >= 0) & (x0b >= 0)
+        spans.append(int((np.minimum(x0a, x0b) + 255 - np.maximum(x0a, x0b))[known].min()))
+        return window_clamp(u, width, x0a, x0b)
+
+    monkeypatch.setattr(sample, "window_clamp", recorded)
+    checked = run(case.config, case.poses, observed_origins=True)
+    assert checked.beats == result.beats
+    assert min(spans) >= 7
+    # which grid a row takes depends on the time of its request, unless the bench observes it
+    assert run(case.config, case.poses, filtering=False).timing_dependent_taps > 0
+    # without the step limit some windows hold no texel, and quads read modulo 256 texels in
+    # each row's slot give other pixels
+    spans.clear()
+    old_quads(monkeypatch)
+    old = run(case.config, case.poses, observed_origins=True)
+    assert min(spans) < 0
+    assert differing_pixels(old, result) > 10000

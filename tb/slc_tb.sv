@@ -4,7 +4,9 @@ module slc_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_SLICES = 64;
+  // A frame has at most 511 slices; the beats of at most 64 are compared
+  localparam int MAX_SLICES = 512;
+  localparam int COMPARED_SLICES = 64;
   localparam int MAX_WRITES = 256;
   localparam int SLICE_BEATS = 1920;
   localparam int FAST_LINE = 16;
@@ -127,6 +129,8 @@ module slc_tb;
   logic [31:0]  image [256];
   logic [39:0]  case_updates [MAX_WRITES];
   int           update_count;
+  int           compare_from;
+  int           row_count;
   int           frame_gap;
   int           active_lines;
   int           lead;
@@ -283,7 +287,8 @@ module slc_tb;
   );
 
   slc_tb_pixels #(
-    .MAX_SLICES (MAX_SLICES)
+    .MAX_SLICES      (MAX_SLICES),
+    .COMPARED_SLICES (COMPARED_SLICES)
   ) u_pixels (
     .clk       (clk),
     .cycle     (cycle),
@@ -607,10 +612,13 @@ module slc_tb;
     beat_count = int'(case_meta[2]);
     line_period = int'(case_meta[7]);
     update_count = int'(case_meta[9]);
-    if (slice_count < 1 || slice_count > MAX_SLICES || beat_count != SLICE_BEATS * slice_count
+    compare_from = int'(case_meta[10]);
+    row_count = int'(case_meta[11]);
+    if (slice_count < 1 || slice_count > MAX_SLICES || compare_from >= slice_count
+        || beat_count != SLICE_BEATS * (slice_count - compare_from)
         || write_count > MAX_WRITES || update_count > MAX_WRITES || line_period < 16) begin
-      complain($sformatf("case %s: unusable meta.hex (writes %0d, slices %0d, beats %0d, line period %0d)",
-                         case_name, write_count, slice_count, beat_count, line_period));
+      complain($sformatf("case %s: unusable meta.hex (writes %0d, slices %0d from %0d compared, beats %0d, line period %0d)",
+                         case_name, write_count, slice_count, compare_from, beat_count, line_period));
       finish_run();
     end
     if (write_count > 0) begin
@@ -622,6 +630,11 @@ module slc_tb;
     $readmemh({folder, "poses.hex"}, case_poses);
     if (!u_pixels.load({folder, "beats.hex"}, beat_count)) begin
       complain($sformatf("case %s: beats.hex does not hold %0d beats", case_name, beat_count));
+      finish_run();
+    end
+    u_pixels.first_compared = SLICE_BEATS * compare_from;
+    if (!u_axi.load_rows({folder, "fetches.hex"}, row_count)) begin
+      complain($sformatf("case %s: fetches.hex does not hold %0d rows", case_name, row_count));
       finish_run();
     end
 
@@ -642,8 +655,6 @@ module slc_tb;
     end
     if (slice_limit > 0 && slice_limit < slice_count) begin
       slice_count = slice_limit;
-      beat_count = SLICE_BEATS * slice_limit;
-      u_pixels.expected_beats = beat_count;
     end
 
     // Layer buffers for the AXI model
@@ -658,6 +669,12 @@ module slc_tb;
     u_axi.set_error(case_meta[8] != 0, case_meta[8]);
     $display("case %s: %0d slices, %0d register writes, line period %0d cycles, frame gap %0d, active %0d, lead %0d, CTRL %h",
              case_name, slice_count, write_count, line_period, frame_gap, active_lines, lead, case_meta[6]);
+    if (compare_from > 0) begin
+      $display("case %s: beats compared from slice %0d", case_name, compare_from);
+    end
+    if (row_count > 0) begin
+      $display("case %s: the origin of every fetched row compared with the model's %0d rows", case_name, row_count);
+    end
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -854,6 +871,14 @@ module slc_tb;
       $display("note: %0d of the case's %0d slices run, so its clamp counts were not compared", pass_slices, case_meta[1]);
     end
     expect_reg(AXI_ERRORS, u_axi.error_beats - axi_error_base, "AXI_ERRORS against the SLVERR beats delivered");
+    if (row_count > 0) begin
+      if (u_axi.foreign_rows != 0 || (pass_slices == int'(case_meta[1]) && u_axi.rows_not_fetched() != 0)) begin
+        complain($sformatf("%0d rows fetched at origins the model does not give them, %0d of the model's %0d rows not fetched",
+                           u_axi.foreign_rows, u_axi.rows_not_fetched(), row_count));
+      end
+      $display("rows: %0d of the model's %0d fetched at its origins, %0d others", row_count - u_axi.rows_not_fetched(),
+               row_count, u_axi.foreign_rows);
+    end
     expect_reg(SLICES, pass_slices, "SLICES after the case");
     reg_read(OVERRUNS, value);
     if (value < overrun_low || value > overrun_high) begin
@@ -1534,7 +1559,7 @@ module slc_tb;
     end
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
-        "aniso", "roll10", "roll15", "lastrows", "limits", "overrun": case_name = test_name;
+        "aniso", "roll10", "roll15", "lastrows", "limits", "overrun", "tall", "yaw_step": case_name = test_name;
         // Its first pose is the identity, so the pose held after reset can be seen
         "regs": case_name = "aniso";
         default: case_name = "workload";
@@ -1595,6 +1620,17 @@ module slc_tb;
         status_clear_checks(1, OVERRUNS, "OVERRUN");
         next_case("boundary");
         test_boundary();
+      end
+      // Slices 256 and 257 of a 2,064-row frame, then a 1,024-row frame, each with slice 0 of
+      // the frame after it
+      "tall": begin
+        test_stream(1'b0, 1'b0);
+        next_case("rows1024");
+        test_stream(1'b0, 1'b0);
+      end
+      "yaw_step": begin
+        u_axi.set_latency(150, 150);
+        test_stream(1'b0, 1'b0);
       end
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();

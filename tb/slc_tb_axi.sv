@@ -27,6 +27,8 @@ module slc_tb_axi (
   localparam int QUEUE = 1024;
   localparam int MOST_BEATS = 256;
   localparam int MOST_PRINTS = 12;
+  localparam int MAX_ROWS = 4096;
+  localparam int ROW_BEATS = 32;
   // A core reset reaches the prefetcher's own logic at the fifth clk edge after rst_n falls:
   // two synchronizer stages, the reset output register and the unit's register
   localparam int RESET_EDGES = 5;
@@ -64,6 +66,14 @@ module slc_tb_axi (
   longint last_ar_cycle;
   longint last_beat_cycle;
   int     outstanding_beats [2];
+
+  // Rows that the model fetches, by the byte address of their first beat. A row goes out as
+  // consecutive bursts of 32 beats in all, so a row starts wherever that count does.
+  logic [39:0] model_rows [MAX_ROWS];
+  bit          row_taken [MAX_ROWS];
+  int          row_count;
+  int          row_beats;
+  int          foreign_rows;
 
   // Epoch and the request offered when a core reset came. The generation counts core reset
   // releases; a burst takes the one in which it was first offered, and its beats are stale
@@ -107,6 +117,9 @@ module slc_tb_axi (
     last_ar_cycle = 0;
     last_beat_cycle = 0;
     outstanding_beats = '{0, 0};
+    row_count = 0;
+    row_beats = 0;
+    foreign_rows = 0;
     epoch_known = 1'b0;
     epoch = 1'b0;
     held_pending = 1'b0;
@@ -151,6 +164,54 @@ module slc_tb_axi (
     width[layer] = layer_width;
     height[layer] = layer_height;
   endtask
+
+  // The model's rows of the next case; returns 0 when the file does not hold exactly count rows
+  function automatic bit load_rows(input string file, input int count);
+    row_count = count;
+    row_beats = 0;
+    foreign_rows = 0;
+    if (count == 0) begin
+      return 1'b1;
+    end
+    if (count > MAX_ROWS) begin
+      return 1'b0;
+    end
+    for (int i = 0; i < MAX_ROWS; i++) begin
+      model_rows[i] = '1;
+      row_taken[i] = 1'b0;
+    end
+    $readmemh(file, model_rows);
+    return model_rows[count - 1] != '1 && (count == MAX_ROWS || model_rows[count] == '1);
+  endfunction
+
+  function automatic int rows_not_fetched();
+    int count;
+    count = 0;
+    for (int i = 0; i < row_count; i++) begin
+      count += int'(!row_taken[i]);
+    end
+    return count;
+  endfunction
+
+  // A row at an address the model does not fetch, or fetched more often, is counted; the
+  // bench judges the counts after the case
+  function automatic void take_row(input longint address);
+    int layer;
+    int x;
+    int y;
+    for (int i = 0; i < row_count; i++) begin
+      if (!row_taken[i] && longint'(model_rows[i]) == address) begin
+        row_taken[i] = 1'b1;
+        return;
+      end
+    end
+    foreign_rows++;
+    if (foreign_rows <= MOST_PRINTS) begin
+      locate(address, layer, x, y);
+      $display("axi: cycle %0d: row at %h (layer %0d row %0d origin %0d) is none of the model's rows",
+               cycle, address, layer, y, x);
+    end
+  endfunction
 
   function automatic logic [31:0] next_random();
     random_state ^= random_state << 13;
@@ -354,6 +415,12 @@ module slc_tb_axi (
         queue_ready[tail % QUEUE] = cycle + latency_min
                                     + ((latency_max > latency_min) ? int'(next_random() % (latency_max - latency_min + 1)) : 0);
         tail++;
+      end
+      if (row_count > 0) begin
+        if (row_beats % ROW_BEATS == 0) begin
+          take_row(address);
+        end
+        row_beats += axi_arlen + 1;
       end
       bursts_accepted++;
       last_ar_cycle = cycle;

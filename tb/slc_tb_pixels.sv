@@ -1,6 +1,7 @@
 // Pixel stream sink: backpressure and comparison with the expected beats
 module slc_tb_pixels #(
-  parameter int MAX_SLICES = 64
+  parameter int MAX_SLICES = 512,
+  parameter int COMPARED_SLICES = 64
 ) (
   input  logic         clk,
   input  longint       cycle,
@@ -16,12 +17,14 @@ module slc_tb_pixels #(
   timeprecision 1ps;
 
   localparam int SLICE_BEATS = 1920;
-  localparam int MAX_BEATS = MAX_SLICES * SLICE_BEATS;
+  localparam int MAX_BEATS = COMPARED_SLICES * SLICE_BEATS;
   localparam int MOST_PRINTS = 10;
 
   // One line per beat: {2'b00, eos, eol, data}; bit 259 set marks a beat the file did not fill
   logic [259:0] expected [MAX_BEATS];
   int           expected_beats;
+  // Beats before this one are counted, and only their pix_eol and pix_eos compared
+  int           first_compared;
 
   bit     checking;
   int     beats;
@@ -45,6 +48,7 @@ module slc_tb_pixels #(
 
   initial begin
     expected_beats = 0;
+    first_compared = 0;
     checking = 1'b0;
     beats = 0;
     slices_started = 0;
@@ -122,7 +126,11 @@ module slc_tb_pixels #(
     int           column;
     string        text;
     int           shown;
-    want = expected[index];
+    if (index < first_compared) begin
+      want = {2'b00, index % SLICE_BEATS == SLICE_BEATS - 1, index % 240 == 239, pix_data};
+    end else begin
+      want = expected[index - first_compared];
+    end
     slice = index / SLICE_BEATS;
     row = (index % SLICE_BEATS) / 240;
     column = index % 240;

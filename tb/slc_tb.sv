@@ -5,6 +5,7 @@ module slc_tb;
   timeprecision 1ps;
 
   localparam int MAX_SLICES = 64;
+  localparam int MAX_FRAMES = 16;
   localparam int MAX_WRITES = 256;
   localparam int SLICE_BEATS = 1920;
   localparam int FAST_LINE = 16;
@@ -24,6 +25,11 @@ module slc_tb;
   // Read latency that keeps reads outstanding over two core resets and the programming after them
   localparam int SLOW_FABRIC_CYCLES = 10000;
   localparam longint RUN_LIMIT = 6000000;
+  // A slice still to come this long after the scheduling runs' display has shown its last frame
+  // will not come
+  localparam int SCHEDULE_WAIT = 30000;
+  // Read beats outstanding when the resets of the reset_near run come
+  localparam int NEAR_OUTSTANDING = 100;
   localparam int MOST_PRINTS = 20;
   // The register port reset reaches its registers at the third reg_clk edge after the pin falls,
   // so outputs show it from the fourth. The core reset passes one more register after its
@@ -145,6 +151,19 @@ module slc_tb;
   longint due_cycle [MAX_SLICES];
   longint pass_start_cycle;
 
+  // Free-running display of the scheduling runs: frame and line as the block counts them, the
+  // next slice of the frame, and each expected slice's frame and index in it
+  bit     panel_on;
+  bit     panel_done;
+  int     panel_frame;
+  int     panel_line;
+  int     panel_next;
+  longint panel_end_at;
+  longint frame_start_at [MAX_FRAMES];
+  longint line0_at [MAX_FRAMES];
+  int     slice_frame [MAX_SLICES];
+  int     slice_of_frame [MAX_SLICES];
+
   // Display: the line of the next edge, blanking, and edges of a frame in progress at pass start
   int     display_line;
   int     last_line;
@@ -165,6 +184,7 @@ module slc_tb;
 
   // Slice measurements of the current pass
   longint measured [MAX_SLICES];
+  longint latch_at [MAX_SLICES];
   int     axi_error_base;
   int     poses_accepted;
 
@@ -512,9 +532,10 @@ module slc_tb;
     if (u_pixels.slices_started == 0) begin
       reported = 0;
     end
-    if (lines_on && u_pixels.checking && u_pixels.slices_started > slices_made_due && u_pixels.slices_started > reported) begin
+    if ((lines_on || panel_on) && u_pixels.checking && u_pixels.slices_started > slices_made_due && u_pixels.slices_started > reported) begin
       reported = u_pixels.slices_started;
-      complain($sformatf("slice %0d started with only %0d slices due", u_pixels.slices_started - 1, slices_made_due));
+      complain($sformatf("slice %0d started with only %0d slices due%s", u_pixels.slices_started - 1, slices_made_due,
+                         panel_on ? {", at ", panel_position(cycle)} : ""));
     end
   end
 
@@ -704,6 +725,13 @@ module slc_tb;
 
   // Programs the case, enables the block and lets the lines run
   task automatic start_pass(input int slices, input int allowed);
+    program_pass(slices, allowed);
+    lines_on = 1'b1;
+    step = "slices";
+  endtask
+
+  // Programs the case and enables the block
+  task automatic program_pass(input int slices, input int allowed);
     int pass;
     lines_on = 1'b0;
     lines_hold = 1'b0;
@@ -724,6 +752,7 @@ module slc_tb;
     for (int k = 0; k < MAX_SLICES; k++) begin
       due_cycle[k] = 0;
       measured[k] = 0;
+      latch_at[k] = -1;
     end
     u_pixels.restart();
     u_pixels.expected_beats = SLICE_BEATS * slices;
@@ -739,8 +768,6 @@ module slc_tb;
     join_none
     reg_write(CTRL, case_meta[6] | 32'h1);
     axi_error_base = u_axi.error_beats;
-    lines_on = 1'b1;
-    step = "slices";
   endtask
 
   // Slice k overran when its predecessor was still running as it became due
@@ -774,6 +801,7 @@ module slc_tb;
       reg_read(SLICES, count);
       if (u_pixels.slices_done == k + 1) begin
         text = {text, $sformatf(", LAST_SLICE_CYCLES %0d", last)};
+        latch_at[k] = u_pixels.eos_cycle[k] - longint'(last);
         if (count != k + 1) begin
           complain($sformatf("SLICES reads %0d after slice %0d, expected %0d", count, k, k + 1));
         end
@@ -851,7 +879,7 @@ module slc_tb;
                            u_axi.error_beats - axi_error_base, case_meta[5]));
       end
     end else begin
-      $display("note: %0d of the case's %0d slices run, so its clamp counts were not compared", pass_slices, case_meta[1]);
+      $display("note: the pass runs %0d slices and the case %0d, so its clamp counts were not compared", pass_slices, case_meta[1]);
     end
     expect_reg(AXI_ERRORS, u_axi.error_beats - axi_error_base, "AXI_ERRORS against the SLVERR beats delivered");
     expect_reg(SLICES, pass_slices, "SLICES after the case");
@@ -1476,6 +1504,359 @@ module slc_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Scheduling runs. The display runs freely, and the bench works out from its lines, LEAD and
+  // ACTIVE_LINES which slices become due: in order, once a frame, from slice 0 at each frame
+  // start, when the line counter has reached 8s - LEAD and s is below ACTIVE_LINES / 8.
+
+  // Replaces the value of one of the case's register writes
+  task automatic set_case_register(input logic [7:0] address, input logic [31:0] value);
+    bit found;
+    found = 1'b0;
+    for (int i = 0; i < write_count; i++) begin
+      if (case_writes[i][39:32] == address) begin
+        case_writes[i][31:0] = value;
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      complain($sformatf("case %s writes no register %h", case_name, address));
+    end
+    image[address] = value;
+    frame_gap = int'(image[FRAME_GAP][23:0]);
+    active_lines = int'(image[ACTIVE_LINES][11:0]);
+    lead = int'(image[LEAD][11:0]);
+    frame_slices = active_lines / 8;
+  endtask
+
+  function automatic void panel_dues(input longint at);
+    while (panel_frame >= 0 && panel_next < active_lines / 8 && 8 * panel_next - lead <= panel_line
+           && slices_made_due < MAX_SLICES) begin
+      due_cycle[slices_made_due] = at;
+      slice_frame[slices_made_due] = panel_frame;
+      slice_of_frame[slices_made_due] = panel_next;
+      slices_made_due++;
+      panel_next++;
+    end
+  endfunction
+
+  task automatic panel_edge(input int line);
+    line_toggle = ~line_toggle;
+    edges++;
+    panel_line = line;
+    panel_dues(cycle);
+  endtask
+
+  // A LEAD or ACTIVE_LINES write in mid-frame. Its slices count as due from the start of the
+  // access, the earliest the block can take it.
+  task automatic panel_write(input logic [7:0] address, input logic [31:0] data);
+    longint start;
+    wait (!u_regs.busy);
+    start = cycle;
+    if (address == LEAD) begin
+      lead = int'(data);
+    end else begin
+      active_lines = int'(data);
+    end
+    panel_dues(start);
+    reg_write(address, data);
+    $display("register %h written to %0d from cycle %0d to %0d, at %s", address, data, start, cycle,
+             panel_position(start));
+  endtask
+
+  // Frame and line of the display at a cycle
+  function automatic string panel_position(input longint at);
+    int f;
+    f = -1;
+    for (int k = 0; k <= panel_frame && k < MAX_FRAMES; k++) begin
+      if (frame_start_at[k] <= at) begin
+        f = k;
+      end
+    end
+    if (f < 0) begin
+      return "before the first frame start";
+    end
+    if (at < line0_at[f]) begin
+      return $sformatf("frame %0d before line 0", f);
+    end
+    return $sformatf("frame %0d line %0d", f, (at - line0_at[f]) / line_period);
+  endfunction
+
+  // The last lines of a frame in progress, then frames of lines[f] lines, each after a blanking
+  // of the given cycles from the last edge before it, with one register write at write_line of
+  // write_frame. Lines go on after the last frame until panel_on falls, so no frame start comes.
+  task automatic show_frames(input int lines [$], input int blanking, input int write_frame, input int write_line,
+                             input logic [7:0] write_address, input logic [31:0] write_data);
+    longint last_edge;
+    panel_on = 1'b1;
+    panel_done = 1'b0;
+    panel_frame = -1;
+    panel_line = -1;
+    panel_next = 0;
+    for (int k = 0; k < pre_lines; k++) begin
+      repeat (line_period) @(negedge clk);
+      panel_edge(-1);
+    end
+    for (int f = 0; f < lines.size() && f < MAX_FRAMES; f++) begin
+      // The block takes the frame start frame_gap + 2 cycles after the last edge
+      last_edge = cycle;
+      repeat (frame_gap + 2) @(negedge clk);
+      panel_frame = f;
+      panel_line = -1;
+      panel_next = 0;
+      frame_start_at[f] = cycle;
+      line0_at[f] = last_edge + blanking;
+      panel_dues(last_edge + frame_gap);
+      repeat (blanking - frame_gap - 2) @(negedge clk);
+      for (int l = 0; l < lines[f]; l++) begin
+        if (l > 0) begin
+          repeat (line_period) @(negedge clk);
+        end
+        panel_edge(l);
+        if (f == write_frame && l == write_line) begin
+          fork
+            panel_write(write_address, write_data);
+          join_none
+        end
+      end
+    end
+    panel_end_at = cycle;
+    panel_done = 1'b1;
+    while (panel_on) begin
+      repeat (line_period) @(negedge clk);
+      if (panel_on) begin
+        panel_edge(panel_line < 4095 ? panel_line + 1 : 4095);
+      end
+    end
+  endtask
+
+  // The workload's slices in the given order against a free-running display: each slice's
+  // start, its frame, the counters and the stream
+  task automatic run_schedule(input int order [$], input int lines [$], input int blanking, input int write_frame,
+                              input int write_line, input logic [7:0] write_address, input logic [31:0] write_data);
+    logic [127:0] poses [MAX_SLICES];
+    int           started [MAX_FRAMES];
+    int           wanted [MAX_FRAMES];
+    string        text;
+    poses = case_poses;
+    for (int k = 0; k < order.size(); k++) begin
+      case_poses[k] = poses[order[k]];
+    end
+    u_pixels.arrange(order);
+    program_pass(order.size(), order.size());
+    step = "slices";
+    fork
+      show_frames(lines, blanking, write_frame, write_line, write_address, write_data);
+    join_none
+
+    for (int k = 0; k < pass_slices; k++) begin
+      step = $sformatf("slice %0d", k);
+      wait (u_pixels.slices_done > k || (panel_done && cycle > panel_end_at + SCHEDULE_WAIT));
+      if (u_pixels.slices_done <= k) begin
+        complain($sformatf("slice %0d of frame %0d (slice %0d of the stream) never came: %0d slices of %0d in %0d cycles",
+                           slice_of_frame[k], slice_frame[k], k, u_pixels.slices_done, pass_slices, SCHEDULE_WAIT));
+        break;
+      end
+      slice_checks(k);
+      text = $sformatf("slice %0d of the stream, expected slice %0d of frame %0d", k, slice_of_frame[k], slice_frame[k]);
+      if (latch_at[k] < 0) begin
+        $display("%s: start not read", text);
+      end else begin
+        $display("%s: started at cycle %0d, %s", text, latch_at[k], panel_position(latch_at[k]));
+        if (latch_at[k] < frame_start_at[slice_frame[k]]
+            || (slice_frame[k] + 1 <= panel_frame && latch_at[k] >= frame_start_at[slice_frame[k] + 1])) begin
+          complain($sformatf("%s started at %s", text, panel_position(latch_at[k])));
+        end
+      end
+    end
+    if (slices_made_due != pass_slices) begin
+      complain($sformatf("the display made %0d slices due, the run expects %0d", slices_made_due, pass_slices));
+    end
+    end_checks();
+    expect_reg(WINDOW_CLAMPS, 32'h0, "WINDOW_CLAMPS after the run");
+    expect_reg(ROW_CLAMPS, 32'h0, "ROW_CLAMPS after the run");
+
+    // Slices started in each frame
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      started[f] = 0;
+      wanted[f] = 0;
+    end
+    for (int k = 0; k < pass_slices; k++) begin
+      wanted[slice_frame[k]]++;
+      for (int f = 0; f <= panel_frame; f++) begin
+        if (latch_at[k] >= frame_start_at[f] && (f == panel_frame || latch_at[k] < frame_start_at[f + 1])) begin
+          started[f]++;
+        end
+      end
+    end
+    for (int f = 0; f <= panel_frame; f++) begin
+      $display("frame %0d: %0d slices started, expected %0d", f, started[f], wanted[f]);
+      if (started[f] != wanted[f]) begin
+        complain($sformatf("frame %0d: %0d slices started, expected %0d", f, started[f], wanted[f]));
+      end
+    end
+    panel_on = 1'b0;
+  endtask
+
+  // Frames of two slices whose line 0 comes one cycle after the frame start: slice 0 is due at
+  // the frame start and slice 1 at that edge, one cycle later
+  task automatic test_sched_adjacent();
+    set_case_register(FRAME_GAP, 32'd1100);
+    set_case_register(ACTIVE_LINES, 32'd16);
+    set_case_register(LEAD, 32'd8);
+    line_period = 1000;
+    run_schedule('{0, 1, 0, 1, 0, 1, 0, 1, 0, 1}, '{16, 16, 16, 16, 16}, frame_gap + 3, -1, 0, 8'h0, 32'h0);
+  endtask
+
+  // LEAD raised from 0 to 8 at line 3 of the first frame, after slice 1's line has passed
+  task automatic test_sched_lead();
+    set_case_register(ACTIVE_LINES, 32'd32);
+    set_case_register(LEAD, 32'd0);
+    run_schedule('{0, 1, 2, 3, 0, 1, 2, 3}, '{32, 32}, frame_gap + 2 + 8 * line_period, 0, 3, LEAD, 32'd8);
+  endtask
+
+  // ACTIVE_LINES lowered from 32 to 16 at line 10 of the second frame, then frames of 16 lines
+  task automatic test_sched_lines();
+    set_case_register(ACTIVE_LINES, 32'd32);
+    run_schedule('{0, 1, 2, 3, 0, 1, 2, 0, 1, 0, 1}, '{32, 32, 16, 16}, frame_gap + 2 + 8 * line_period, 1, 10,
+                 ACTIVE_LINES, 32'd16);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Resets close together
+
+  // Reads outstanding and a request held on the address channel: ARREADY falls as a request is
+  // accepted with enough beats outstanding, and the next request waits
+  task automatic hold_request_in_traffic();
+    int waited;
+    int beats;
+    step = "reads before the resets";
+    waited = 0;
+    while (!(axi_arvalid && u_axi.outstanding_beats[0] + u_axi.outstanding_beats[1] > NEAR_OUTSTANDING)
+           && waited < 60000) begin
+      @(posedge clk);
+      #0.1;
+      waited++;
+    end
+    beats = u_axi.outstanding_beats[0] + u_axi.outstanding_beats[1];
+    if (beats <= NEAR_OUTSTANDING) begin
+      complain($sformatf("never more than %0d read beats outstanding", NEAR_OUTSTANDING));
+    end
+    u_axi.hold_arready = 1'b1;
+    waited = 0;
+    while (!(axi_arvalid && !axi_arready) && waited < 20000) begin
+      @(posedge clk);
+      #0.1;
+      waited++;
+    end
+    if (!axi_arvalid || u_axi.outstanding_bursts == 0) begin
+      complain($sformatf("no read request offered with reads outstanding (arvalid %b, %0d bursts)", axi_arvalid,
+                         u_axi.outstanding_bursts));
+    end
+    $display("resets from cycle %0d: ARREADY held low with %0d beats outstanding, request at %h offered with %0d",
+             cycle, beats, axi_araddr, u_axi.outstanding_beats[0] + u_axi.outstanding_beats[1]);
+  endtask
+
+  // A core reset of four cycles, then a register port reset of four reg_clk cycles that falls
+  // the given clk cycles and fraction of a reg_clk period after rst_n rises; the pins are never
+  // low together, so this is no power-up
+  task automatic core_then_port_reset(input int after, input real offset_ns);
+    int held;
+    int stale;
+    string round;
+    held = u_axi.held_over_reset;
+    stale = u_axi.stale_beats_after_reset;
+    u_axi.set_latency(10, 40);
+    start_pass(slice_count, slice_count);
+    hold_request_in_traffic();
+    round = $sformatf("core reset, register port reset %0d cycles and %0.2f ns after it", after, offset_ns);
+    step = round;
+    $display("%s", round);
+    core_reset_begin();
+    repeat (4) @(posedge clk);
+    core_reset_end();
+    repeat (after) @(posedge clk);
+    #(offset_ns);
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    #0.7;
+    reg_rst_n = 1'b1;
+    repeat (40) @(posedge clk);
+    u_axi.hold_arready = 1'b0;
+    repeat (40) @(posedge clk);
+    if (u_axi.held_over_reset != held + 1) begin
+      complain("the read request offered as the core reset came was not accepted after it");
+    end
+    expect_reg(CTRL, reset_value(CTRL), "CTRL after the core reset");
+    expect_reg(SLICES, 32'h0, "SLICES after the core reset");
+    step = "case after the resets";
+    start_pass(slice_count, slice_count);
+    run_slices(0);
+    if (u_axi.stale_beats_after_reset == stale) begin
+      complain("no beats of reads issued before the core reset were delivered after it");
+    end
+    $display("%s: %0d stale beats delivered after it", round, u_axi.stale_beats_after_reset - stale);
+  endtask
+
+  // Both pins low together in mid-traffic, then released one after the other
+  task automatic power_up_in_traffic(input bit port_first, input int gap);
+    string first_pin;
+    string second_pin;
+    first_pin = "rst_n";
+    second_pin = "reg_rst_n";
+    if (port_first) begin
+      first_pin = "reg_rst_n";
+      second_pin = "rst_n";
+    end
+    u_axi.set_latency(10, 40);
+    start_pass(slice_count, slice_count);
+    hold_request_in_traffic();
+    step = $sformatf("power-up in traffic, %s released %0d cycles before %s", first_pin, gap, second_pin);
+    $display("%s", step);
+    core_reset_begin();
+    reg_rst_n = 1'b0;
+    repeat (12) @(posedge clk);
+    u_axi.hold_arready = 1'b0;
+    if (port_first) begin
+      #0.31;
+      reg_rst_n = 1'b1;
+      repeat (gap) @(posedge clk);
+      core_reset_end();
+    end else begin
+      core_reset_end();
+      repeat (gap) @(posedge clk);
+      #0.31;
+      reg_rst_n = 1'b1;
+    end
+    repeat (40) @(posedge clk);
+    expect_reg(CTRL, reset_value(CTRL), "CTRL after the power-up");
+    expect_reg(SLICES, 32'h0, "SLICES after the power-up");
+    step = "case after the power-up";
+    start_pass(slice_count, slice_count);
+    run_slices(0);
+  endtask
+
+  // A register port reset shortly after a core reset must not act as a power-up: the request
+  // held over the core reset, the epoch and the beats owed are kept. The port reset falls at a
+  // different point of the reg_clk period each round. Then the same 60 cycles after the core
+  // reset, and power-ups in traffic in both release orders.
+  task automatic test_reset_near();
+    int rounds;
+    real offset;
+    if (!$value$plusargs("near=%d", rounds)) begin
+      rounds = 3;
+    end
+    u_axi.set_traffic(100, 0, 32'(seed) * 32'h9E37_79B9);
+    for (int r = 0; r < rounds; r++) begin
+      offset = (real'(r) + 0.37 * real'(seed)) / real'(rounds);
+      offset = 5.0 * (offset - $floor(offset));
+      core_then_port_reset(6, offset);
+    end
+    core_then_port_reset(60, 5.0 * (0.61 * real'(seed) - $floor(0.61 * real'(seed))));
+    power_up_in_traffic(1'b1, 3 + seed % 8);
+    power_up_in_traffic(1'b0, 3 + (seed + 4) % 8);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Main sequence
 
   initial begin
@@ -1491,6 +1872,12 @@ module slc_tb;
     axi_checks = 1'b0;
     lines_on = 1'b0;
     lines_hold = 1'b0;
+    panel_on = 1'b0;
+    panel_done = 1'b0;
+    panel_frame = -1;
+    panel_line = -1;
+    panel_next = 0;
+    panel_end_at = 0;
     edges = 0;
     pass_id = 0;
     pass_slices = 0;
@@ -1603,6 +1990,10 @@ module slc_tb;
         test_mode_resets();
       end
       "regs": test_regs();
+      "sched_adjacent": test_sched_adjacent();
+      "sched_lead": test_sched_lead();
+      "sched_lines": test_sched_lines();
+      "reset_near": test_reset_near();
       default: complain($sformatf("unknown test %s", test_name));
     endcase
 

@@ -81,6 +81,7 @@ module slc_tb_axi (
   logic        arready_previous;
   logic [56:0] request_previous;
   int          reset_edges;
+  int          fall_edges;
   int          prints;
 
   initial begin
@@ -118,6 +119,7 @@ module slc_tb_axi (
     arready_previous = 1'b0;
     request_previous = '0;
     reset_edges = 0;
+    fall_edges = 0;
     prints = 0;
     errors = 0;
     axi_arready = 1'b0;
@@ -252,20 +254,26 @@ module slc_tb_axi (
 
     request = {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst};
     reset_edges = rst_n ? 0 : reset_edges + 1;
+    fall_edges = !rst_n && rst_previous ? 1 : fall_edges + (fall_edges > 0);
 
     // Both resets together clear the epoch and the offered request. The fabric is in reset with
-    // the block then, and ARVALID must be low once the reset has reached the prefetcher.
+    // the block then, so its bursts are dropped, and ARVALID must be low once the reset has
+    // reached the prefetcher.
     if (!rst_n && !reg_rst_n) begin
       epoch_known = 1'b0;
       held_pending = 1'b0;
+      head = tail;
+      beat = 0;
+      outstanding_beats = '{0, 0};
       if (reset_edges >= RESET_EDGES && axi_arvalid !== 1'b0) begin
         complain($sformatf("ARVALID %b while both resets are asserted", axi_arvalid));
       end
     end
 
     // Core reset: note the request offered as it reached the prefetcher, flip the epoch and
-    // start a generation at release
-    if (check_enable && !rst_n && reset_edges == RESET_EDGES && axi_arvalid && !axi_arready) begin
+    // start a generation at release. A pulse of four cycles reaches the prefetcher after the
+    // pin has risen again.
+    if (check_enable && fall_edges == RESET_EDGES && axi_arvalid && !axi_arready) begin
       held_pending = 1'b1;
       held_request = request;
     end
@@ -304,8 +312,8 @@ module slc_tb_axi (
       end
     end
 
-    // Address handshake rules: never withdrawn, stable while offered
-    if (check_enable && arvalid_previous && !arready_previous) begin
+    // Address handshake rules: never withdrawn, stable while offered, except in the fabric's reset
+    if (check_enable && arvalid_previous && !arready_previous && (rst_n || reg_rst_n)) begin
       if (!axi_arvalid) begin
         complain("ARVALID withdrawn before ARREADY");
       end else if (request != request_previous) begin
@@ -366,7 +374,7 @@ module slc_tb_axi (
 
     // Next read beat
     accepted = axi_rvalid && axi_rready;
-    present = axi_rvalid && !accepted;
+    present = axi_rvalid && !accepted && (rst_n || reg_rst_n);
     if (!present) begin
       if (tail != head && cycle + 1 >= queue_ready[head % QUEUE]
           && (gap_percent == 0 || next_random() % 100 >= gap_percent)) begin

@@ -21,6 +21,7 @@ module slc_tb_pixels #(
 
   // One line per beat: {2'b00, eos, eol, data}; bit 259 set marks a beat the file did not fill
   logic [259:0] expected [MAX_BEATS];
+  logic [259:0] loaded [MAX_BEATS];
   int           expected_beats;
 
   bit     checking;
@@ -75,11 +76,26 @@ module slc_tb_pixels #(
       return 1'b0;
     end
     $readmemh(file, expected);
+    loaded = expected;
     expected_beats = count;
     if (expected[count - 1][259] || (count < MAX_BEATS && !expected[count][259])) begin
       return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  // Expected stream from the loaded slices in another order: slice k of the stream is slice
+  // order[k] of the file
+  function automatic void arrange(input int order [$]);
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      expected[i] = {1'b1, 259'h0};
+    end
+    for (int k = 0; k < order.size(); k++) begin
+      for (int i = 0; i < SLICE_BEATS; i++) begin
+        expected[k * SLICE_BEATS + i] = loaded[order[k] * SLICE_BEATS + i];
+      end
+    end
+    expected_beats = SLICE_BEATS * order.size();
   endfunction
 
   task automatic set_backpressure(input int ready, input int stalls, input logic [31:0] seed);

@@ -2,6 +2,8 @@
 //
 // For every strip and layer we keep the next row to fetch, the free ring slots and the window
 // origin. The origin and, at slice 0, the first row come from the grid points as they pass.
+// A row's origin stays within 248 texels of the previous row's in its strip and layer, so the
+// two rows of every quad share at least eight resident columns.
 // Eligible strips and layers are served round robin, layer 0 of every strip before layer 1,
 // so consecutive rows go to different partitions. A served row becomes a descriptor in the
 // outstanding queue and goes out as four 8-beat bursts, each split where it would cross 4 KB.
@@ -118,6 +120,8 @@ module slc_prefetch (
 
   // State per strip and layer, index 8l + p
   logic [7:0]   pair_x0 [16];
+  logic [7:0]   pair_sent_x0 [16];
+  logic [15:0]  pair_sent;
   logic [11:0]  pair_next_y [16];
   logic [15:0]  eligible;
 
@@ -399,6 +403,30 @@ module slc_prefetch (
     assign pair_x0[k] = x0;
     assign pair_next_y[k] = next_y;
 
+    // Origin of the pair's last requested row in this frame
+    logic       sent_clk;
+    logic [7:0] sent_x0;
+    logic       sent;
+
+    slc_icg u_sent_gate (
+      .clk         (clk),
+      .enable      (!local_rst_n || frame_start || (state == ENGINE_OFFSET && pick_index == 4'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (sent_clk)
+    );
+
+    always_ff @(posedge sent_clk) begin
+      if (!local_rst_n || frame_start) begin
+        sent <= 1'b0;
+      end else begin
+        sent <= 1'b1;
+        sent_x0 <= row_x0;
+      end
+    end
+
+    assign pair_sent_x0[k] = sent_x0;
+    assign pair_sent[k] = sent;
+
     // Free slots, which a release or a request moves
     slc_icg u_free_gate (
       .clk         (clk),
@@ -535,22 +563,37 @@ module slc_prefetch (
 
   // An origin from an earlier frame may lie past a narrower layer. It is clamped as it is
   // read, so the queued origin that goes out with the beats is the one that forms the address.
+  // In the next cycle it is clamped to 31 units (248 texels) either side of the previous row's
+  // origin: rows fetched in different slices may have origins 256 texels or more apart, and
+  // a quad then would have no column resident in both of its rows.
   logic [7:0] picked_x0;
+  logic [7:0] chain_x0;
+  logic [7:0] chain_low;
+  logic [8:0] chain_high;
 
   assign picked_x0 = pair_x0[pick_index];
+  assign chain_x0 = pair_sent_x0[pick_index];
+  assign chain_low = chain_x0 > 8'd31 ? chain_x0 - 8'd31 : 8'd0;
+  assign chain_high = {1'b0, chain_x0} + 9'd31;
 
   slc_icg u_row_x0_gate (
     .clk         (clk),
-    .enable      (state == ENGINE_READ),
+    .enable      (state == ENGINE_READ || (state == ENGINE_LOAD && pair_sent[pick_index])),
     .test_enable (scan_en),
     .gated_clk   (row_x0_clk)
   );
 
   always_ff @(posedge row_x0_clk) begin
-    if (picked_x0 > x0_limit[row_layer])
-      row_x0 <= x0_limit[row_layer];
-    else
-      row_x0 <= picked_x0;
+    if (state == ENGINE_READ) begin
+      if (picked_x0 > x0_limit[row_layer])
+        row_x0 <= x0_limit[row_layer];
+      else
+        row_x0 <= picked_x0;
+    end else if (row_x0 < chain_low) begin
+      row_x0 <= chain_low;
+    end else if ({1'b0, row_x0} > chain_high) begin
+      row_x0 <= chain_high[7:0];
+    end
   end
 
   // Shift and add, one multiplier bit per cycle from the top

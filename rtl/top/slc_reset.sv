@@ -74,6 +74,8 @@ module slc_reset (
   end
 
   assign port_active = port_core_n;
-  assign cold_rst_n = core_rst_n || port_core_n;
+  // Both pins low together at power-up, judged on the synchronized pin: the stretched reset
+  // would count a register-port reset in the 17 cycles after a core release as one
+  assign cold_rst_n = core_release_n || port_core_n;
 
 endmodule

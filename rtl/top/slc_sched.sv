@@ -3,10 +3,11 @@
 // Both edges of the synchronized scanline toggle count as lines. The toggle stops in vertical
 // blanking, so FRAME_GAP cycles without an edge mark a frame start, and the first edge after it
 // is line 0. No slice becomes due after a reset or enable until such a frame start has been seen.
-// A slice becomes due at the line that is its first row less the lead, or at the frame start when
-// that line would fall before line 0. Due slices start in order, one at a time, so a slice that
-// becomes due while its predecessor runs is counted as an overrun and starts when the predecessor
-// ends. A start latches the shadows, waits at slice 0 until the prefetcher is idle and restarts
+// Each frame start begins the slices again at 0. A slice becomes due once the line counter has
+// reached its first row less the lead, so at the frame start when that line would fall before
+// line 0, and slices from the frame's count on never do. Due slices start in order, one at a time,
+// so a slice that becomes due while its predecessor runs is counted as an overrun and starts when
+// the predecessor ends. A start latches the shadows, waits at slice 0 until the prefetcher is idle and restarts
 // the frame, runs the transform and the grid, releases the walkers and ends when the last beat of
 // the slice is accepted. Counters and indices that hold between their updates run on clock
 // gates, which the reset also enables. The states and pulses of the next cycle also go out, so
@@ -33,7 +34,7 @@ module slc_sched (
   output logic        frame_start,
   output logic        xform_start,
   output logic        slice_go,
-  output logic [7:0]  slice_index,
+  output logic [8:0]  slice_index,
   output logic        slice_first,
   output logic        running,
   output logic        walking,
@@ -67,8 +68,6 @@ module slc_sched (
   logic        marker;
   logic        found;
   logic        first_line;
-  logic        catch_up;
-  logic        line_event;
   logic [11:0] line_next;
 
   logic [8:0]  due_index;
@@ -76,6 +75,7 @@ module slc_sched (
   logic [8:0]  start_index;
   logic [8:0]  start_index_next;
   logic [12:0] target;
+  logic        reached;
   logic        due;
   logic        due_previous;
   logic [8:0]  pending;
@@ -141,16 +141,9 @@ module slc_sched (
   // Line counter: 0 at the first edge after a frame start, held at 0 until one has been seen
   assign line_next = first_line ? 12'd0 : line + {11'd0, line != 12'hFFF};
 
-  always_ff @(posedge clk) begin
-    if (!local_rst_n || !enable)
-      line_event <= 1'b0;
-    else
-      line_event <= toggle_edge && found;
-  end
-
   slc_icg u_line_gate (
     .clk         (clk),
-    .enable      (!local_rst_n || !enable || marker || toggle_edge || due),
+    .enable      (!local_rst_n || !enable || marker || toggle_edge),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
@@ -159,28 +152,22 @@ module slc_sched (
     if (!local_rst_n || !enable) begin
       found <= 1'b0;
       first_line <= 1'b0;
-      catch_up <= 1'b0;
       line <= 12'd0;
     end else if (marker) begin
       found <= 1'b1;
       first_line <= 1'b1;
-      catch_up <= 1'b1;
     end else if (toggle_edge) begin
       first_line <= 1'b0;
-      catch_up <= 1'b0;
       if (found)
         line <= line_next;
-    end else if (due && due_index_next == 9'd0) begin
-      // Every slice of the frame came due at its start, so LEAD is a whole frame or more
-      catch_up <= 1'b0;
     end
   end
 
-  // Line at which the next slice becomes due, 8s - LEAD, negative before line 0. A due slice
-  // changes the index, and the new line is ready two cycles later.
-  always_ff @(posedge clk) begin
-    target <= {1'b0, due_index, 3'd0} - {1'b0, lead};
-  end
+  // Line at which the next slice becomes due, 8s - LEAD, negative before line 0. The line is
+  // compared as reached rather than equal, so a due that waits a cycle behind another one, or
+  // a line that a LEAD write has already passed, is not lost.
+  assign target = {1'b0, due_index, 3'd0} - {1'b0, lead};
+  assign reached = target[12] || (!first_line && line >= target[11:0]);
 
   always_ff @(posedge clk) begin
     if (!local_rst_n)
@@ -189,23 +176,23 @@ module slc_sched (
       due_previous <= due;
   end
 
-  assign due = found && !due_previous && slices_per_frame != 9'd0
-               && (target[12] ? catch_up : line_event && line == target[11:0]);
+  assign due = found && !marker && !due_previous && due_index < slices_per_frame && reached;
 
-  // A waiting slice starts as the previous one ends
-  assign start = pending != 9'd0 && (state == IDLE || (state == WALK && slice_end));
-  assign due_index_next = due_index + 9'd1 == slices_per_frame ? 9'd0 : due_index + 9'd1;
-  assign start_index_next = start_index + 9'd1 == slices_per_frame ? 9'd0 : start_index + 9'd1;
+  // A waiting slice starts as the previous one ends. A frame start restarts both indices and
+  // drops the previous frame's slices that have not started.
+  assign start = pending != 9'd0 && !marker && (state == IDLE || (state == WALK && slice_end));
+  assign due_index_next = due_index + 9'd1;
+  assign start_index_next = start_index + 9'd1;
 
   slc_icg u_due_gate (
     .clk         (clk),
-    .enable      (!local_rst_n || !enable || due),
+    .enable      (!local_rst_n || !enable || marker || due),
     .test_enable (scan_en),
     .gated_clk   (due_clk)
   );
 
   always_ff @(posedge due_clk) begin
-    if (!local_rst_n || !enable)
+    if (!local_rst_n || !enable || marker)
       due_index <= 9'd0;
     else
       due_index <= due_index_next;
@@ -213,13 +200,13 @@ module slc_sched (
 
   slc_icg u_start_gate (
     .clk         (clk),
-    .enable      (!local_rst_n || !enable || start),
+    .enable      (!local_rst_n || !enable || marker || start),
     .test_enable (scan_en),
     .gated_clk   (start_clk)
   );
 
   always_ff @(posedge start_clk) begin
-    if (!local_rst_n || !enable)
+    if (!local_rst_n || !enable || marker)
       start_index <= 9'd0;
     else
       start_index <= start_index_next;
@@ -228,13 +215,13 @@ module slc_sched (
   // Pending slices count up on a due slice and down on a start, and hold when both come
   slc_icg u_pending_gate (
     .clk         (clk),
-    .enable      (!local_rst_n || !enable || (due && !start && pending != 9'h1FF) || (start && !due)),
+    .enable      (!local_rst_n || !enable || marker || (due && !start && pending != 9'h1FF) || (start && !due)),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
 
   always_ff @(posedge pending_clk) begin
-    if (!local_rst_n || !enable)
+    if (!local_rst_n || !enable || marker)
       pending <= 9'd0;
     else if (start)
       pending <= pending - 9'd1;
@@ -320,10 +307,10 @@ module slc_sched (
 
   always_ff @(posedge index_clk) begin
     if (!local_rst_n) begin
-      slice_index <= 8'd0;
+      slice_index <= 9'd0;
       slice_first <= 1'b0;
     end else begin
-      slice_index <= start_index[7:0];
+      slice_index <= start_index;
       slice_first <= start_index == 9'd0;
     end
   end

@@ -102,7 +102,7 @@ module slc_top (
   logic         frame_start;
   logic         xform_start;
   logic         slice_go;
-  logic [7:0]   slice_index;
+  logic [8:0]   slice_index;
   logic         slice_first;
   logic         running;
   logic         walking;

@@ -22,7 +22,7 @@ module slc_xform (
   input  logic        [11:0] focal,
   // Bit 0 only chooses the half of the grid cell, which the partitions handle
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        [7:0]  slice_index,
+  input  logic        [8:0]  slice_index,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic               row_taken,
   input  logic               grid_done,
@@ -278,13 +278,13 @@ module slc_xform (
   end
 
   // Display ray of the grid row's first point
-  logic [7:0]         grid_line;
-  logic signed [12:0] ray [3];
+  logic [8:0]         grid_line;
+  logic signed [13:0] ray [3];
 
-  assign grid_line = {1'b0, slice_index[7:1]} + {7'b0, program_row[0]};
-  assign ray[0] = -$signed({1'b0, display_cx});
+  assign grid_line = {1'b0, slice_index[8:1]} + {8'b0, program_row[0]};
+  assign ray[0] = -$signed({2'b0, display_cx});
   assign ray[1] = $signed({1'b0, grid_line, 4'b0000}) - $signed({1'b0, display_cy});
-  assign ray[2] = $signed({1'b0, focal});
+  assign ray[2] = $signed({2'b0, focal});
 
   // Operands
   logic signed [51:0] entry_sum;

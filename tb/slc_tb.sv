@@ -477,6 +477,11 @@ module slc_tb;
       distance = in_rows && due_line(next_frame_slice) >= 0 ? due_line(next_frame_slice) - display_line : active_lines;
       is_due = distance == 0;
       fast = (!in_rows || distance > 12) && slices_made_due == u_pixels.slices_done;
+      // After the pass's last due slice the lines go as slowly as the frame gap allows, since a
+      // pause as long as the gap is a frame start, which begins the next frame's slices
+      if (slices_made_due >= pass_slices && count < frame_gap - 4 * LATCH_SLACK) begin
+        continue;
+      end
       if (count < (fast ? FAST_LINE : line_period)) begin
         continue;
       end

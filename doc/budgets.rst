@@ -164,7 +164,8 @@ during a slice, per output row    16 rows x 32 beats in 480 + 64 cycles     512 
 At unit scale each output row releases one source row of each of the 16 pairs, so the
 prefetcher asks for 512 beats while a partition spends 480 cycles on samples and 64 on the
 fill bubbles of its own two rows. The port is nearly busy while a slice runs and idle for most
-of the slice period of 8 lines x 5,889 cycles = 47,100 cycles. At most 8 rows, 256 beats, are
+of the slice period of 8 line times, 46,992 cycles with the line time of the specification's
+Frame start. At most 8 rows, 256 beats, are
 outstanding. With a read latency of L cycles the port streams min(1, 256 / L) beats a cycle,
 so a 200-cycle latency keeps the full rate, which starts to fall beyond 256 cycles (241 ns).
 

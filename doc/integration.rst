@@ -60,9 +60,9 @@ The port is a four-phase handshake on ``reg_clk``. The requester raises ``reg_re
 block then makes the access in the ``clk`` domain and raises ``reg_ack``, with ``reg_rdata``
 valid for a read and 0 for a write. The requester drops ``reg_req``, the block drops
 ``reg_ack``, and the next request may start once ``reg_ack`` is low. For example, a driver
-enables the block by writing the layer geometry (0x10 to 0x14 and 0x20 to 0x24), then CTRL
-(0x00) with ENABLE set. Frame registers are taken at the start of slice 0 and slice registers at
-every slice start.
+enables the block by writing the layer geometry (0x10 to 0x14 and 0x20 to 0x24), then 1 to
+COMMIT (0x08), then CTRL (0x00) with ENABLE set. Layer registers are taken at the latch of slice
+0 after a commit, and the other registers act as soon as they are written.
 
 AXI read port
 -------------
@@ -115,7 +115,7 @@ Scanline toggle
 enters through a two-flop synchronizer, so each level must last at least three ``clk`` cycles.
 The display must stop the toggle in vertical blanking. FRAME_GAP cycles without an edge mark
 the frame start, and the first edge after it is line 0. After a reset or an enable the block
-waits for the next blanking. Slice s becomes due LEAD lines before output row 8s. A slice takes at most 6,000 cycles, about one line time (5,889 cycles at 90 Hz and 2,000 lines),
+waits for the next blanking. Slice s becomes due LEAD lines before output row 8s. A slice takes at most 6,000 cycles, about one line time (see the specification, Frame start),
 so LEAD must be at least 2 plus the display pipe's latency in lines. LEAD is 8 after reset.
 
 Test

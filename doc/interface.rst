@@ -65,7 +65,7 @@ Registers
 ---------
 
 Word addresses. Unlisted addresses read 0 and ignore writes. Fields not listed read 0.
-"Layer" registers and fields are taken by a write of 1 to COMMIT, and the start of slice 0
+"Layer" registers and fields are taken by a write of 1 to COMMIT, and the latch of slice 0
 makes the last committed set the frame's (see the specification, Layer commits). Reads
 return the values written. Other registers act as soon as they are written.
 
@@ -73,14 +73,14 @@ return the values written. Other registers act as soon as they are written.
 address  name                access  reset         fields
 =======  ==================  ======  ============  ===========================================
 0x00     CTRL                rw      0x00000006    [0] ENABLE, [1] LAYER1 (layer), [2] ANISO (layer)
-0x01     STATUS              ro/w1c  0             [0] BUSY (ro), [1] OVERRUN, [2] AXI_ERROR (sticky, write 1 clears)
+0x01     STATUS              ro/w1c  0             [0] BUSY (ro, 1 from a slice's latch until its last beat is accepted), [1] OVERRUN, [2] AXI_ERROR (sticky, write 1 clears)
 0x02     FRAME_GAP           rw      458170        [23:0] cycles without a toggle edge that start a frame
 0x03     ACTIVE_LINES        rw      1920          [11:0] output rows, a multiple of 8
 0x04     LEAD                rw      8             [11:0] lines a slice starts ahead of its first row
 0x05     DISPLAY_CX          rw      960           [11:0] layer
 0x06     DISPLAY_CY          rw      960           [11:0] layer
 0x07     FOCAL               rw      1024          [11:0] layer, display focal length in pixels
-0x08     COMMIT              rw      0             [0] write 1 to commit the layer registers, reads 1 until a frame start takes them
+0x08     COMMIT              rw      0             [0] write 1 to commit the layer registers, reads 1 until the latch of slice 0 takes them; a write of 0 has no effect
 0x10     L0_BASE_LO          rw      0             [31:5] layer, byte address bits 31:5
 0x11     L0_BASE_HI          rw      0             [7:0] layer, byte address bits 39:32
 0x12     L0_STRIDE           rw      8192          [19:5] layer, bytes per row
@@ -183,17 +183,23 @@ refill beat and a read of its slot    Cannot meet. A slot is read only while its
                                       resident, and the walker never waits on the same row
                                       it releases.
 register write and slice latch        No register is taken at a slice latch. A layer
-                                      register waits for a commit and the next frame start.
+                                      register waits for a commit and the next latch of
+                                      slice 0.
 commit and latch of slice 0           A commit that completes in the latch cycle is taken at
-                                      the next frame start. COMMIT stays 1 until then.
+                                      the next frame's slice 0 latch. COMMIT stays 1 until
+                                      then.
 layer write after a commit            Only the live copy changes. The committed set keeps its
                                       values until the next commit, which replaces it whole.
 pose accepted and slice latch         The latch takes the pose held before that cycle. The
                                       new pose is latched at the next slice.
 two poses before a latch              The newer one wins. Poses are never queued.
-slice due while one runs              The due slice waits and ``OVERRUNS`` counts one. It
+slice due while one runs or waits     The due slice waits and ``OVERRUNS`` counts one. It
                                       starts two cycles after the running slice's last
                                       beat is accepted.
+two slices due in adjacent cycles     The second becomes due two cycles after the first.
+frame start and a waiting slice       Slices of the previous frame that have not started
+                                      are dropped. A running slice finishes, and slice 0
+                                      of the new frame waits for it.
 counter increment and clearing write  The write wins: the counter reads 0 afterwards.
 STATUS sticky set and w1c write       The set wins.
 core reset and an AR being offered    The request stays offered until ``axi_arready``.

@@ -72,15 +72,29 @@ The display has ``ACTIVE_LINES`` output rows (1,920 after reset), so a frame has
 1. The scheduler counts edges of ``line_toggle`` (both edges, after a two-flop synchronizer).
    The display stops the toggle in vertical blanking. When ``FRAME_GAP + 2`` cycles pass after
    an edge without another, the scheduler takes that cycle as the frame start, and the first
-   edge after it is line 0. No slice becomes due after a reset or an enable until a frame start
-   has been seen, and only an edge starts the gap count, so the rest of a frame in progress is
-   skipped. While ``CTRL.ENABLE`` is 0 the line counter, the slice index and the frame state
-   are held at 0. The line counter stops at 4,095.
-2. Slice ``s`` is due at the edge that makes the line counter equal to ``8s - LEAD``. A slice
-   whose line ``8s - LEAD`` is below 0 is due at the frame start instead, and several such
-   slices come one every two cycles. If the previous slice is still running when its successor
-   becomes due, ``STATUS.OVERRUN`` is set and ``OVERRUNS`` counts one; the slice then starts as
-   soon as the previous one has finished. A slice never starts twice.
+   edge after it is line 0. An edge in that very cycle is a line, not a frame start. No slice
+   becomes due after a reset or an enable until a frame start has been seen, and only an edge
+   starts the gap count, so the rest of a frame in progress is skipped. While ``CTRL.ENABLE``
+   is 0 the line counter, the slice index and the frame state are held at 0. A slice that has
+   started when ENABLE is cleared finishes, and slices that were due but had not started are
+   dropped. The line counter stops at 4,095.
+2. Each frame start begins the frame's slices again at slice 0. Slices of the previous frame
+   that are due but have not started are dropped then, and a running slice finishes. Slices
+   become due in order, each at most once a frame. Slice ``s`` becomes due as soon as the line
+   counter has reached ``8s - LEAD``, with the counter taken as -1 from the frame start until
+   the edge of line 0. Without register writes that is the edge that makes the counter equal
+   to ``8s - LEAD``, or the frame start when that line is below 0. Two slices never become due
+   less than two cycles apart, so several slices due at once come one every two cycles. If the
+   previous slice is still running or waiting when its successor becomes due,
+   ``STATUS.OVERRUN`` is set and ``OVERRUNS`` counts one; the slice then starts as soon as the
+   previous one has finished. A slice never starts twice.
+
+   ``LEAD`` and ``ACTIVE_LINES`` act as soon as they are written, on the frame in progress as
+   well. A raised ``LEAD`` makes every slice whose line it moves to or before the current line
+   due at once, one every two cycles, and a lowered one makes the next slice wait for its new
+   line. Slices from the new ``S`` on never become due, so a lowered ``ACTIVE_LINES`` ends the
+   frame's slices there. Every ``ACTIVE_LINES`` that the register admits (up to 4,088 rows, 511
+   slices) is composed with its own grid rows.
 3. Slice start (the "latch"): the newest accepted pose is copied into a shadow register. At
    slice 0 the set of the last commit (the layers, the display geometry and the ``CTRL`` layer
    and anisotropy enables, see Layer commits) is taken as well, and it holds for the whole
@@ -97,7 +111,7 @@ The display has ``ACTIVE_LINES`` output rows (1,920 after reset), so a frame has
 
 A pose accepted in the same cycle as the latch is not used by that slice: the latch takes the
 pose held before that cycle. Likewise a commit in the latch cycle of slice 0 is taken at the
-next frame.
+next frame's slice 0 latch.
 Until a pose is accepted after reset the held pose is the identity quaternion with a time
 stamp of zero.
 
@@ -129,8 +143,8 @@ and the sampling just as the transforms do, and a frame that mixed them would sh
 between slices. Writes go to live copies, which reads return. A write of 1 to ``COMMIT``
 copies the live words in one cycle to a committed set, and the latch of slice 0 makes the
 committed set the frame's. Writes after a commit change only the live copies, and a second
-commit before the frame start replaces the first. ``COMMIT`` reads 1 from a commit until a
-frame start takes it. Software that updates once per frame therefore writes its words and a
+commit before that latch replaces the first. ``COMMIT`` reads 1 from a commit until the latch
+of slice 0 takes it, and a write of 0 to it has no effect. Software that updates once per frame therefore writes its words and a
 commit at any time in the frame, and the next frame uses exactly that set. Without a commit
 the frame keeps the last committed set, the reset set included.
 
@@ -244,15 +258,17 @@ Each layer has a row range for the current output row (see Residency). With ``qm
 
     vc = clamp(v_t, 256 * qmin, 256 * (qmax + 1))
     y  = min(vc >> 8, qmax),   wy0 = vc - 256 * y                    # weight of row y + 1
-    lo = max(x0a, x0b),        hi = min(x0a, x0b) + 255
+    lo = max(x0a, x0b),        hi = min(x0a, x0b) + 255              # |x0a - x0b| <= 248
     ui = clamp(u_t, 0, 256 * (W - 1))                                # image edge
     uc = clamp(ui, 256 * lo, 256 * hi)                               # window
     window clamp counted when uc != ui
     x  = min(uc >> 8, hi - 1), wx = uc - 256 * x                     # weight of texel x + 1
 
-The slots of rows ``y`` and ``y + 1`` are both resident (the walker waited for them), and the
-window lies inside the image, so the quad is texels ``x`` and ``x + 1`` of rows ``y`` and
-``y + 1``, all inside the image. Since the clamp to the row range happens first, its y does not
+The prefetcher keeps the origins of consecutive rows of a strip and layer within 248 texels of
+each other (see Prefetch), so ``lo <= hi - 7`` and every texel from ``lo`` to ``hi`` lies in
+both rows' windows. The slots of rows ``y`` and ``y + 1`` are both resident (the walker waited
+for them), and the windows lie inside the image, so the quad is texels ``x`` and ``x + 1`` of
+rows ``y`` and ``y + 1``, each read from its own row's slot, all inside the image. Since the clamp to the row range happens first, its y does not
 depend on the window.
 
 Bilinear filter, per channel ``ch`` with texels ``t(x, y)``::
@@ -351,13 +367,14 @@ The prefetcher keeps, for each strip ``p`` and layer ``l``, ``next_y`` (next row
 - A strip and layer is eligible while ``free > 0`` and ``next_y < H`` and the layer is enabled.
   Eligible pairs are served round robin, strips 0 to 7 of layer 0 and then strips 0 to 7 of
   layer 1. Consecutive rows then go to different partitions, which keeps each partition's run
-  of fill bubbles short. Serving a pair sends row ``next_y`` with the current ``x0``, then
-  ``next_y += 1`` and ``free -= 1``.
+  of fill bubbles short. Serving a pair sends row ``next_y`` with the current ``x0`` (clamped
+  as below), then ``next_y += 1`` and ``free -= 1``.
 - A row is 32 beats (1 KB) from ``base + next_y * stride + 4 * x0``. It goes as bursts of
   8 beats (``ARLEN`` 7, ``ARSIZE`` 5, ``ARBURST`` INCR); a burst that would cross a 4 KB
   boundary is split there. At most 8 rows (256 beats) are outstanding.
 - All reads use ``ARID = {3'b000, epoch}``. Beats return in order. A beat whose ``RID[0]``
-  differs from the epoch is accepted and dropped.
+  differs from the epoch is accepted and dropped, and a dropped beat is not counted in
+  ``AXI_ERRORS``, whatever its ``RRESP``.
 - The prefetcher counts the beats owed on each ID, from the request until its last beat, and
   keeps the counts through a core reset. Two core resets closer together than the fabric's
   read latency give the old epoch again. So after a reset a read with the new epoch is issued,
@@ -365,10 +382,15 @@ The prefetcher keeps, for each strip ``p`` and layer ``l``, ``next_y`` (next row
   are dropped as well.
 - A row takes the ``x0`` that holds when it is requested, clamped to ``(W - 256) & ~7`` of the
   current frame's width, since an origin kept from an earlier frame may lie past a narrower
-  layer. The same clamped origin forms the address and goes out with the row's beats. A request that waits past the next
+  layer. It is then clamped to ``[p - 248, p + 248]``, where ``p`` is the origin that the pair's
+  previous row took in this frame (the pair's first row after a frame start takes no second
+  clamp). Rows fetched in different slices would otherwise have windows 256 texels or more
+  apart after a pose step of about 14 degrees of yaw, and a quad would find no column resident
+  in both of its rows. The same clamped origin forms the address and goes out with the row's
+  beats. A request that waits past the next
   ``grid_done`` takes the newer origin. The stream does not depend on this unless a sample is
   clamped to its window. A beat with ``RRESP`` other than OKAY
-  is written as zeros (transparent) and counted in ``AXI_ERRORS``.
+  is written as zeros (transparent) and counted in ``AXI_ERRORS``, unless it is dropped.
 
 Layer geometry must have ``W`` from 256 to 2,048, ``H`` from 2 to 2,048, and base and stride
 multiples of 32 bytes.
@@ -425,8 +447,8 @@ counter            counts
 =================  =======================================================================
 WINDOW_CLAMPS      taps whose u was clamped to the window of its rows
 ROW_CLAMPS         row clamps at row start (per layer and output row)
-OVERRUNS           slices that became due while the previous one was running
-AXI_ERRORS         beats with RRESP other than OKAY
+OVERRUNS           slices that became due while the previous one was running or waiting
+AXI_ERRORS         beats with RRESP other than OKAY, not counting dropped beats
 SLICES             slices completed
 =================  =======================================================================
 

@@ -76,7 +76,11 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_gated",
-      "+test=regs"
+      "+test=regs",
+      "+test=sched_adjacent",
+      "+test=sched_lead",
+      "+test=sched_lines",
+      "+test=reset_near"
     ]
   },
   "macros": [

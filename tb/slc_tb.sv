@@ -1554,9 +1554,12 @@ module slc_tb;
   // A LEAD or ACTIVE_LINES write in mid-frame. Its slices count as due from the start of the
   // access, the earliest the block can take it.
   task automatic panel_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] value;
     longint start;
+    int due_before;
     wait (!u_regs.busy);
     start = cycle;
+    due_before = slices_made_due;
     if (address == LEAD) begin
       lead = int'(data);
     end else begin
@@ -1564,8 +1567,16 @@ module slc_tb;
     end
     panel_dues(start);
     reg_write(address, data);
-    $display("register %h written to %0d from cycle %0d to %0d, at %s", address, data, start, cycle,
-             panel_position(start));
+    $display("register %h written to %0d from cycle %0d to %0d, at %s; slices made due by it: %0d", address, data, start,
+             cycle, panel_position(start), slices_made_due - due_before);
+    // A slice made due while another runs is an overrun at once, long before the next line
+    if (slices_made_due > due_before && u_pixels.slices_done < due_before) begin
+      reg_read(STATUS, value);
+      if (!value[1]) begin
+        complain($sformatf("STATUS reads %h after the write made slice %0d due while slice %0d runs, expected OVERRUN",
+                           value, slice_of_frame[due_before], slice_of_frame[due_before - 1]));
+      end
+    end
   endtask
 
   // Frame and line of the display at a cycle

@@ -130,3 +130,22 @@ def test_a_frame_longer_than_its_slices_makes_no_slice_due_twice():
     edges, line0, end = frames([40, 40], gap + 3 + 8 * LINE)
     due = due_slices(edges, gap, 8, 16, end)
     assert [s for _, s in due] == [0, 1, 0, 1]
+
+
+def test_the_scheduling_runs_streams_are_the_workloads_slices_in_frame_order():
+    # The bench's runs sched_adjacent, sched_lead and sched_lines expect the workload case's
+    # slices arranged into frames of 2, 4 and 4 then 3 then 2 slices
+    from dataclasses import replace
+
+    import gen_cases
+    from slc_model.frame import run_frames
+
+    case = gen_cases.workload()
+    whole = run_frames([(case.config, case.poses)]).beats
+    for lines, counts in (((16, 16, 16), (2, 2, 2)), ((32, 32), (4, 4)), ((32, 32, 16), (4, 3, 2))):
+        frames = [(replace(case.config, active_lines=active), case.poses[:count])
+                  for active, count in zip(lines, counts)]
+        result = run_frames(frames)
+        order = [s for count in counts for s in range(count)]
+        assert result.beats == [beat for s in order for beat in whole[1920 * s:1920 * (s + 1)]]
+        assert (result.counters.window_clamps, result.counters.row_clamps) == (0, 0)

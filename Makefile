@@ -50,6 +50,12 @@ unit:
 bench:
 	bash tests/bench/run_bench.sh
 
+# Slices 256 and 257 of a 2,064-row frame, then a 1,024-row frame. Its 388 slices take about
+# a minute at RTL, too long for sign-off's bench, which repeats every run for gates and mutants.
+.PHONY: bench-tall
+bench-tall:
+	bash tests/bench/run_bench.sh +test=tall
+
 # The workload run with the root gates watched through its quiet stretch (tb/slc_tb_gates.sv,
 # bound into the design, so sign-off's bench leaves it out)
 .PHONY: root-gates

@@ -80,7 +80,8 @@
       "+test=sched_adjacent",
       "+test=sched_lead",
       "+test=sched_lines",
-      "+test=reset_near"
+      "+test=reset_near",
+      "+test=yaw_step"
     ]
   },
   "macros": [

@@ -262,7 +262,8 @@ Verilog, and Python 3 with NumPy and pytest (Debian's python3-numpy and python3-
 | `make clock-skew` | the core clock's insertion and skew over every register, flat |
 | `make slvt-share` | the share of SLVT cells, per level and flat |
 | `make idle-power` | standard-cell power in the bench's quiet stretch against full load |
-| `make cases`, `make bench` | regenerate tests/cases from the model; the twelve bench runs outside sign-off |
+| `make cases`, `make bench` | regenerate tests/cases from the model; the bench runs of sign-off's list, outside sign-off |
+| `make bench-tall` | slices 256 and 257 of a 2,064-row frame and a 1,024-row frame, a bench run kept out of sign-off's list for its length |
 | `make release-check` | shows that the released kit rejects the 256x128 SRAM |
 
 Build products go to `build/`, which is never committed.

@@ -563,37 +563,36 @@ module slc_prefetch (
 
   // An origin from an earlier frame may lie past a narrower layer. It is clamped as it is
   // read, so the queued origin that goes out with the beats is the one that forms the address.
-  // In the next cycle it is clamped to 31 units (248 texels) either side of the previous row's
-  // origin: rows fetched in different slices may have origins 256 texels or more apart, and
-  // a quad then would have no column resident in both of its rows.
+  // It is then clamped to 31 units (248 texels) either side of the previous row's origin: rows
+  // fetched in different slices may have origins 256 texels or more apart, and a quad then
+  // would have no column resident in both of its rows. The row is queued in the next cycle, so
+  // both clamps come in the read cycle.
   logic [7:0] picked_x0;
+  logic [7:0] limited_x0;
   logic [7:0] chain_x0;
   logic [7:0] chain_low;
   logic [8:0] chain_high;
 
   assign picked_x0 = pair_x0[pick_index];
+  assign limited_x0 = picked_x0 > x0_limit[row_layer] ? x0_limit[row_layer] : picked_x0;
   assign chain_x0 = pair_sent_x0[pick_index];
   assign chain_low = chain_x0 > 8'd31 ? chain_x0 - 8'd31 : 8'd0;
   assign chain_high = {1'b0, chain_x0} + 9'd31;
 
   slc_icg u_row_x0_gate (
     .clk         (clk),
-    .enable      (state == ENGINE_READ || (state == ENGINE_LOAD && pair_sent[pick_index])),
+    .enable      (state == ENGINE_READ),
     .test_enable (scan_en),
     .gated_clk   (row_x0_clk)
   );
 
   always_ff @(posedge row_x0_clk) begin
-    if (state == ENGINE_READ) begin
-      if (picked_x0 > x0_limit[row_layer])
-        row_x0 <= x0_limit[row_layer];
-      else
-        row_x0 <= picked_x0;
-    end else if (row_x0 < chain_low) begin
+    if (pair_sent[pick_index] && limited_x0 < chain_low)
       row_x0 <= chain_low;
-    end else if ({1'b0, row_x0} > chain_high) begin
+    else if (pair_sent[pick_index] && {1'b0, limited_x0} > chain_high)
       row_x0 <= chain_high[7:0];
-    end
+    else
+      row_x0 <= limited_x0;
   end
 
   // Shift and add, one multiplier bit per cycle from the top

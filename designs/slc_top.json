@@ -68,20 +68,15 @@
       "+test=workload",
       "+test=aniso",
       "+test=stalls +seed=3",
-      "+test=roll10",
-      "+test=roll15",
+      "+test=roll10,roll15",
       "+test=lastrows",
-      "+test=limits",
+      "+test=limits,yaw_step",
       "+test=overrun",
       "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_reg,reset_near",
       "+test=reset_gated",
       "+test=regs",
-      "+test=sched_adjacent",
-      "+test=sched_lead",
-      "+test=sched_lines",
-      "+test=reset_near",
-      "+test=yaw_step"
+      "+test=sched_adjacent,sched_lead,sched_lines"
     ]
   },
   "macros": [

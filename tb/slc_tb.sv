@@ -1,4 +1,5 @@
-// Top-level testbench of slc_top: one run per +test, expected streams from tests/cases
+// Top-level testbench of slc_top: one or more tests per run (+test=NAME[,NAME...]), expected
+// streams from tests/cases
 module slc_tb;
 
   timeunit 1ns;
@@ -112,9 +113,14 @@ module slc_tb;
   int pixel_errors;
   int port_errors;
 
-  // Run settings
+  // Run settings. A run's tests go in the order given, each after a power-up of its own.
+  string       run_tests [$];
+  int          test_errors [$];
+  int          test_index;
+  int          errors_from;
   string       test_name;
   string       case_name;
+  string       forced_case;
   string       folder;
   string       step;
   int          seed;
@@ -159,6 +165,7 @@ module slc_tb;
   // next slice of the frame, and each expected slice's frame and index in it
   bit     panel_on;
   bit     panel_done;
+  bit     panel_running;
   int     panel_frame;
   int     panel_line;
   int     panel_next;
@@ -347,12 +354,24 @@ module slc_tb;
     end
   endfunction
 
+  // Errors of each test of the run so far, and the verdict
   task automatic finish_run();
+    string failed;
+    test_errors[test_index] = total_errors() - errors_from;
+    failed = "";
+    for (int i = 0; i <= test_index; i++) begin
+      if (run_tests.size() > 1) begin
+        $display("test %s: %0d errors", run_tests[i], test_errors[i]);
+      end
+      if (test_errors[i] != 0) begin
+        failed = {failed, failed == "" ? "" : ",", run_tests[i]};
+      end
+    end
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors in test %s (bench %0d, axi %0d, pixels %0d, register port %0d)",
-               total_errors(), test_name, errors, axi_errors, pixel_errors, port_errors);
+               total_errors(), failed, errors, axi_errors, pixel_errors, port_errors);
     end
     $finish;
   endtask
@@ -381,7 +400,7 @@ module slc_tb;
       $display("BENCH FAIL: watchdog in test %s", test_name);
       $finish;
     end
-    if (total_errors() > 50) begin
+    if (total_errors() - errors_from > 50) begin
       $display("BENCH FAIL: over 50 errors in test %s, stopped", test_name);
       $finish;
     end
@@ -1624,11 +1643,13 @@ module slc_tb;
 
   // The last lines of a frame in progress, then frames of lines[f] lines, each after a blanking
   // of the given cycles from the last edge before it, with one register write at write_line of
-  // write_frame. Lines go on after the last frame until panel_on falls, so no frame start comes.
+  // write_frame. Lines go on after the last frame until panel_on falls, so no frame start comes,
+  // and stop when it falls earlier.
   task automatic show_frames(input int lines [$], input int blanking, input int write_frame, input int write_line,
                              input logic [7:0] write_address, input logic [31:0] write_data);
     longint last_edge;
     panel_on = 1'b1;
+    panel_running = 1'b1;
     panel_done = 1'b0;
     panel_frame = -1;
     panel_line = -1;
@@ -1637,7 +1658,7 @@ module slc_tb;
       repeat (line_period) @(negedge clk);
       panel_edge(-1);
     end
-    for (int f = 0; f < lines.size() && f < MAX_FRAMES; f++) begin
+    for (int f = 0; f < lines.size() && f < MAX_FRAMES && panel_on; f++) begin
       // The block takes the frame start frame_gap + 2 cycles after the last edge
       last_edge = cycle;
       repeat (frame_gap + 2) @(negedge clk);
@@ -1648,7 +1669,7 @@ module slc_tb;
       line0_at[f] = last_edge + blanking;
       panel_dues(last_edge + frame_gap);
       repeat (blanking - frame_gap - 2) @(negedge clk);
-      for (int l = 0; l < lines[f]; l++) begin
+      for (int l = 0; l < lines[f] && panel_on; l++) begin
         if (l > 0) begin
           repeat (line_period) @(negedge clk);
         end
@@ -1668,6 +1689,7 @@ module slc_tb;
         panel_edge(panel_line < 4095 ? panel_line + 1 : 4095);
       end
     end
+    panel_running = 1'b0;
   endtask
 
   // The workload's slices in the given order against a free-running display: each slice's
@@ -1898,83 +1920,52 @@ module slc_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
-  // Main sequence
+  // Tests
 
-  initial begin
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    line_toggle = 1'b0;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    errors = 0;
-    prints = 0;
-    powered = 1'b0;
-    axi_checks = 1'b0;
+  function automatic string default_case(input string name);
+    case (name)
+      "aniso", "roll10", "roll15", "lastrows", "limits", "overrun", "tall", "yaw_step": return name;
+      // Its first pose is the identity, so the pose held after reset can be seen
+      "regs": return "aniso";
+      default: return "workload";
+    endcase
+  endfunction
+
+  function automatic void split_tests(input string text);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        run_tests.push_back(i > from ? text.substr(from, i - 1) : "");
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // A later test of a run starts as it would in a run of its own: the display stopped, the bench
+  // models back at their first settings and both reset pins low together
+  task automatic power_up_again();
+    step = "power-up for the next test";
+    pass_id++;
     lines_on = 1'b0;
     lines_hold = 1'b0;
     panel_on = 1'b0;
-    panel_done = 1'b0;
-    panel_frame = -1;
-    panel_line = -1;
-    panel_next = 0;
-    panel_end_at = 0;
-    edges = 0;
-    pass_id = 0;
-    pass_slices = 0;
-    due_allowed = 0;
-    poses_done = 0;
-    slices_made_due = 0;
-    next_frame_slice = 0;
-    pass_start_cycle = 0;
+    wait (!panel_running);
+    u_pose.flush();
+    u_pixels.checking = 1'b0;
     stamped_poses = 1'b0;
     skip_first_pose = 1'b0;
     gates_quiet = 1'b0;
-    gates_from = 0;
-    last_transfer = 0;
-    axi_error_base = 0;
-    frame_gap = 458170;
-    update_count = 0;
-    display_line = 0;
-    last_line = 0;
-    blanking = 1'b0;
-    frame_on = 1'b0;
+    test_mode = 1'b0;
     pre_lines = 4;
-    pre_left = 0;
-    active_lines = 1920;
-    lead = 8;
-    frame_slices = 240;
-    line_period = 1000;
-    for (int k = 0; k < MAX_SLICES; k++) begin
-      due_cycle[k] = 0;
-      measured[k] = 0;
-    end
-    step = "setup";
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    if (!$value$plusargs("slices=%d", slice_limit)) begin
-      slice_limit = 0;
-    end
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case (test_name)
-        "aniso", "roll10", "roll15", "lastrows", "limits", "overrun", "tall", "yaw_step": case_name = test_name;
-        // Its first pose is the identity, so the pose held after reset can be seen
-        "regs": case_name = "aniso";
-        default: case_name = "workload";
-      endcase
-    end
-    $display("test %s, case %s, clk period %0.3f ns, seed %0d", test_name, case_name, period_ns, seed);
-    load_case();
-
-    step = "power-up reset";
+    @(negedge clk);
     power_up();
+    u_axi.defaults();
+    u_pixels.defaults();
+  endtask
 
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": begin
         u_axi.set_latency(80, 80);
         test_stream(1'b1, 1'b1);
@@ -2046,13 +2037,109 @@ module slc_tb;
       "sched_lead": test_sched_lead();
       "sched_lines": test_sched_lines();
       "reset_near": test_reset_near();
-      default: complain($sformatf("unknown test %s", test_name));
+      default: complain($sformatf("unknown test %s", name));
     endcase
 
-    if (test_name == "roll15") begin
+    if (name == "roll15") begin
       logic [31:0] value;
       reg_read(ROW_CLAMPS, value);
       $display("roll15: ROW_CLAMPS %0d", value);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Main sequence
+
+  initial begin
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    line_toggle = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    errors = 0;
+    errors_from = 0;
+    test_index = 0;
+    prints = 0;
+    powered = 1'b0;
+    axi_checks = 1'b0;
+    lines_on = 1'b0;
+    lines_hold = 1'b0;
+    panel_on = 1'b0;
+    panel_done = 1'b0;
+    panel_running = 1'b0;
+    panel_frame = -1;
+    panel_line = -1;
+    panel_next = 0;
+    panel_end_at = 0;
+    edges = 0;
+    pass_id = 0;
+    pass_slices = 0;
+    due_allowed = 0;
+    poses_done = 0;
+    slices_made_due = 0;
+    next_frame_slice = 0;
+    pass_start_cycle = 0;
+    stamped_poses = 1'b0;
+    skip_first_pose = 1'b0;
+    gates_quiet = 1'b0;
+    gates_from = 0;
+    last_transfer = 0;
+    axi_error_base = 0;
+    frame_gap = 458170;
+    update_count = 0;
+    display_line = 0;
+    last_line = 0;
+    blanking = 1'b0;
+    frame_on = 1'b0;
+    pre_lines = 4;
+    pre_left = 0;
+    active_lines = 1920;
+    lead = 8;
+    frame_slices = 240;
+    line_period = 1000;
+    for (int k = 0; k < MAX_SLICES; k++) begin
+      due_cycle[k] = 0;
+      measured[k] = 0;
+    end
+    step = "setup";
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    split_tests(test_name);
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("slices=%d", slice_limit)) begin
+      slice_limit = 0;
+    end
+    if (!$value$plusargs("case=%s", forced_case)) begin
+      forced_case = "";
+    end
+    test_errors = {};
+    foreach (run_tests[i]) begin
+      test_errors.push_back(0);
+    end
+
+    for (int i = 0; i < run_tests.size(); i++) begin
+      test_index = i;
+      test_name = run_tests[i];
+      if (i > 0) begin
+        test_errors[i - 1] = total_errors() - errors_from;
+        power_up_again();
+      end
+      errors_from = total_errors();
+      prints = 0;
+      step = "setup";
+      case_name = forced_case != "" ? forced_case : default_case(test_name);
+      $display("test %s, case %s, clk period %0.3f ns, seed %0d", test_name, case_name, period_ns, seed);
+      load_case();
+      if (i == 0) begin
+        step = "power-up reset";
+        power_up();
+      end
+      run_test(test_name);
     end
     finish_run();
   end

@@ -143,6 +143,21 @@ module slc_tb_axi (
     axi_rlast = 1'b0;
   end
 
+  // Settings and counts as a run starts them, for the next test of a run
+  task automatic defaults();
+    latency_min = 40;
+    latency_max = 40;
+    arready_percent = 100;
+    gap_percent = 0;
+    hold_arready = 1'b0;
+    random_state = 32'h1234_5678;
+    bursts_accepted = 0;
+    error_beats = 0;
+    stale_beats_after_reset = 0;
+    held_over_reset = 0;
+    prints = 0;
+  endtask
+
   task automatic set_latency(input int low, input int high);
     latency_min = low;
     latency_max = high;

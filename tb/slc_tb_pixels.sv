@@ -102,6 +102,16 @@ module slc_tb_pixels #(
     expected_beats = SLICE_BEATS * order.size();
   endfunction
 
+  // Backpressure settings as a run starts them, for the next test of a run
+  task automatic defaults();
+    ready_percent = 100;
+    stall_per_mille = 0;
+    stall_left = 0;
+    hold_left = 0;
+    random_state = 32'h9E37_79B9;
+    prints = 0;
+  endtask
+
   task automatic set_backpressure(input int ready, input int stalls, input logic [31:0] seed);
     ready_percent = ready;
     stall_per_mille = stalls;

@@ -119,7 +119,7 @@ Closed:
 - Reference model (model/) and the bench cases it writes (tests/cases/).
 - RTL of every unit at full size, eight partitions `u_part0` to `u_part7`, 64 SRAMs, with the
   changes after the freeze listed above.
-- Top-level bench, twelve runs over fourteen cases, all passing against the model's streams,
+- Top-level bench, twelve runs of seventeen tests over thirteen cases, all passing against the model's streams,
   with the RTL's assertions checked. Coverage is 100% of lines and branches at both levels
   with three listed exclusions; mutants at both levels are above their bars (top 28 of 30 and
   19 of 20, partition 30 of 30 and 19 of 20, commit `5597c20`'s tests). A watch bound into

@@ -1899,14 +1899,17 @@ module slc_tb;
   endtask
 
   // A register port reset shortly after a core reset must not act as a power-up: the request
-  // held over the core reset, the epoch and the beats owed are kept. The port reset falls at a
-  // different point of the reg_clk period each round. Then the same 60 cycles after the core
-  // reset, and power-ups in traffic in both release orders.
+  // held over the core reset, the epoch and the beats owed are kept. Then the same 60 cycles
+  // after the core reset, and power-ups in traffic in both release orders.
+  // One round of the first kind is made by default. The port reset reaches the core's cold
+  // start through a clk synchronizer, so where it falls in the reg_clk period moves it by a few
+  // cycles, all within the stretched core reset. +near=N makes N rounds at offsets spread over
+  // the period.
   task automatic test_reset_near();
     int rounds;
     real offset;
     if (!$value$plusargs("near=%d", rounds)) begin
-      rounds = 3;
+      rounds = 1;
     end
     u_axi.set_traffic(100, 0, 32'(seed) * 32'h9E37_79B9);
     for (int r = 0; r < rounds; r++) begin

@@ -33,6 +33,10 @@ module slc_tb;
   localparam int SCHEDULE_WAIT = 30000;
   // Read beats outstanding when the resets of the reset_near run come
   localparam int NEAR_OUTSTANDING = 100;
+  // FRAME_GAP of the scheduling and reset_near tests, two of the workload's lines. There the
+  // blanking before each frame only delays its slice 0, and a gap needs only to be longer than
+  // a line to be told from one.
+  localparam logic [31:0] SHORT_FRAME_GAP = 32'd2000;
   localparam int MOST_PRINTS = 20;
   // The register port reset reaches its registers at the third reg_clk edge after the pin falls,
   // so outputs show it from the fourth. The core reset passes one more register after its
@@ -1570,6 +1574,7 @@ module slc_tb;
     if (!found) begin
       complain($sformatf("case %s writes no register %h", case_name, address));
     end
+    $display("case %s: register %h written with %0d in this test", case_name, address, value);
     image[address] = value;
     frame_gap = int'(image[FRAME_GAP][23:0]);
     active_lines = int'(image[ACTIVE_LINES][11:0]);
@@ -1772,6 +1777,7 @@ module slc_tb;
 
   // LEAD raised from 0 to 8 at line 3 of the first frame, after slice 1's line has passed
   task automatic test_sched_lead();
+    set_case_register(FRAME_GAP, SHORT_FRAME_GAP);
     set_case_register(ACTIVE_LINES, 32'd32);
     set_case_register(LEAD, 32'd0);
     run_schedule('{0, 1, 2, 3, 0, 1, 2, 3}, '{32, 32}, frame_gap + 2 + 8 * line_period, 0, 3, LEAD, 32'd8);
@@ -1779,6 +1785,7 @@ module slc_tb;
 
   // ACTIVE_LINES lowered from 32 to 16 at line 10 of the second frame, then frames of 16 lines
   task automatic test_sched_lines();
+    set_case_register(FRAME_GAP, SHORT_FRAME_GAP);
     set_case_register(ACTIVE_LINES, 32'd32);
     run_schedule('{0, 1, 2, 3, 0, 1, 2, 0, 1, 0, 1}, '{32, 32, 16, 16}, frame_gap + 2 + 8 * line_period, 1, 10,
                  ACTIVE_LINES, 32'd16);
@@ -1911,6 +1918,7 @@ module slc_tb;
     if (!$value$plusargs("near=%d", rounds)) begin
       rounds = 1;
     end
+    set_case_register(FRAME_GAP, SHORT_FRAME_GAP);
     u_axi.set_traffic(100, 0, 32'(seed) * 32'h9E37_79B9);
     for (int r = 0; r < rounds; r++) begin
       offset = (real'(r) + 0.37 * real'(seed)) / real'(rounds);

@@ -133,7 +133,7 @@ def test_a_frame_longer_than_its_slices_makes_no_slice_due_twice():
 
 
 def test_the_scheduling_runs_streams_are_the_workloads_slices_in_frame_order():
-    # The bench's runs sched_adjacent, sched_lead and sched_lines expect the workload case's
+    # The bench's tests sched_adjacent, sched_lead and sched_lines expect the workload case's
     # slices arranged into frames of 2, 4 and 4 then 3 then 2 slices
     from dataclasses import replace
 

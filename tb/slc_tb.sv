@@ -1967,6 +1967,10 @@ module slc_tb;
     panel_line = -1;
     panel_next = 0;
     panel_end_at = 0;
+    for (int k = 0; k < MAX_SLICES; k++) begin
+      slice_frame[k] = 0;
+      slice_of_frame[k] = 0;
+    end
     u_pose.flush();
     u_pixels.checking = 1'b0;
     stamped_poses = 1'b0;

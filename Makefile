@@ -8,7 +8,7 @@ include flow/handoff.mk
 
 # The test command of the README, run by CI
 .PHONY: test
-test: lock function root-gates model-test unit reset-paths fourstate ci-top-synth early
+test: lock function root-gates bench-tall model-test unit reset-paths fourstate ci-top-synth early
 
 # Constraints and taps of the partition after global placement, and of the top's netlist
 PART_CI_DB := build/flow/slc_part/results/asap7/slc_part/ci/3_3_place_gp.odb

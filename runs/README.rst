@@ -102,6 +102,11 @@ run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell are
 93   ``slc_top``   gl. route  \-        \-         \-    \-        \-   \-           `tenth pass`_, run 90's tree with congestion allowed: failed (EST-0005)
 94   ``slc_top``   ECO        -5.9      -5.9       \-    \-        0    \-           `tenth pass`_, second ECO round on run 92, its own session with sign-off's parasitics
 95   ``slc_top``   routed     -2.9      -2.9       4.3   \-        0    7,968 um2    `tenth pass`_, run 94 signed off: FAIL on port skew, clock slew at TT and one output; IR and slew pass
+96   ``slc_part``  routed     -16.4     \-         \-    \-        0    \-           `eleventh pass`_, rebuilt by make from an empty build folder, flow route, then its ECO
+97   ``slc_part``  routed     5.9       0          9.8   \-        0    7,523 um2    `eleventh pass`_, run 96's ECO signed off: PASS, run 75's figures
+98   ``slc_top``   gl. route  \-        \-         \-    \-        \-   \-           `eleventh pass`_, commit 24d33d1's RTL, stopped in hold repair: its prefetcher fault was found
+99   ``slc_top``   tree       \-        \-         \-    \-        \-   \-           `eleventh pass`_, commit 27162cb's RTL: the tree step's global routes end congested after about 20 minutes each
+100  ``slc_top``   tree       \-        \-         \-    \-        \-   \-           `eleventh pass`_, run 99's placement with clock nets from M5: first tree route not ended after 20 minutes, stopped
 ===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
 
 Overflow is global route's. Number 64 was given to no run. The top's area counts the partitions. For the tree rounds 11 to
@@ -142,3 +147,4 @@ the final RTL), `hand-off`_ (views and their read-backs).
 .. _ECO: eco.rst
 .. _correlation: correlation.rst
 .. _tenth pass: tenth-pass.rst
+.. _eleventh pass: eleventh-pass.rst

@@ -87,3 +87,13 @@ run again. Survivors that remain, and why no output can change:
   watches every root gate enable through the quiet stretch between slices and fails on both,
   applied by hand. Sign-off's bench cannot take that watch, because it is bound into the
   design's clock gate wrappers, so the draw still counts them as survivors.
+
+At commit ``b48a11e`` (the top's RTL change of the eleventh pass, with its twelve bench runs)
+the same runs catch 30 of 30 and 19 of 20 in the partition and 27 of 30 and 19 of 20 in the
+top. The top's survivors 4 and 14 and control survivor 98 are those above. The new survivor:
+
+- Top 20: the clock of pair 12's ``u_sent_gate`` inverted. That gate loads the pair's last
+  origin in the row engine's offset state, which follows the read by at least two cycles and
+  precedes the pair's next read by many, and ``row_x0`` holds still from the read to the end
+  of the row. Loaded at the falling edge instead, the register takes the same value half a
+  cycle earlier, and nothing reads it in that half cycle, so no output of the bench can change.

@@ -14,14 +14,19 @@ facing column pairs on the far side from the spine, logic in the band along the 
 signal wires to M5. Right, the routed top after its two ECO rounds (run 94, [tenth
 pass](runs/tenth-pass.rst)), M1 to M7 of the merged GDS: two rows of four partitions about
 the spine, the register file at the spine's west end, the AXI data rising from the south edge
-at the centre.
+at the centre. That top layout is of the RTL before the change of commits `24d33d1` and
+`27162cb` (below); the top has not been laid out with the current RTL.
 
 The partition is signed off: with its clock tree built in zones between the SRAM columns,
 routed, and mended by the ECO stage (run 66), it passes every check of `signoff` (SIGNOFF
 PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the hand-off. Built
-again by make from an empty build folder twice (runs 71 and 74), it comes out with run 66's
-figures and passes `signoff` again (runs 72 and 75). The top is not signed off, so the design
-is not. Its latest layout (runs 91 to 94, commits `b96c133` and `e3f1911`) carries the new supply grid and
+again by make from an empty build folder three times (runs 71, 74 and 96), it comes out with
+run 66's figures and passes `signoff` again (runs 72, 75 and 97, the last at commit
+`d1ca3f9`, [eleventh pass](runs/eleventh-pass.rst)). The latest change of the RTL touches
+only the top. The top is not signed off, so the design is not. The current RTL's top did
+not get past its clock tree step (run 99): the tree step's global routes stall in FastRoute
+for about 20 minutes each and end with congestion, as runs 89 and 90 did after hold repair.
+The top's latest layout (runs 91 to 94, commits `b96c133` and `e3f1911`) carries the new supply grid and
 was built on partition views that now state the cells' 320 ps slew limit at every input
 pin. Its sign-off (run 95, [tenth pass](runs/tenth-pass.rst)) passes 25 checks, among them
 the static IR drop (1.77% and 1.88% against 2%), every slew pin, setup and hold in both modes
@@ -66,10 +71,28 @@ Changes after the freeze, each with its reason:
   The old 65,536 started slice 0 about 75 lines before line 0, with an older pose.
 - The aniso run also runs a mirrored footprint, so that partition 3 meets four-tap and
   partition 7 three-tap samples, which catches two mutants that survived for want of them.
+- Four faults at the top's ports, found by directed tests against the model, mended in one
+  change of the top's RTL (commits `24d33d1` and `27162cb`; the partition's RTL is unchanged):
+  - The scheduler lost a slice that became due one cycle after another (a line-0 edge in the
+    cycle after the frame start), and a frame start did not restart the slice index, so a
+    frame in which not every slice came due, or a lowered ACTIVE_LINES, left later frames
+    without slice 0 or without any slice. Each frame start now begins at slice 0 and drops
+    the previous frame's waiting slices, and a slice becomes due once the line counter has
+    reached its line (bench runs `sched_adjacent`, `sched_lead`, `sched_lines`).
+  - The slice index was 8 bits, so slices 256 and up took the grid rows 2,048 lower. It is 9
+    bits now, and every ACTIVE_LINES the register admits works (`make bench-tall`).
+  - A register-port reset within 17 cycles after a core reset counted as a power-up, because
+    the cold start was judged on the stretched core reset, and it withdrew an offered AR and
+    cleared the owed beats. It is judged on the synchronized pins now (`reset_near`).
+  - Rows fetched in different slices could have windows 256 texels or more apart, and a quad
+    then read one row's slot modulo 256. The prefetcher now keeps each row's origin within
+    248 texels of the previous row's in its strip and layer (`yaw_step`).
 
-On this RTL (commit `723a72a`) lock, design, bench, coverage (100% of lines and branches at
-both levels) and mutants (top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20) pass,
-as do the model tests, the fetch unit test, the reset path check and the four-state run.
+On this RTL (commit `b48a11e`) lock, design, bench, coverage (100% of lines at both levels,
+100% of branches in the partition and 99.9% in the top, with the listed exclusions) and
+mutants (top 27 of 30 and 19 of 20, partition 30 of 30 and 19 of 20, [mutants](runs/mutants.rst))
+pass, as do the model tests, the fetch unit test, the reset path check, the four-state run and
+the tall-frame run.
 
 ## Targets
 
@@ -172,10 +195,18 @@ Open:
 
 - The top is not signed off, so the design is not. `make signoff` has not run as one
   command; both levels were rebuilt target by target from an empty build folder (runs 74 and
-  76), and the partition gave SIGNOFF PASS again (run 75). The current commit holds the flow
-  of runs 91 to 94 except the ECO's register move of run 94, taken out after run 95 and not
-  run since, so a clean rebuild would not repeat run 95's clock slew and port skew figures
-  exactly.
+  76, and the partition again in run 96), and the partition gave SIGNOFF PASS again (runs 75
+  and 97). The current commit holds the flow of runs 91 to 94 except the ECO's register move
+  of run 94, taken out after run 95 and not run since, so a clean rebuild would not repeat
+  run 95's clock slew and port skew figures exactly.
+- The top has not been laid out or signed off with the current RTL (commits `24d33d1` and
+  `27162cb`), so every figure of the top below is of the RTL before it. Run 99 placed it, and
+  its clock tree step's global routes, which measure the tree's balance, each ran about 20
+  minutes in FastRoute's maze routing and ended with congestion (GRT-0704), with about a
+  thousand nets unrouted. A global route of the same placement without the tree had no
+  overflow in 22 seconds, and clock nets allowed M5 (run 100) did not end sooner. Run 98, on an
+  RTL that differs only in the prefetcher's origin clamp, passed the same step in 10 minutes.
+  Where the overflow lies is not traced ([eleventh pass](runs/eleventh-pass.rst)).
 - Port skew, clock slew and one output at the prefetch (run 95). The tree step's feed buffers
   for a tap's far loads (commit `e3f1911`) brought the register file's gates earlier but put
   the prefetch's root gate, already late and far from its tap, one stage later, so 38 of its
@@ -241,7 +272,7 @@ Verilog, and Python 3 with NumPy and pytest (Debian's python3-numpy and python3-
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: lock, design, bench, coverage and mutants at both levels, the root gate watch, model tests, the unit tests, the reset path check, the four-state run, the partition through global placement with its gates, the top's synthesis, and signoff's early check of both levels |
+| `make test` | the CI set: lock, design, bench, coverage and mutants at both levels, the root gate watch, the tall-frame bench run, model tests, the unit tests, the reset path check, the four-state run, the partition through global placement with its gates, the top's synthesis, and signoff's early check of both levels |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, then every own check below (one level after the other: the rules order the steps for a serial make only) |
 | `make handoff` | the hand-off views of both levels above, each read back; `HANDOFF_CORES` threads |
 | `make part-handoff`, `make top-handoff` | one level to GDS, with its netlist, database and pictures (the top's also from its merged GDS, `flow/scripts/gds_picture.py`); the partition also with its abstract and one timing view per corner, each in a session of its own and timed with sign-off's parasitics |

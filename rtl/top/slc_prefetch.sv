@@ -563,36 +563,44 @@ module slc_prefetch (
 
   // An origin from an earlier frame may lie past a narrower layer. It is clamped as it is
   // read, so the queued origin that goes out with the beats is the one that forms the address.
-  // It is then clamped to 31 units (248 texels) either side of the previous row's origin: rows
-  // fetched in different slices may have origins 256 texels or more apart, and a quad then
-  // would have no column resident in both of its rows. The row is queued in the next cycle, so
-  // both clamps come in the read cycle.
+  // In the next cycle, as the row is queued, it is clamped to 31 units (248 texels) either
+  // side of the previous row's origin: rows fetched in different slices may have origins 256
+  // texels or more apart, and a quad then would have no column resident in both of its rows.
+  // The queue takes the clamped value itself, since the register holds it only a cycle later.
   logic [7:0] picked_x0;
-  logic [7:0] limited_x0;
   logic [7:0] chain_x0;
   logic [7:0] chain_low;
   logic [8:0] chain_high;
+  logic [7:0] chained_x0;
 
   assign picked_x0 = pair_x0[pick_index];
-  assign limited_x0 = picked_x0 > x0_limit[row_layer] ? x0_limit[row_layer] : picked_x0;
   assign chain_x0 = pair_sent_x0[pick_index];
   assign chain_low = chain_x0 > 8'd31 ? chain_x0 - 8'd31 : 8'd0;
   assign chain_high = {1'b0, chain_x0} + 9'd31;
 
+  always_comb begin
+    if (pair_sent[pick_index] && row_x0 < chain_low)
+      chained_x0 = chain_low;
+    else if (pair_sent[pick_index] && {1'b0, row_x0} > chain_high)
+      chained_x0 = chain_high[7:0];
+    else
+      chained_x0 = row_x0;
+  end
+
   slc_icg u_row_x0_gate (
     .clk         (clk),
-    .enable      (state == ENGINE_READ),
+    .enable      (state == ENGINE_READ || state == ENGINE_LOAD),
     .test_enable (scan_en),
     .gated_clk   (row_x0_clk)
   );
 
   always_ff @(posedge row_x0_clk) begin
-    if (pair_sent[pick_index] && limited_x0 < chain_low)
-      row_x0 <= chain_low;
-    else if (pair_sent[pick_index] && {1'b0, limited_x0} > chain_high)
-      row_x0 <= chain_high[7:0];
+    if (state == ENGINE_LOAD)
+      row_x0 <= chained_x0;
+    else if (picked_x0 > x0_limit[row_layer])
+      row_x0 <= x0_limit[row_layer];
     else
-      row_x0 <= limited_x0;
+      row_x0 <= picked_x0;
   end
 
   // Shift and add, one multiplier bit per cycle from the top
@@ -790,7 +798,7 @@ module slc_prefetch (
       entry_strip <= row_strip;
       entry_layer <= row_layer;
       entry_row <= row_y[10:0];
-      entry_x0 <= row_x0;
+      entry_x0 <= chained_x0;
     end
 
     assign queue_strip[e] = entry_strip;

@@ -59,7 +59,10 @@ export IO_PLACER_V = M7
 
 # Placement: spine units in the order of the data flow
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/slc_top/place.tcl
-export PLACE_DENSITY = 0.60
+# 45%: at 60% the placer packed the transform unit's cells at its fence's west edge, where the
+# register file's transform buses come in, while the fence stood 19% full; after the tree and
+# its repair that spot overflowed and global route failed (run 99, GRT-0116)
+export PLACE_DENSITY = 0.45
 # In ps
 export HOLD_SLACK_MARGIN = 10
 # Repair aims 25% under the slew limit: the flow's extraction leaves out the vias, and run

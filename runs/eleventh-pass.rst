@@ -2,8 +2,8 @@ Eleventh pass
 =============
 
 This pass mended four faults at the top's ports in one change of the top's RTL, rebuilt both
-levels from an empty build folder, signed the partition off again, and tried to lay the top
-out again with the change. The top did not get past its clock tree step in this pass. Figures
+levels from an empty build folder, signed the partition off again, and laid the top out again
+with the change as far as global route. Figures
 are at SS unless a line says otherwise; the SRAMs' timing rests on the kit's typical-only view,
 so every figure through an SRAM is an estimate.
 
@@ -116,9 +116,39 @@ registers' buses come in from the register file. Its nets are the transform's ow
 The fence itself is only 19% full (1,131 of its 6,066 um2), so the cells are not crowded by
 the fence: the placer packs the transform's cells to its 60% target density at the fence's
 west edge, next to their sources. The tree step's setup repair and clock cells add to that
-spot, which tips it over. Run 101 places the same netlist at a target density of 45% to
-spread those cells inside their fence.
+spot, which tips it over. Run 99's own global route step then failed after its 30 congestion
+rounds:
 
-Not run in this pass: the top's detailed route, ECO rounds and sign-off, and the own checks
-that read the routed top (flat timing, clock skew, SLVT share, idle power, scan shift). The top's
-open items of the tenth pass stand as recorded there, on the old RTL.
+.. code-block:: text
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 14%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Run 101 placed the same netlist at a target density of 45% (run 99's floorplan, 8 threads).
+The tree step's three routes then took about a minute each with no congestion warning, and
+global route had no overflow in 45 seconds. After the step's repair (312 slew buffers, 2,676
+hold buffers, the incremental route in 12 seconds) it read:
+
+=============================  ==========  ==========
+figure                         run 99      run 101
+=============================  ==========  ==========
+tree step's routes             20 min,     1 min,
+                               congested   clean
+global route overflow          failed      0
+setup WNS / TNS (ps)           \-          -24.0 / -98.1
+worst hold before repair (ps)  \-          -39.9
+=============================  ==========  ==========
+
+The worst setup path runs from ``u_prefetch/pick_index[3]`` to ``row_x0[5]``: commit
+``27162cb`` had put both origin clamps in the read cycle, behind the pair multiplexers. Commit
+``c22c32f`` takes the step clamp in the next cycle again and has the queue take the clamped
+value itself as the row is queued in that cycle, which is what the first version missed. The
+bench's twelve runs pass on it, yaw_step among them. Commit ``7fee054`` sets the top's
+target density to 45%.
+
+Run 102 is the top rebuilt by make from synthesis with both commits (12 threads), started at
+the end of this pass.
+
+Not run in this pass: the top's detailed route, ECO rounds and sign-off with the new RTL, and
+the own checks that read the routed top (flat timing, clock skew, SLVT share, idle power, scan
+shift). The top's open items of the tenth pass stand as recorded there, on the old RTL.

@@ -566,11 +566,15 @@ module slc_prefetch (
   // In the next cycle, as the row is queued, it is clamped to 31 units (248 texels) either
   // side of the previous row's origin: rows fetched in different slices may have origins 256
   // texels or more apart, and a quad then would have no column resident in both of its rows.
-  // The queue takes the clamped value itself, since the register holds it only a cycle later.
+  // The bounds are registered at the read, and the queue takes the clamped value itself,
+  // since the origin register holds it only a cycle later.
   logic [7:0] picked_x0;
   logic [7:0] chain_x0;
   logic [7:0] chain_low;
   logic [8:0] chain_high;
+  logic       chain_on;
+  logic [7:0] chain_low_q;
+  logic [8:0] chain_high_q;
   logic [7:0] chained_x0;
 
   assign picked_x0 = pair_x0[pick_index];
@@ -579,10 +583,10 @@ module slc_prefetch (
   assign chain_high = {1'b0, chain_x0} + 9'd31;
 
   always_comb begin
-    if (pair_sent[pick_index] && row_x0 < chain_low)
-      chained_x0 = chain_low;
-    else if (pair_sent[pick_index] && {1'b0, row_x0} > chain_high)
-      chained_x0 = chain_high[7:0];
+    if (chain_on && row_x0 < chain_low_q)
+      chained_x0 = chain_low_q;
+    else if (chain_on && {1'b0, row_x0} > chain_high_q)
+      chained_x0 = chain_high_q[7:0];
     else
       chained_x0 = row_x0;
   end
@@ -595,12 +599,17 @@ module slc_prefetch (
   );
 
   always_ff @(posedge row_x0_clk) begin
-    if (state == ENGINE_LOAD)
+    if (state == ENGINE_LOAD) begin
       row_x0 <= chained_x0;
-    else if (picked_x0 > x0_limit[row_layer])
-      row_x0 <= x0_limit[row_layer];
-    else
-      row_x0 <= picked_x0;
+    end else begin
+      if (picked_x0 > x0_limit[row_layer])
+        row_x0 <= x0_limit[row_layer];
+      else
+        row_x0 <= picked_x0;
+      chain_on <= pair_sent[pick_index];
+      chain_low_q <= chain_low;
+      chain_high_q <= chain_high;
+    end
   end
 
   // Shift and add, one multiplier bit per cycle from the top

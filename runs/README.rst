@@ -108,7 +108,7 @@ run  level         stage      WNS (ps)  TNS (ps)   hold  overflow  DRC  cell are
 99   ``slc_top``   gl. route  \-        \-         \-    \-        \-   \-           `eleventh pass`_, commit 27162cb's RTL: the tree step's routes end congested after about 20 minutes each, global route fails (GRT-0116)
 100  ``slc_top``   tree       \-        \-         \-    \-        \-   \-           `eleventh pass`_, run 99's placement with clock nets from M5: first tree route not ended after 20 minutes, stopped
 101  ``slc_top``   gl. route  -24.0     -98.1      \-    0         \-   \-           `eleventh pass`_, run 99's netlist placed at 45% density: tree routes and global route clean
-102  ``slc_top``   \-         \-        \-         \-    \-        \-   \-           `eleventh pass`_, commits c22c32f and 7fee054 from synthesis, started at the end of the pass
+102  ``slc_top``   gl. route  -52.3     -2,963     \-    0         \-   \-           `eleventh pass`_, commits c22c32f and 7fee054 from synthesis: overflow-free, setup still on the origin clamp; stopped
 ===  ============  =========  ========  =========  ====  ========  ===  ===========  ===========================
 
 Overflow is global route's. Number 64 was given to no run. The top's area counts the partitions. For the tree rounds 11 to

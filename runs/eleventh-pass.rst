@@ -3,7 +3,7 @@ Eleventh pass
 
 This pass mended four faults at the top's ports in one change of the top's RTL, rebuilt both
 levels from an empty build folder, signed the partition off again, and laid the top out again
-with the change as far as global route. Figures
+with the change as far as global route, where its new origin clamp still misses setup. Figures
 are at SS unless a line says otherwise; the SRAMs' timing rests on the kit's typical-only view,
 so every figure through an SRAM is an estimate.
 
@@ -146,8 +146,15 @@ value itself as the row is queued in that cycle, which is what the first version
 bench's twelve runs pass on it, yaw_step among them. Commit ``7fee054`` sets the top's
 target density to 45%.
 
-Run 102 is the top rebuilt by make from synthesis with both commits (12 threads), started at
-the end of this pass.
+Run 102 rebuilt the top by make from synthesis with both commits (12 threads). The tree step's
+routes were clean again, and global route had no overflow in 27 seconds, so the density holds
+on a new placement. After the step's repair (328 slew buffers, 1,585 hold buffers) it read
+setup -52.3 ps (TNS -2,963 ps), still from ``u_prefetch/pick_index[0]`` to ``row_x0[6]``: the
+second cycle of commit ``c22c32f`` began at the same pair multiplexer, now followed by the
+bound adders and the compare. It was stopped as detailed routing began, since timing was not
+nearly met. Commit ``2b335b7`` registers the clamp's bounds in the read cycle, so the queue
+cycle compares the origin with registers alone; the bench's twelve runs, the four-state run
+and the reset path check pass on it, and it has not been laid out.
 
 Not run in this pass: the top's detailed route, ECO rounds and sign-off with the new RTL, and
 the own checks that read the routed top (flat timing, clock skew, SLVT share, idle power, scan

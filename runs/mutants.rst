@@ -90,7 +90,7 @@ run again. Survivors that remain, and why no output can change:
 
 With the top's RTL change of the eleventh pass and its twelve bench runs, the same runs catch
 30 of 30 and 19 of 20 in the partition (commit ``b48a11e``) and 27 of 30 and 19 of 20 in the
-top (commits ``b48a11e`` and ``c22c32f``, the same survivors). The top's survivors 4 and 14 and control survivor 98 are those above. The new survivor:
+top (commits ``b48a11e``, ``c22c32f`` and ``2b335b7``, the same survivors). The top's survivors 4 and 14 and control survivor 98 are those above. The new survivor:
 
 - Top 20: the clock of pair 12's ``u_sent_gate`` inverted. That gate loads the pair's last
   origin in the row engine's offset state, which follows the read by at least two cycles and

@@ -25,10 +25,10 @@ run 66's figures and passes `signoff` again (runs 72, 75 and 97, the last at com
 `d1ca3f9`, [eleventh pass](runs/eleventh-pass.rst)). The latest change of the RTL touches
 only the top. The top is not signed off, so the design is not. With the current RTL it has
 been taken to global route only: at the old placement density its transform unit overflowed
-global route after the tree (run 99), and at 45% it routed globally with no overflow and
-setup at -24.0 ps on the prefetcher's new origin clamp (run 101), which commit `c22c32f`
-splits over two cycles. A rebuild with both commits (run 102) was started at the end of the
-[eleventh pass](runs/eleventh-pass.rst) and did not finish in it. The top's latest routed layout (runs 91 to 94, commits `b96c133` and `e3f1911`) carries the new supply grid and
+global route after the tree (run 99), and at 45% it routed globally with no overflow (runs
+101 and 102) but missed setup by 24.0 to 52.3 ps on the prefetcher's new origin clamp.
+Commit `2b335b7` registers the clamp's bounds a cycle ahead; it has not been laid out
+([eleventh pass](runs/eleventh-pass.rst)). The top's latest routed layout (runs 91 to 94, commits `b96c133` and `e3f1911`) carries the new supply grid and
 was built on partition views that now state the cells' 320 ps slew limit at every input
 pin. Its sign-off (run 95, [tenth pass](runs/tenth-pass.rst)) passes 25 checks, among them
 the static IR drop (1.77% and 1.88% against 2%), every slew pin, setup and hold in both modes
@@ -74,8 +74,8 @@ Changes after the freeze, each with its reason:
 - The aniso run also runs a mirrored footprint, so that partition 3 meets four-tap and
   partition 7 three-tap samples, which catches two mutants that survived for want of them.
 - Four faults at the top's ports, found by directed tests against the model, mended in one
-  change of the top's RTL (commits `24d33d1`, `27162cb` and `c22c32f`; the partition's RTL is
-  unchanged):
+  change of the top's RTL (commits `24d33d1`, `27162cb`, `c22c32f` and `2b335b7`; the
+  partition's RTL is unchanged):
   - The scheduler lost a slice that became due one cycle after another (a line-0 edge in the
     cycle after the frame start), and a frame start did not restart the slice index, so a
     frame in which not every slice came due, or a lowered ACTIVE_LINES, left later frames
@@ -91,12 +91,12 @@ Changes after the freeze, each with its reason:
     then read one row's slot modulo 256. The prefetcher now keeps each row's origin within
     248 texels of the previous row's in its strip and layer (`yaw_step`).
 
-On this RTL (commit `c22c32f`; the partition's at `b48a11e`, the same RTL) lock, design,
+On this RTL (commit `2b335b7`; the partition's at `b48a11e`, the same RTL) lock, design,
 bench, coverage (100% of lines at both levels, 100% of branches in the partition and 99.9% in
 the top, with the listed exclusions) and mutants (top 27 of 30 and 19 of 20, partition 30 of
-30 and 19 of 20, [mutants](runs/mutants.rst)) pass. The model tests, the fetch unit test, the
-reset path check, the four-state run and the tall-frame run passed at `b48a11e`, and the
-bench's twelve runs again at `c22c32f`.
+30 and 19 of 20, [mutants](runs/mutants.rst)) pass, as do the reset path check and the
+four-state run. The whole CI set, with the model tests, the fetch unit test and the tall-frame
+run, passed at commit `6b9da97`, whose RTL differs only in the origin clamp's bounds.
 
 ## Targets
 
@@ -203,16 +203,17 @@ Open:
   and 97). The current commit holds the flow of runs 91 to 94 except the ECO's register move
   of run 94, taken out after run 95 and not run since, so a clean rebuild would not repeat
   run 95's clock slew and port skew figures exactly.
-- The top has not been routed or signed off with the current RTL (commits `24d33d1`,
-  `27162cb` and `c22c32f`), so every figure of the top below is of the RTL before it. Run 99
+- The top has not been routed or signed off with the current RTL (commits `24d33d1` to
+  `2b335b7`), so every figure of the top below is of the RTL before it. Run 99
   placed it at 60% density, and its tree step's global routes each ran about 20 minutes in
   FastRoute's maze routing and ended congested, and global route then failed (GRT-0116). The
   overflow lay at the transform unit's fence's west edge, where the placer had packed its
-  cells to the target density in a fence 19% full. At 45% (run 101, commit `7fee054`) the
-  tree step and global route were clean, with setup at -24.0 ps on the prefetcher's origin
-  clamp, now split over two cycles (commit `c22c32f`, not yet laid out). The detailed route,
-  ECO rounds and sign-off of the top with the current RTL are open
-  ([eleventh pass](runs/eleventh-pass.rst)).
+  cells to the target density in a fence 19% full. At 45% (runs 101 and 102, commit
+  `7fee054`) the tree step and global route were clean, with setup at -24.0 and -52.3 ps on
+  the prefetcher's origin clamp, from the pair multiplexer's select to the origin register.
+  Commit `2b335b7` registers the clamp's bounds at the read, which takes the multiplexer off
+  the queue cycle; it has not been laid out. The detailed route, ECO rounds and sign-off of the
+  top with the current RTL are open ([eleventh pass](runs/eleventh-pass.rst)).
 - Port skew, clock slew and one output at the prefetch (run 95). The tree step's feed buffers
   for a tap's far loads (commit `e3f1911`) brought the register file's gates earlier but put
   the prefetch's root gate, already late and far from its tap, one stage later, so 38 of its

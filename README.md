@@ -14,8 +14,8 @@ facing column pairs on the far side from the spine, logic in the band along the 
 signal wires to M5. Right, the routed top after its two ECO rounds (run 94, [tenth
 pass](runs/tenth-pass.rst)), M1 to M7 of the merged GDS: two rows of four partitions about
 the spine, the register file at the spine's west end, the AXI data rising from the south edge
-at the centre. That top layout is of the RTL before the change of commits `24d33d1` and
-`27162cb` (below); the top has not been laid out with the current RTL.
+at the centre. That top layout is of the RTL before the change of commits `24d33d1` to
+`2b335b7` (below); the top has not been routed with the current RTL.
 
 The partition is signed off: with its clock tree built in zones between the SRAM columns,
 routed, and mended by the ECO stage (run 66), it passes every check of `signoff` (SIGNOFF
@@ -260,7 +260,8 @@ Open:
 `make handoff` writes these into `build/handoff` and reads each back once
 ([hand-off](runs/handoff.rst)). The last ones were made from the partition of run 74, which is
 signed off (run 75), and the top of run 94, which is not (run 95), so the top's views carry
-its open misses. Each was read back and passed.
+its open misses. The top's views are of the RTL before the change of commits `24d33d1` to
+`2b335b7`, and `make handoff` was not run again in the eleventh pass. Each was read back and passed.
 
 | view | `slc_part` | `slc_top` | read back by |
 |---|---|---|---|

@@ -95,26 +95,17 @@ module slc_tb_axi (
   int          prints;
 
   initial begin
-    latency_min = 40;
-    latency_max = 40;
-    arready_percent = 100;
-    gap_percent = 0;
-    hold_arready = 1'b0;
+    defaults();
     error_enable = 1'b0;
     error_address = '0;
     base = '{0, 0};
     stride = '{8192, 8192};
     height = '{1920, 1920};
     width = '{1920, 1920};
-    random_state = 32'h1234_5678;
     head = 0;
     tail = 0;
     beat = 0;
     outstanding_bursts = 0;
-    bursts_accepted = 0;
-    error_beats = 0;
-    stale_beats_after_reset = 0;
-    held_over_reset = 0;
     last_ar_cycle = 0;
     last_beat_cycle = 0;
     outstanding_beats = '{0, 0};
@@ -133,7 +124,6 @@ module slc_tb_axi (
     request_previous = '0;
     reset_edges = 0;
     fall_edges = 0;
-    prints = 0;
     errors = 0;
     axi_arready = 1'b0;
     axi_rvalid = 1'b0;

@@ -48,6 +48,7 @@ module slc_tb_pixels #(
   int           prints;
 
   initial begin
+    defaults();
     expected_beats = 0;
     first_compared = 0;
     checking = 1'b0;
@@ -55,14 +56,8 @@ module slc_tb_pixels #(
     slices_started = 0;
     slices_done = 0;
     last_beat_cycle = 0;
-    ready_percent = 100;
-    stall_per_mille = 0;
-    stall_left = 0;
-    hold_left = 0;
-    random_state = 32'h9E37_79B9;
     offered_previous = 1'b0;
     beat_previous = '0;
-    prints = 0;
     errors = 0;
     pix_ready = 1'b1;
     for (int k = 0; k < MAX_SLICES; k++) begin

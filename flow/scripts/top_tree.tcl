@@ -201,8 +201,29 @@ dict for {column net} $column_nets {
       $load disconnect
     }
   }
+  # Each root gate moves to the middle of its first level. The placer leaves a gate beside its
+  # enable register: the prefetch unit's stood 120 um from its unit, and its output net read
+  # 190 ps of slew at the far end at FF (run 104). The enable path has over half a cycle spare.
   foreach gate $gates {
-    tree_gate [[[$gate getInst] findITerm GCLK] getNet]
+    set output [[[$gate getInst] findITerm GCLK] getNet]
+    tree_gate $output
+    set level {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend level $iterm
+      }
+    }
+    set inst [$gate getInst]
+    lassign [tree_centre [tree_points $level]] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    set group [tree_fence_group $x $y]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
     lappend tap_loads $gate
   }
   if {[llength $free]} {

@@ -255,7 +255,14 @@ proc tree_gate {net} {
       lappend fed $gate
     }
   }
-  if {[llength $fed]} {
+  # Beyond the fanout, the fed gates are split into groups with a feed each. One feed for the
+  # prefetch unit's 56 gates carried 140 fF at 110 ps of slew and put those gates' registers
+  # about 60 ps after the rest of the unit (run 103)
+  if {[llength $fed] > $::env(TREE_FANOUT)} {
+    foreach input [tree_level feed $::env(TREE_BUFFER) [tree_points $fed] $::env(TREE_FANOUT)] {
+      $input connect $net
+    }
+  } elseif {[llength $fed]} {
     lassign [tree_centre [tree_points $fed]] x y
     set feed [tree_buffer feed $::env(TREE_BUFFER) $net $x $y]
     foreach gate $fed {

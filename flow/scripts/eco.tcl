@@ -454,7 +454,31 @@ proc eco_markers {} {
   return $count
 }
 
+# Nets that the route's markers name
+proc eco_marker_nets {block} {
+  set channel [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set nets {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  close $channel
+  return $nets
+}
+
 eco_route $block $::env(ECO_ROUTE_ITERATIONS)
+
+# Nets at markers that the route leaves lose their wires and are routed again, twice at most.
+# On run 107 both routes gave back the same five markers, at the facing pins of two new hold
+# buffers one site apart; sign-off's DRC and LVS judge the layout.
+for {set round 1} {$round <= 2 && [eco_markers] > 0} {incr round} {
+  foreach net [eco_marker_nets $block] {
+    eco_strip $net
+  }
+  eco_route $block $::env(ECO_ROUTE_ITERATIONS)
+}
 
 # Markers that the route leaves are reported, and sign-off's DRC and LVS judge the layout
 puts "eco: [eco_markers] router markers left ($::env(REPORTS_DIR)/eco_route_drc.rpt)"

@@ -203,17 +203,16 @@ Open:
   and 97). The current commit holds the flow of runs 91 to 94 except the ECO's register move
   of run 94, taken out after run 95 and not run since, so a clean rebuild would not repeat
   run 95's clock slew and port skew figures exactly.
-- The top has not been routed or signed off with the current RTL (commits `24d33d1` to
-  `2b335b7`), so every figure of the top below is of the RTL before it. Run 99
-  placed it at 60% density, and its tree step's global routes each ran about 20 minutes in
-  FastRoute's maze routing and ended congested, and global route then failed (GRT-0116). The
-  overflow lay at the transform unit's fence's west edge, where the placer had packed its
-  cells to the target density in a fence 19% full. At 45% (runs 101 and 102, commit
-  `7fee054`) the tree step and global route were clean, with setup at -24.0 and -52.3 ps on
-  the prefetcher's origin clamp, from the pair multiplexer's select to the origin register.
-  Commit `2b335b7` registers the clamp's bounds at the read, which takes the multiplexer off
-  the queue cycle; it has not been laid out. The detailed route, ECO rounds and sign-off of the
-  top with the current RTL are open ([eleventh pass](runs/eleventh-pass.rst)).
+- The top with the current RTL (commits `24d33d1` to `2b335b7`) is routed but not yet signed
+  off, so every sign-off figure of the top below is of the RTL before it. Built from synthesis
+  at 45% placement density (run 103), it first stalled in hold repair under the prefetch
+  unit's clock gate, whose 56 unit gates hung on one feed buffer and whose root gate stood 120
+  um from its unit. With the feeds split and each root gate moved to the middle of its tree
+  (commit `8220b2f`, runs 104 and 105), global route had no overflow, hold repair converged
+  and detailed routing ended clean. After two ECO rounds, the ECO's own session with
+  sign-off's parasitics reads setup +2.5 ps and hold +8.4 ps at FF with no slew pin over the
+  limit (run 107), but the second round leaves five router markers at one M2 spacing in the
+  register file ([twelfth pass](runs/twelfth-pass.rst)).
 - Port skew, clock slew and one output at the prefetch (run 95). The tree step's feed buffers
   for a tap's far loads (commit `e3f1911`) brought the register file's gates earlier but put
   the prefetch's root gate, already late and far from its tap, one stage later, so 38 of its

@@ -15,7 +15,7 @@ signal wires to M5. Right, the routed top after its two ECO rounds (run 94, [ten
 pass](runs/tenth-pass.rst)), M1 to M7 of the merged GDS: two rows of four partitions about
 the spine, the register file at the spine's west end, the AXI data rising from the south edge
 at the centre. That top layout is of the RTL before the change of commits `24d33d1` to
-`2b335b7` (below); the top has not been routed with the current RTL.
+`2b335b7` (below); the top's layout with the current RTL is runs 105 to 107.
 
 The partition is signed off: with its clock tree built in zones between the SRAM columns,
 routed, and mended by the ECO stage (run 66), it passes every check of `signoff` (SIGNOFF
@@ -23,12 +23,10 @@ PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the hand-off
 again by make from an empty build folder three times (runs 71, 74 and 96), it comes out with
 run 66's figures and passes `signoff` again (runs 72, 75 and 97, the last at commit
 `d1ca3f9`, [eleventh pass](runs/eleventh-pass.rst)). The latest change of the RTL touches
-only the top. The top is not signed off, so the design is not. With the current RTL it has
-been taken to global route only: at the old placement density its transform unit overflowed
-global route after the tree (run 99), and at 45% it routed globally with no overflow (runs
-101 and 102) but missed setup by 24.0 to 52.3 ps on the prefetcher's new origin clamp.
-Commit `2b335b7` registers the clamp's bounds a cycle ahead; it has not been laid out
-([eleventh pass](runs/eleventh-pass.rst)). The top's latest routed layout (runs 91 to 94, commits `b96c133` and `e3f1911`) carries the new supply grid and
+only the top. The top is not signed off, so the design is not. With the current RTL it is routed
+through both ECO rounds (runs 105 to 107, [twelfth pass](runs/twelfth-pass.rst)), but not
+signed off, and the figures of the top below are of the RTL before it. The top's last layout
+on that RTL (runs 91 to 94, commits `b96c133` and `e3f1911`) carries the new supply grid and
 was built on partition views that now state the cells' 320 ps slew limit at every input
 pin. Its sign-off (run 95, [tenth pass](runs/tenth-pass.rst)) passes 25 checks, among them
 the static IR drop (1.77% and 1.88% against 2%), every slew pin, setup and hold in both modes

@@ -7,15 +7,14 @@ layers through a projective grid, and filters them from rings of source rows fet
 It is built for ASAP7 at 1.06 GHz as a top level `slc_top` with eight hardened partitions
 `slc_part`, each holding eight single-port 256x64 SRAMs (64 in all).
 
-<img src="runs/pictures/slc_part_final.png" width="300" alt="slc_part routed"> <img src="runs/pictures/slc_top_gds_run94.png" width="420" alt="slc_top routed">
+<img src="runs/pictures/slc_part_final.png" width="300" alt="slc_part routed"> <img src="runs/pictures/slc_top_gds_run107.png" width="420" alt="slc_top routed">
 
 Left, the signed-off partition (run 66, [sixth pass](runs/sixth-pass.rst)): eight SRAMs in two
 facing column pairs on the far side from the spine, logic in the band along the spine edge,
-signal wires to M5. Right, the routed top after its two ECO rounds (run 94, [tenth
-pass](runs/tenth-pass.rst)), M1 to M7 of the merged GDS: two rows of four partitions about
+signal wires to M5. Right, the routed top after its two ECO rounds (run 107, [twelfth
+pass](runs/twelfth-pass.rst)), M1 to M7 of the merged GDS: two rows of four partitions about
 the spine, the register file at the spine's west end, the AXI data rising from the south edge
-at the centre. That top layout is of the RTL before the change of commits `24d33d1` to
-`2b335b7` (below); the top's layout with the current RTL is runs 105 to 107.
+at the centre, with the current RTL.
 
 The partition is signed off: with its clock tree built in zones between the SRAM columns,
 routed, and mended by the ECO stage (run 66), it passes every check of `signoff` (SIGNOFF
@@ -24,16 +23,16 @@ again by make from an empty build folder three times (runs 71, 74 and 96), it co
 run 66's figures and passes `signoff` again (runs 72, 75 and 97, the last at commit
 `d1ca3f9`, [eleventh pass](runs/eleventh-pass.rst)). The latest change of the RTL touches
 only the top. The top is not signed off, so the design is not. With the current RTL it is routed
-through both ECO rounds (runs 105 to 107, [twelfth pass](runs/twelfth-pass.rst)), but not
-signed off, and the figures of the top below are of the RTL before it. The top's last layout
-on that RTL (runs 91 to 94, commits `b96c133` and `e3f1911`) carries the new supply grid and
-was built on partition views that now state the cells' 320 ps slew limit at every input
-pin. Its sign-off (run 95, [tenth pass](runs/tenth-pass.rst)) passes 25 checks, among them
-the static IR drop (1.77% and 1.88% against 2%), every slew pin, setup and hold in both modes
-but one output, DRC, LVS, routing, gatesim and equivalence. It fails at the prefetch's AXI
-address registers: their clock arrives 59.0 ps from the mean against the port skew limit of
-47.15 ps, their clock edges at TT reach 87.4 ps against 60 ps, and one address output misses
-setup by 2.9 ps. Every miss is listed in `signoff/pending` and below, with its cause.
+through both ECO rounds (runs 105 to 107, [twelfth pass](runs/twelfth-pass.rst)). Its
+sign-off (run 108, `signoff run signoff/slc_top.toml` on run 107 at commit `82df973`) passes
+every check that has ended: setup and hold in both modes, port skew, clock slew, every slew
+pin, IR drop, LVS, routing, gatesim's 24 runs, equivalence, rtl, coverage, bench, mutants,
+power and crossings; the only failures are three pending rows of run 95's misses (port skew,
+clock slew, one output's setup) under which nothing fails any more, now removed. Its DRC and
+record checks had not ended when this was written, so the top is not yet signed off. Of the
+own checks on it, scan shift, SLVT share, idle power and the floorplan check pass; flat timing
+misses by 0.3 ps on one AXI input and flat clock skew is 148.7 ps against 100 ps
+(`signoff/pending`).
 
 ## RTL freeze
 

@@ -74,4 +74,4 @@ slc_top,power_mw,293.619
 slc_top,setup_slack_ns,0.016615
 slc_top,synth_cells,45861
 slc_top,timed_endpoints,46689
-slc_top,wire_length_um,939681
+slc_top,wire_length_um,917272

@@ -197,42 +197,39 @@ Open:
 - The top is not signed off, so the design is not. `make signoff` has not run as one
   command; both levels were rebuilt target by target from an empty build folder (runs 74 and
   76, and the partition again in run 96), and the partition gave SIGNOFF PASS again (runs 75
-  and 97). The current commit holds the flow of runs 91 to 94 except the ECO's register move
-  of run 94, taken out after run 95 and not run since, so a clean rebuild would not repeat
-  run 95's clock slew and port skew figures exactly.
-- The top with the current RTL (commits `24d33d1` to `2b335b7`) is routed but not yet signed
-  off, so every sign-off figure of the top below is of the RTL before it. Built from synthesis
-  at 45% placement density (run 103), it first stalled in hold repair under the prefetch
-  unit's clock gate, whose 56 unit gates hung on one feed buffer and whose root gate stood 120
-  um from its unit. With the feeds split and each root gate moved to the middle of its tree
-  (commit `8220b2f`, runs 104 and 105), global route had no overflow, hold repair converged
-  and detailed routing ended clean. After two ECO rounds, the ECO's own session with
-  sign-off's parasitics reads setup +2.5 ps and hold +8.4 ps at FF with no slew pin over the
-  limit (run 107), but the second round leaves five router markers at one M2 spacing in the
-  register file ([twelfth pass](runs/twelfth-pass.rst)).
-- Port skew, clock slew and one output at the prefetch (run 95). The tree step's feed buffers
-  for a tap's far loads (commit `e3f1911`) brought the register file's gates earlier but put
-  the prefetch's root gate, already late and far from its tap, one stage later, so 38 of its
-  691 port registers stand up to 59.0 ps from the clock's mean (limit 47.15 ps) and
-  `axi_araddr[31]` misses setup by 2.9 ps. The ECO's move of those registers onto their unit
-  gate's net read no earlier and gave them 87.4 ps clock edges at TT (limit 60 ps). Run 86,
-  with run 80's tree, passed all three.
+  and 97). The top's layout of runs 105 to 107 was built target by target by make, except
+  that the second ECO round's result was copied into the hand-off folder by the rule's own
+  commands after make, on an edited ECO script, began the first round again.
+- The top with the current RTL (commits `24d33d1` to `2b335b7`) was built from synthesis at
+  45% placement density (run 103) and first stalled in hold repair under the prefetch unit's
+  clock gate, whose 56 unit gates hung on one feed buffer and whose root gate stood 120 um from
+  its unit. With the feeds split and each root gate moved to the middle of its tree (commit
+  `8220b2f`, runs 104 and 105), global route had no overflow, hold repair converged and
+  detailed routing ended clean. The second ECO round leaves five router markers between the
+  facing pins of two new hold buffers; sign-off's DRC, which samples 541 of 2,701 windows, and
+  its LVS pass the layout ([twelfth pass](runs/twelfth-pass.rst)).
+- The partition's sign-off must be run again after any change of the RTL, since the top's
+  levels check compares the RTL: run 108 failed levels because run 97 predates commit
+  `2b335b7`, though the partition's RTL and layout are unchanged.
+- Run 95's port skew, clock slew and output misses at the prefetch's AXI address registers
+  came from the same single feed buffer. With the feeds split they pass (run 108).
 - Global route with the new grid and run 80's tree does not finish: after hold repair the
   incremental route stays in FastRoute's maze routing for over an hour (runs 89 and 90), and
   allowed to keep its overflow it ends with congestion (GRT-0704, run 93). Where the overflow
-  sits is not traced; run 91's tree passed the same step in 11 s.
-- Flat clock skew is 155.5 ps against 100 ps (run 95, `make clock-skew`); insertion is met at
-  502.7 ps. The ECO's delay buffers put the partitions' clock pins within 11 ps of each
-  other, and the partitions' registers and SRAMs now take 366.4 to 451.6 ps, but the top's
-  registers span 347.2 to 502.7 ps. The partition's own tree (spread 56.3 ps, target 40 ps)
-  and the SRAMs' lead use 85 ps of the 100 ps, so the top's registers would have to lie in a
-  15 ps band around the partitions' window; neither the tree of commit `3b5c420` (111.3 ps,
-  runs 87 and 88) nor the tap feeds come near it ([tree balance](runs/tree-balance.rst),
-  [tenth pass](runs/tenth-pass.rst)).
-- Flat timing (run 95) misses setup by 19.1 ps on 4 endpoints, `spine_fill_data` into
-  `u_part0`'s ring and the late AXI address registers; flat hold passes (+4.3 ps at FF).
-- The record check fails on the setup slack and wire length that moved from run 86's; they
-  were not recorded again and stand in `signoff/pending`.
+  sits is not traced; run 91's tree and runs 103 to 105 passed the same step in seconds.
+- Flat clock skew is 148.7 ps against 100 ps (run 108, `make clock-skew`); insertion is met at
+  490.2 ps. The top's registers span 341.5 to 444.1 ps and the partitions' 392.7 to 490.2
+  ps, with `u_part5` the latest (mean 453.9 ps, the other partitions 413.0 to 430.1 ps),
+  whose cause is not traced; the SRAMs' clock pins take 375.3 to 423.3 ps. The partition's
+  own tree (spread 56.3 ps, target 40 ps) and the SRAMs' lead use 85 ps of the 100 ps, so the
+  top's registers would have to lie in a 15 ps band around the partitions' window; no tree so
+  far comes near it ([tree balance](runs/tree-balance.rst), [tenth
+  pass](runs/tenth-pass.rst)). Run 95 read 155.5 ps.
+- Flat timing (run 108) misses setup by 0.3 ps on one endpoint, `axi_rid[0]` into
+  `u_prefetch/fill_valid`, where sign-off's port budget, which counts from the port registers'
+  mean clock arrival, passes; flat hold passes (+9.7 ps at FF). Run 95 read -19.1 ps.
+- The wire length moved 2.4% from run 86's recorded figure with the new placement and tree,
+  and was recorded again from run 107's layout (`runs/signoff.csv`).
 
 - Known weaknesses of the tests: the four-state run leaves out the lane buffer's concurrent
   assertion, which Icarus cannot take, and it carries no pixels; the root gate watch is bound

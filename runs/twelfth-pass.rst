@@ -106,3 +106,58 @@ markers at new hold buffers were not in the layout that sign-off reads in the si
 The edit to the ECO script made make's rule for the first round out of date, and
 ``make top-handoff`` started that round again after the second one had ended. It was stopped,
 and the second round's result was copied into the hand-off folder by the rule's own commands.
+
+Sign-off and own checks (runs 108 to 110)
+-----------------------------------------
+
+Run 108 is ``signoff run signoff/slc_top.toml -j 8`` on run 107 handed off into
+``build/slc_top`` (about 70 minutes, DRC 4,110 s of it):
+
+.. code-block:: text
+
+    FAIL  slack        30 of 31 items passed
+            fail pending/output_setup/*: nothing fails under the pending row ...: remove the row
+    FAIL  clocks       16 of 18 items passed
+            fail pending/port_skew/*: nothing fails under the pending row ...: remove the row
+            fail pending/slew/*: nothing fails under the pending row ...: remove the row
+    PASS  drc          3 of 3 items passed, 4110 s
+    FAIL  levels       0 of 1 items passed
+            fail slc_part: build/signoff/slc_part/report.json says PASS, but changed since: rtl/top/slc_prefetch.sv
+    FAIL  record       17 of 19 items passed
+            fail wire_length_um: 9.1727e+05, recorded as 9.3968e+05 (within 1.88e+04)
+    SIGNOFF FAIL slc_top (not signed off): 26 passed; failed: slack, clocks, levels, record
+
+Every check of the layout passes: setup and hold in both modes, port skew, clock slew, every
+slew pin, IR drop, DRC, LVS, routing, gatesim (24 runs), equivalence, rtl, bench, coverage,
+mutants, power and crossings. Run 95's port skew, clock slew and output misses are gone with
+the single feed, so their pending rows go. The levels check compares the RTL of the
+partition's sign-off, and run 97 predates commit ``2b335b7``, so the partition is signed off
+again (run 110) although its RTL and layout did not change. The wire length moved 2.4% with
+the new placement and tree, and was recorded again with ``--only routing --record``
+(917,272 um).
+
+The own checks on run 108's netlists and parasitics:
+
+==============  ======  ====================================================================
+check           result  figures
+==============  ======  ====================================================================
+clock-skew      FAIL    insertion 341.5 to 490.2 ps, skew 148.7 ps (run 95: 155.5 ps); the
+                        top's registers 341.5 to 444.1 ps, the partitions' 392.7 to 490.2 ps
+                        with ``u_part5`` the latest (mean 453.9 ps, the others 413.0 to
+                        430.1 ps), the SRAMs 375.3 to 423.3 ps
+flat-timing     FAIL    func setup -0.3 ps at SS on one endpoint, ``axi_rid[0]`` into
+                        ``u_prefetch/fill_valid`` (run 95: -19.1 ps on 4); hold +9.7 ps at
+                        FF in both modes
+scan-shift      PASS    the partition's 4 chains and the top's 36 chains
+slvt-share      PASS    flat 0.66%, partition 0.74%, the top's own cells 0.02%
+idle-power      PASS    6.34% of full load at SS (estimate)
+floorplan       PASS    both levels (``make check-floorplan``)
+==============  ======  ====================================================================
+
+Sign-off's port budget counts from the port registers' mean clock arrival and passes the
+``axi_rid[0]`` input; the flat check reads that path 0.3 ps short. Why ``u_part5``'s clock
+comes 24 to 41 ps after the other partitions' was not traced in this pass.
+
+Run 110, ``signoff run signoff/slc_part.toml -j 5`` on the unchanged partition hand-off at
+commit ``ac8e4a7``, gives SIGNOFF PASS with 29 checks in 40 minutes, with run 97's figures:
+setup +5.9 ps, hold +9.8 ps at FF, 35.8 mW.

@@ -114,6 +114,9 @@ run  level         stage      WNS (ps)  TNS (ps)   hold   overflow  DRC  cell ar
 105  ``slc_top``   routed     -3.0      -3.0       -10.9  0         0    \-           `twelfth pass`_, feeds split and root gates moved: hold repair met, flow's final report
 106  ``slc_top``   ECO        5.6       0          0.7    \-        0    \-           `twelfth pass`_, first ECO round on run 105, sign-off's parasitics
 107  ``slc_top``   ECO        2.5       0          8.4    \-        5    \-           `twelfth pass`_, second ECO round, sign-off's parasitics; five router markers at two new hold buffers
+108  ``slc_top``   routed     2.5       0          8.4    \-        0    8,038 um2    `twelfth pass`_, run 107 signed off: FAIL only on stale pending rows, levels and the moved wire length
+109  ``slc_top``   routed     2.5       0          8.4    \-        0    8,038 um2    `twelfth pass`_, run 107 signed off again: 29 checks pass, FAIL only on levels (run 110 ended during it)
+110  ``slc_part``  routed     5.9       0          9.8    \-        0    7,523 um2    `twelfth pass`_, run 96's ECO signed off again after the top's RTL change: PASS
 ===  ============  =========  ========  =========  =====  ========  ===  ===========  ===========================
 
 Overflow is global route's. Number 64 was given to no run. The top's area counts the partitions. For the tree rounds 11 to

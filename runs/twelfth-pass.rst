@@ -161,3 +161,13 @@ comes 24 to 41 ps after the other partitions' was not traced in this pass.
 Run 110, ``signoff run signoff/slc_part.toml -j 5`` on the unchanged partition hand-off at
 commit ``ac8e4a7``, gives SIGNOFF PASS with 29 checks in 40 minutes, with run 97's figures:
 setup +5.9 ps, hold +9.8 ps at FF, 35.8 mW.
+
+Run 109 is the top's whole sign-off again on run 107, started at commit ``3d071ed`` with the
+pending rows of commit ``ac8e4a7`` and before run 110. It passes 29 checks, record among
+them, with setup +2.5 ps, hold +8.4 ps at FF and 294.0 mW (DRC 4,804 s). It fails only
+levels, with run 108's message: run 110's partition report, which says PASS, was written
+while run 109 ran, after run 109 had read run 97's. A whole run of the top's sign-off after
+run 110 was not started, since it would not have ended within this pass.
+
+``make handoff`` was started on run 107 and stopped to free the machine for the sign-off
+runs, so the hand-off views were not written again.

@@ -22,17 +22,18 @@ PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the hand-off
 again by make from an empty build folder three times (runs 71, 74 and 96), it comes out with
 run 66's figures and passes `signoff` again (runs 72, 75 and 97, the last at commit
 `d1ca3f9`, [eleventh pass](runs/eleventh-pass.rst)). The latest change of the RTL touches
-only the top. The top is not signed off, so the design is not. With the current RTL it is routed
+only the top. The top with the current RTL is routed
 through both ECO rounds (runs 105 to 107, [twelfth pass](runs/twelfth-pass.rst)). Its
-sign-off (run 108, `signoff run signoff/slc_top.toml` on run 107 at commit `82df973`) passes
-every check that has ended: setup and hold in both modes, port skew, clock slew, every slew
-pin, IR drop, LVS, routing, gatesim's 24 runs, equivalence, rtl, coverage, bench, mutants,
-power and crossings; the only failures are three pending rows of run 95's misses (port skew,
-clock slew, one output's setup) under which nothing fails any more, now removed. Its DRC and
-record checks had not ended when this was written, so the top is not yet signed off. Of the
-own checks on it, scan shift, SLVT share, idle power and the floorplan check pass; flat timing
-misses by 0.3 ps on one AXI input and flat clock skew is 148.7 ps against 100 ps
-(`signoff/pending`).
+sign-off (run 109, `signoff run signoff/slc_top.toml` on run 107 at commit `3d071ed` with the
+pending rows of commit `ac8e4a7`) passes 29 checks, among them setup (+2.5 ps) and hold
+(+8.4 ps at FF) in both modes, port skew, clock slew, every slew pin, IR drop, DRC, LVS,
+routing, gatesim's 24 runs, equivalence, rtl, bench, coverage, mutants, power (294.0 mW) and
+record. It fails only levels: that check compares the partition's sign-off with the current
+RTL, and the partition's new sign-off (run 110, SIGNOFF PASS) ended while run 109 was
+running, after run 109 had read the older one. So the top is not signed off until a whole
+run of its sign-off follows run 110; nothing else of the layout is known to fail. Of the own
+checks, scan shift, SLVT share, idle power and the floorplan check pass; flat timing misses by
+0.3 ps on one AXI input and flat clock skew is 148.7 ps against 100 ps (`signoff/pending`).
 
 ## RTL freeze
 
@@ -121,12 +122,12 @@ figure through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS 5% OCV | no violation | partition passes, +5.9 ps; top -2.9 ps at one AXI address output, every other endpoint met (run 95; run 86 +16.6 ps); flat timing across both levels -19.1 ps on 4 endpoints (run 95) | runs 75 and 95, `make flat-timing` |
-| hold, SS and FF | no violation | partition passes, +9.8 ps at FF; top passes in both modes, +4.3 ps (run 95); flat timing passes, +4.3 ps at FF (run 95) | runs 75 and 95, `make flat-timing` |
-| SLVT share of cells | at most 25% | 0.66% flat, partition 0.74%, the top's own cells 0.02% (run 95) | `make slvt-share` on runs 74 and 94 |
-| core clock skew / insertion, flat | 100 ps / 600 ps | insertion met, skew not: 347.2 to 502.7 ps, skew 155.5 ps over 81,441 registers; the top's own registers span 347.2 to 502.7 ps, the partitions' 383.9 to 451.6 ps, the SRAMs' clock pins 366.4 to 384.9 ps (run 95; run 86: 122.2 ps) | `make clock-skew` on runs 74 and 94 |
-| idle standard-cell power | at most 15% of full load | 6.18% at SS, estimate: routed netlists of both levels, wires estimated from the placement, SRAMs left out (run 95) | `make idle-power` on runs 74 and 94 |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.45% (runs 67, 75); top 1.77% on VDD and 1.88% on VSS from the bump grid with the new grid (run 95; run 86: 6.0% and 3.9%); estimates, on 2.0 mW per active SRAM | runs 75 and 95 |
+| setup, both modes, SS 5% OCV | no violation | partition passes, +5.9 ps (run 110); top passes, +2.5 ps (run 109); flat timing across both levels -0.3 ps on 1 endpoint (run 108) | runs 110 and 109, `make flat-timing` |
+| hold, SS and FF | no violation | partition passes, +9.8 ps at FF (run 110); top passes in both modes, +8.4 ps (run 109); flat timing passes, +9.7 ps at FF (run 108) | runs 110 and 109, `make flat-timing` |
+| SLVT share of cells | at most 25% | 0.66% flat, partition 0.74%, the top's own cells 0.02% (run 108) | `make slvt-share` on runs 96 and 107 |
+| core clock skew / insertion, flat | 100 ps / 600 ps | insertion met, skew not: 341.5 to 490.2 ps, skew 148.7 ps over 81,589 registers; the top's own registers span 341.5 to 444.1 ps, the partitions' 392.7 to 490.2 ps, the SRAMs' clock pins 375.3 to 423.3 ps (run 108; run 95: 155.5 ps) | `make clock-skew` on runs 96 and 107 |
+| idle standard-cell power | at most 15% of full load | 6.34% at SS, estimate: routed netlists of both levels, wires estimated from the placement, SRAMs left out (run 108) | `make idle-power` on runs 96 and 107 |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.45% (runs 97, 110); top within its 2% on both rails from the bump grid (run 109; run 95 read 1.77% and 1.88%); estimates, on 2.0 mW per active SRAM | runs 110 and 109 |
 | quad address to registered texels | at most 3 cycles | 3 cycles | `make unit`, [final RTL figures](runs/final-rtl-figures.rst) |
 | pose latch to last pixel, two-layer slice with resident rows | at most 6,000 cycles | 5,292 cycles, from the line edge that makes the slice due | bench `+test=workload`, sign-off's bench (runs 75 and 77), [final RTL figures](runs/final-rtl-figures.rst) |
 | partition cells (planned 26,000, ceiling 52,000) | at most 78,000 logic cells at synthesis | 47,001 logic cells (50,182 with buffers) in run 47 | run 47 |
@@ -194,7 +195,7 @@ Closed:
 
 Open:
 
-- The top is not signed off, so the design is not. `make signoff` has not run as one
+- The top is not signed off, so the design is not: run 109 fails only levels (above). `make signoff` has not run as one
   command; both levels were rebuilt target by target from an empty build folder (runs 74 and
   76, and the partition again in run 96), and the partition gave SIGNOFF PASS again (runs 75
   and 97). The top's layout of runs 105 to 107 was built target by target by make, except
@@ -254,7 +255,7 @@ Open:
 ([hand-off](runs/handoff.rst)). The last ones were made from the partition of run 74, which is
 signed off (run 75), and the top of run 94, which is not (run 95), so the top's views carry
 its open misses. The top's views are of the RTL before the change of commits `24d33d1` to
-`2b335b7`, and `make handoff` was not run again in the eleventh pass. Each was read back and passed.
+`2b335b7`; `make handoff` was started on run 107 in the twelfth pass and stopped to free the machine for sign-off, so it has not been run on the current layout. Each was read back and passed.
 
 | view | `slc_part` | `slc_top` | read back by |
 |---|---|---|---|

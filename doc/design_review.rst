@@ -173,6 +173,7 @@ the clock entry's move to the north edge.
        ps, so the 600 ps cap holds, but the skew is 130.0 ps (run 79, the trunk at three times
        the width: 338.1 to 461.5 ps, 123.3 ps; run 86, after the top's ECO: 338.2 to 460.4
        ps, 122.2 ps; run 95, with feed buffers for far tap loads: 347.2 to 502.7 ps, 155.5
+       ps; run 108, with the feeds under a gate split by the fanout: 341.5 to 490.2 ps, 148.7
        ps), in ``signoff/pending``.
    * - 15
      - The SRAMs' lead on their bank request registers is clock-tree delay, so it shrinks to
@@ -193,7 +194,8 @@ the clock entry's move to the north edge.
        registers' window, whose 130.0 ps spread misses the 100 ps cap (``signoff/pending``);
        run 86: SRAM pins 339.4 to 365.5 ps, registers 338.2 to 460.4 ps, spread 122.2 ps;
        run 95: SRAM pins 366.4 to 384.9 ps, the partitions' registers 383.9 to 451.6 ps, the
-       top's 347.2 to 502.7 ps, spread 155.5 ps.
+       top's 347.2 to 502.7 ps, spread 155.5 ps; run 108: SRAM pins 375.3 to 423.3 ps, the
+       partitions' registers 392.7 to 490.2 ps, the top's 341.5 to 444.1 ps, spread 148.7 ps.
    * - 16
      - With every port register about 500 ps behind the clock pin, input and output delays
        timed from the pin leave the AXI outputs about 210 ps late and the pose inputs failing
@@ -206,7 +208,8 @@ the clock entry's move to the north edge.
        33.1 ps against 47.2 ps; the top's, 83.6 ps in run 77 and 81.3 ps in run 79 on 5 of 691
        port registers, passes at 37.2 ps in run 86, after the top's ECO has delayed the clocks
        of the port registers that stood early; fails again at 59.0 ps on 38 of the prefetch's
-       AXI port registers in run 95, whose tree clocks them late, in ``signoff/pending``).
+       AXI port registers in run 95, whose tree clocks them late; passes again in runs 108 and
+       109, with the prefetch unit's gates fed in groups).
 
 The case of a fill beat meeting a quad held by pixel backpressure did not hold: no stage after
 tap issue stalls, and the walker issues a pixel only while a lane entry is free. Bench run

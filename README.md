@@ -187,7 +187,7 @@ Closed:
   of SLVT buffers to the four partition columns (run 38, `flow/scripts/top_tree.tcl`) and
   routed on M6 and M7 (run 58: partition pins at 185.0 to 191.5 ps after global route); the
   floorplan check holds the pin there. On the routed top every register sees the clock
-  within 502.7 ps of the pin, under the 600 ps insertion cap (run 95, `make clock-skew`; run 86: 460.4 ps).
+  within 490.2 ps of the pin, under the 600 ps insertion cap (run 108, `make clock-skew`; run 95: 502.7 ps).
 - The project's own checks under make: floorplan and scan targets with the chains, reset
   paths, the four-state run after reset, scan shift, flat timing, clock skew and insertion,
   SLVT share and idle power. Each was seen to fail on a bad input; idle power's comparison

@@ -174,7 +174,10 @@ the clock entry's move to the north edge.
        the width: 338.1 to 461.5 ps, 123.3 ps; run 86, after the top's ECO: 338.2 to 460.4
        ps, 122.2 ps; run 95, with feed buffers for far tap loads: 347.2 to 502.7 ps, 155.5
        ps; run 108, with the feeds under a gate split by the fanout: 341.5 to 490.2 ps, 148.7
-       ps), in ``signoff/pending``.
+       ps, on the layout that run 111 signs off), in ``signoff/pending``. The latest
+       partition, ``u_part5``, is clocked about 24 ps after ``u_part1``, which shares its ECO
+       delay buffer, since the legalizer set that buffer 24.6 um off the middle between their
+       pins (probe on run 109's parasitics, run record ``thirteenth-pass``).
    * - 15
      - The SRAMs' lead on their bank request registers is clock-tree delay, so it shrinks to
        about half at FF while the SRAMs' 50 ps hold does not, and the plan left the SRAM clock
@@ -208,8 +211,8 @@ the clock entry's move to the north edge.
        33.1 ps against 47.2 ps; the top's, 83.6 ps in run 77 and 81.3 ps in run 79 on 5 of 691
        port registers, passes at 37.2 ps in run 86, after the top's ECO has delayed the clocks
        of the port registers that stood early; fails again at 59.0 ps on 38 of the prefetch's
-       AXI port registers in run 95, whose tree clocks them late; passes again in runs 108 and
-       109, with the prefetch unit's gates fed in groups).
+       AXI port registers in run 95, whose tree clocks them late; passes again in runs 108, 109
+       and 111, with the prefetch unit's gates fed in groups: 20.2 ps in run 111).
 
 The case of a fill beat meeting a quad held by pixel backpressure did not hold: no stage after
 tap issue stalls, and the walker issues a pixel only while a lane entry is free. Bench run

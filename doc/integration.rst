@@ -25,9 +25,10 @@ reach the block there. ``reg_clk`` is on the west edge with the register port. T
 the tracking unit's pose output and the display pipe's input must run on ``clk``, since the
 block has no crossing on those ports. Port delays count from the mean clock arrival at the
 block's port registers, and the Liberty view carries the block's clock insertion for the SoC's
-tree to balance. On the last routed top (run 84, signed off as run 86) the registers see
-``clk`` 338 to 460 ps after the pin at SS, 390 ps on average over every register of both
-levels, and the port registers are timed from 420 ps, their mean, with the farthest 37 ps from it.
+tree to balance. On the handed-off top (run 107, signed off as run 111) the registers see
+``clk`` 341 to 490 ps after the pin at SS, 423 ps on average over every register of both
+levels (run 108), and the port registers are timed from 407 ps, their mean, with the farthest
+20 ps from it (run 111).
 
 Resets
 ------
@@ -157,8 +158,8 @@ diagonal; each 16 um pad is centred between a VSS and a VDD strap and covers thr
 its rail. That is 16 x 8 bumps over the 721.6 x 360.8 um outline, and sign-off takes three
 points on each strap under a pad (``signoff/slc_top.bumps.toml``, made by
 ``flow/scripts/bumps.py`` from the floorplan). The static drop is shared out as 2% in the
-top's grid and 1% inside a partition. The partition reads 0.45% (run 75), and the last routed
-top with this grid 1.77% on VDD and 1.88% on VSS (run 95), both read at a partition's pins.
+top's grid and 1% inside a partition. The partition reads 0.45% (runs 75 and 110), and the
+handed-off top 1.77% on VDD and 1.88% on VSS (run 111), both read at a partition's pins.
 The earlier grid, M9 straps of 1.6 um at 21.6 um with one strap under each pad, read 6.0% and
 3.9% (run 86). All these figures rest on 2.0 mW per active SRAM and are estimates.
 

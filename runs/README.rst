@@ -117,6 +117,8 @@ run  level         stage      WNS (ps)  TNS (ps)   hold   overflow  DRC  cell ar
 108  ``slc_top``   routed     2.5       0          8.4    \-        0    8,038 um2    `twelfth pass`_, run 107 signed off: FAIL only on stale pending rows, levels and the moved wire length
 109  ``slc_top``   routed     2.5       0          8.4    \-        0    8,038 um2    `twelfth pass`_, run 107 signed off again: 29 checks pass, FAIL only on levels (run 110 ended during it)
 110  ``slc_part``  routed     5.9       0          9.8    \-        0    7,523 um2    `twelfth pass`_, run 96's ECO signed off again after the top's RTL change: PASS
+111  ``slc_top``   routed     2.5       0          8.4    \-        0    8,038 um2    `thirteenth pass`_, run 107 signed off after run 110: SIGNOFF PASS
+112  ``slc_top``   routed     2.5       0          8.4    \-        \-   8,038 um2    `thirteenth pass`_, run 107's figures recorded (``--only`` with ``--record``)
 ===  ============  =========  ========  =========  =====  ========  ===  ===========  ===========================
 
 Overflow is global route's. Number 64 was given to no run. The top's area counts the partitions. For the tree rounds 11 to
@@ -159,3 +161,4 @@ the final RTL), `hand-off`_ (views and their read-backs).
 .. _tenth pass: tenth-pass.rst
 .. _eleventh pass: eleventh-pass.rst
 .. _twelfth pass: twelfth-pass.rst
+.. _thirteenth pass: thirteenth-pass.rst

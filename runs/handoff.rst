@@ -81,6 +81,38 @@ Nothing of the top was run, since no routed top exists. The partition's rules di
 its signed-off hand-off database or its signed-off parasitics, and the ECO variant was not
 used. A SPEF or SDC cut on a line boundary was not tried.
 
+Hand-off of runs 96 and 107
+---------------------------
+
+In the thirteenth pass ``make handoff-part HANDOFF_CORES=4`` and then ``make handoff
+HANDOFF_CORES=8`` ran on the partition's hand-off (run 96, signed off by runs 97 and 110) and
+on the top of run 107 (signed off by run 111), with sign-off's netlists and parasitics of
+runs 110 and 111. The partition's views took 5 minutes and the top's 5 minutes. Every view was
+written and read back::
+
+    handoff_read_gds: top cell slc_part, 170.332 x 138.884 um, 162 cells, 31 layers
+    handoff_read_views: slc_part abstract 170.332 x 138.884 um, 443 signal pins on M5, supply pins on M5: VSS 32, VDD 32 shapes
+    handoff_read_netlist: slc_part links, with scan_in, scan_out and scan flops, and fakeram_256x64 8
+    handoff_read_sta: slc_part_slow.spef on slc_part at slow, 52516 cell outputs, 0 loaded drivers without parasitics, 2 without a load
+    handoff_read_gds: top cell slc_top, 721.648 x 360.824 um, 208 cells, 45 layers
+    handoff_read_gds: slc_part placed 8 times (expected 8), shapes on 31 layers
+    handoff_read_gds: fakeram_256x64 placed 64 times (expected 64), shapes on 0 layers
+    handoff_read_views: slc_top abstract 721.648 x 360.824 um, 868 signal pins on M4 M7, supply pins on M9: VSS 132, VDD 132 shapes
+    handoff_read_views: slc_top_slow 1280 timing arc sets, ports as in slc_top.lef; through u_view with ideal ports, setup slack -413.8 ps, hold -96.1 ps
+    handoff_read_views: slc_top_fast 1280 timing arc sets, ports as in slc_top.lef; through u_view with ideal ports, setup slack -97.0 ps, hold 2.8 ps
+    handoff_read_netlist: slc_top links, with scan_in, scan_out and scan flops, and slc_part 8
+    handoff_read_sta: slc_top_slow.spef on slc_top at slow, 53714 cell outputs, 0 loaded drivers without parasitics, 4 without a load
+    handoff_read_sta: slc_top.func.sdc on slc_top, clocks clk 943.0 ps, reg_clk 5000.0 ps, check_setup clean but for 43 ports and endpoints reached only through the file's exceptions
+    handoff_read_sta: slc_top.shift.sdc on slc_top, clocks clk 10000.0 ps, reg_clk 10000.0 ps, check_setup clean but for 0 ports and endpoints reached only through the file's exceptions
+
+The partition's abstract, written again from the hand-off database, equals the one in
+``build/slc_part`` byte for byte. The slack through the wrapper is not a sign-off figure: the
+read-back gives every port a delay of zero against ``clk`` and times every output at the full
+rate, so the top's worst setup path there is ``scan_out[31]``, which the functional
+constraints do not time, and its worst hold at SS is the AXI read data input ``axi_rdata[105]``
+(-96.1 ps), to which the block's constraints give an input delay that the read-back leaves
+out. Sign-off's own timing of these layouts passed (runs 110 and 111).
+
 Hand-off of runs 74 and 76
 --------------------------
 

@@ -62,16 +62,16 @@ slc_part-ecop,wire_length_um,354634
 slc_top,bench_quiet_end_ns,42335.5
 slc_top,bench_quiet_start_ns,37620.5
 slc_top,bench_slice_cycles,5292
-slc_top,cell_area_um2,7900.29
+slc_top,cell_area_um2,8038.44
 slc_top,core_area_um2,255639
 slc_top,die_area_um2,260388
 slc_top,excepted_endpoints,384
 slc_top,exceptions,17
-slc_top,hold_slack_ns,0.005088
+slc_top,hold_slack_ns,0.008438
 slc_top,max_delays_ns,0.943
 slc_top,period_ns,0.943
-slc_top,power_mw,293.619
-slc_top,setup_slack_ns,0.016615
-slc_top,synth_cells,45861
-slc_top,timed_endpoints,46689
+slc_top,power_mw,294.012
+slc_top,setup_slack_ns,0.002494
+slc_top,synth_cells,46735
+slc_top,timed_endpoints,47313
 slc_top,wire_length_um,917272

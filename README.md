@@ -16,24 +16,24 @@ pass](runs/twelfth-pass.rst)), M1 to M7 of the merged GDS: two rows of four part
 the spine, the register file at the spine's west end, the AXI data rising from the south edge
 at the centre, with the current RTL.
 
-The partition is signed off: with its clock tree built in zones between the SRAM columns,
-routed, and mended by the ECO stage (run 66), it passes every check of `signoff` (SIGNOFF
-PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the hand-off. Built
-again by make from an empty build folder three times (runs 71, 74 and 96), it comes out with
-run 66's figures and passes `signoff` again (runs 72, 75 and 97, the last at commit
-`d1ca3f9`, [eleventh pass](runs/eleventh-pass.rst)). The latest change of the RTL touches
-only the top. The top with the current RTL is routed
-through both ECO rounds (runs 105 to 107, [twelfth pass](runs/twelfth-pass.rst)). Its
-sign-off (run 109, `signoff run signoff/slc_top.toml` on run 107 at commit `3d071ed` with the
-pending rows of commit `ac8e4a7`) passes 29 checks, among them setup (+2.5 ps) and hold
-(+8.4 ps at FF) in both modes, port skew, clock slew, every slew pin, IR drop, DRC, LVS,
-routing, gatesim's 24 runs, equivalence, rtl, bench, coverage, mutants, power (294.0 mW) and
-record. It fails only levels: that check compares the partition's sign-off with the current
-RTL, and the partition's new sign-off (run 110, SIGNOFF PASS) ended while run 109 was
-running, after run 109 had read the older one. So the top is not signed off until a whole
-run of its sign-off follows run 110; nothing else of the layout is known to fail. Of the own
-checks, scan shift, SLVT share, idle power and the floorplan check pass; flat timing misses by
-0.3 ps on one AXI input and flat clock skew is 148.7 ps against 100 ps (`signoff/pending`).
+The design is signed off at both levels. The partition: with its clock tree built in zones
+between the SRAM columns, routed, and mended by the ECO stage (run 66), it passes every check
+of `signoff` (SIGNOFF PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the
+hand-off. Built again by make from an empty build folder three times (runs 71, 74 and 96), it
+comes out with run 66's figures and passes `signoff` again (runs 72, 75, 97 and, after the
+top's latest RTL change, 110 at commit `ac8e4a7`, [twelfth pass](runs/twelfth-pass.rst)).
+The latest change of the RTL touches only the top. The top with the current RTL is routed
+through both ECO rounds (runs 105 to 107, [twelfth pass](runs/twelfth-pass.rst)), and its
+whole sign-off (run 111, `signoff run signoff/slc_top.toml` on run 107 at commit `e4fad3e`
+with the levels row taken out of `signoff/pending`, [thirteenth
+pass](runs/thirteenth-pass.rst)) gives SIGNOFF PASS with 30 checks passing, among them setup
+(+2.5 ps) and hold (+8.4 ps at FF) in both modes, port skew, clock slew, every slew pin, IR
+drop, DRC, LVS, routing, gatesim's 24 runs, equivalence, rtl, bench, coverage, mutants, power
+(294.0 mW, an estimate on the SRAMs' typical-only view), levels and record. Of the own checks
+on that layout, scan shift, SLVT share, idle power and the floorplan check pass; flat timing
+misses by 0.3 ps on one AXI input and flat clock skew is 148.7 ps against 100 ps (run 108,
+`signoff/pending`). The hand-off views of both levels were written from these layouts and
+read back (below).
 
 ## RTL freeze
 
@@ -117,17 +117,22 @@ whose changes after `16c463b` (the new grid and tree) it does not use ([ninth
 pass](runs/ninth-pass.rst)). Runs 91 to 94 (the top with the new grid, on partition views
 with the pin slew limit) were made with the flow of commit `e3f1911` (runs 91 and 92 from its
 branch's commit `b96c133`, which lacks only the register move), run 95 (their sign-off and
-own checks) at commit `e3f1911` ([tenth pass](runs/tenth-pass.rst)). SRAM timing rests on the kit's typical-only view, so every
+own checks) at commit `e3f1911` ([tenth pass](runs/tenth-pass.rst)). Runs 103 to 107, the
+top with the current RTL, were made with the tree of commit `8220b2f` (run 103 without it),
+run 107 with the ECO stage of commit `66492c3`; runs 108 to 110 (sign-off and own checks) ran
+at commits `3d071ed` and `ac8e4a7` ([twelfth pass](runs/twelfth-pass.rst)), and run 111, the
+top's sign-off, at commit `e4fad3e` with the levels row taken out of `signoff/pending`
+([thirteenth pass](runs/thirteenth-pass.rst)). SRAM timing rests on the kit's typical-only view, so every
 figure through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, both modes, SS 5% OCV | no violation | partition passes, +5.9 ps (run 110); top passes, +2.5 ps (run 109); flat timing across both levels -0.3 ps on 1 endpoint (run 108) | runs 110 and 109, `make flat-timing` |
-| hold, SS and FF | no violation | partition passes, +9.8 ps at FF (run 110); top passes in both modes, +8.4 ps (run 109); flat timing passes, +9.7 ps at FF (run 108) | runs 110 and 109, `make flat-timing` |
+| setup, both modes, SS 5% OCV | no violation | partition passes, +5.9 ps (run 110); top passes, +2.5 ps (run 111); flat timing across both levels -0.3 ps on 1 endpoint (run 108) | runs 110 and 111, `make flat-timing` |
+| hold, SS and FF | no violation | partition passes, +9.8 ps at FF (run 110); top passes in both modes, +8.4 ps (run 111); flat timing passes, +9.7 ps at FF (run 108) | runs 110 and 111, `make flat-timing` |
 | SLVT share of cells | at most 25% | 0.66% flat, partition 0.74%, the top's own cells 0.02% (run 108) | `make slvt-share` on runs 96 and 107 |
 | core clock skew / insertion, flat | 100 ps / 600 ps | insertion met, skew not: 341.5 to 490.2 ps, skew 148.7 ps over 81,589 registers; the top's own registers span 341.5 to 444.1 ps, the partitions' 392.7 to 490.2 ps, the SRAMs' clock pins 375.3 to 423.3 ps (run 108; run 95: 155.5 ps) | `make clock-skew` on runs 96 and 107 |
 | idle standard-cell power | at most 15% of full load | 6.34% at SS, estimate: routed netlists of both levels, wires estimated from the placement, SRAMs left out (run 108) | `make idle-power` on runs 96 and 107 |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.45% (runs 97, 110); top within its 2% on both rails from the bump grid (run 109; run 95 read 1.77% and 1.88%); estimates, on 2.0 mW per active SRAM | runs 110 and 109 |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.45% (runs 97, 110); top 1.77% on VDD and 1.88% on VSS from the bump grid (run 111); estimates, on 2.0 mW per active SRAM | runs 110 and 111 |
 | quad address to registered texels | at most 3 cycles | 3 cycles | `make unit`, [final RTL figures](runs/final-rtl-figures.rst) |
 | pose latch to last pixel, two-layer slice with resident rows | at most 6,000 cycles | 5,292 cycles, from the line edge that makes the slice due | bench `+test=workload`, sign-off's bench (runs 75 and 77), [final RTL figures](runs/final-rtl-figures.rst) |
 | partition cells (planned 26,000, ceiling 52,000) | at most 78,000 logic cells at synthesis | 47,001 logic cells (50,182 with buffers) in run 47 | run 47 |
@@ -170,6 +175,17 @@ Closed:
   power 35.8 mW and IR drop 0.45% (estimates on the SRAMs' typical-only view); the figures
   are in `runs/signoff.csv`. It is the hand-off, and `make part-handoff` hands off the ECO's
   result; `signoff run signoff/slc_part.toml` on the hand-off folder passes too (run 68). Run 59, the ECO on run 47's tree, passed as well (run 60).
+- Top signed off: run 111, the whole `signoff` on run 107 (the current RTL, routed, and the
+  two ECO rounds on it), gives SIGNOFF PASS with 30 checks passing, among them setup (+2.5 ps)
+  and hold (+8.4 ps at FF) in both modes at SS, TT and FF, port skew (20.2 ps against 47.2
+  ps), clock slew (58.3 ps at TT against 60 ps), every slew pin, IR drop (1.77% on VDD, 1.88%
+  on VSS), DRC, LVS, routing, gatesim's 24 runs, equivalence, rtl, bench, coverage, mutants,
+  power 294.0 mW (estimates on the SRAMs' typical-only view), levels and record
+  ([thirteenth pass](runs/thirteenth-pass.rst)). Its hand-off views were written and read
+  back. With the partition's SIGNOFF PASS (run 110), the design is signed off. The top's
+  figures in `runs/signoff.csv` are those of this layout: the wire length recorded with
+  `--only routing --record` after run 108, the rest in run 112 (`--only
+  size,placement,slack,power` and `--only constrained,exceptions`, each with `--record`).
 - The ECO stage on a routed partition (`make part-eco`, [ECO](runs/eco.rst), [sixth
   pass](runs/sixth-pass.rst)) keeps the wires of every net that its edits leave alone, keeps a
   site clear beside each new cell, and reads sign-off's parasitics before and after its
@@ -195,12 +211,12 @@ Closed:
 
 Open:
 
-- The top is not signed off, so the design is not: run 109 fails only levels (above). `make signoff` has not run as one
-  command; both levels were rebuilt target by target from an empty build folder (runs 74 and
-  76, and the partition again in run 96), and the partition gave SIGNOFF PASS again (runs 75
-  and 97). The top's layout of runs 105 to 107 was built target by target by make, except
-  that the second ECO round's result was copied into the hand-off folder by the rule's own
-  commands after make, on an edited ECO script, began the first round again.
+- `make signoff` has not run as one command; both levels were rebuilt target by target from
+  an empty build folder (runs 74 and 76, and the partition again in run 96), and the partition
+  gave SIGNOFF PASS again (runs 75, 97 and 110). The top's layout of runs 105 to 107 was built
+  target by target by make, except that the second ECO round's result was copied into the
+  hand-off folder by the rule's own commands after make, on an edited ECO script, began the
+  first round again.
 - The top with the current RTL (commits `24d33d1` to `2b335b7`) was built from synthesis at
   45% placement density (run 103) and first stalled in hold repair under the prefetch unit's
   clock gate, whose 56 unit gates hung on one feed buffer and whose root gate stood 120 um from
@@ -209,9 +225,11 @@ Open:
   detailed routing ended clean. The second ECO round leaves five router markers between the
   facing pins of two new hold buffers; sign-off's DRC, which samples 541 of 2,701 windows, and
   its LVS pass the layout ([twelfth pass](runs/twelfth-pass.rst)).
-- The partition's sign-off must be run again after any change of the RTL, since the top's
-  levels check compares the RTL: run 108 failed levels because run 97 predates commit
-  `2b335b7`, though the partition's RTL and layout are unchanged.
+- The partition's sign-off must be run again after any change of the RTL, and before the
+  top's, since the top's levels check compares the RTL of the partition's sign-off: run 108
+  failed levels because run 97 predates commit `2b335b7`, and run 109 because it read the
+  partition's report before run 110 had written it, though the partition's RTL and layout
+  are unchanged.
 - Run 95's port skew, clock slew and output misses at the prefetch's AXI address registers
   came from the same single feed buffer. With the feeds split they pass (run 108).
 - Global route with the new grid and run 80's tree does not finish: after hold repair the
@@ -220,8 +238,12 @@ Open:
   sits is not traced; run 91's tree and runs 103 to 105 passed the same step in seconds.
 - Flat clock skew is 148.7 ps against 100 ps (run 108, `make clock-skew`); insertion is met at
   490.2 ps. The top's registers span 341.5 to 444.1 ps and the partitions' 392.7 to 490.2
-  ps, with `u_part5` the latest (mean 453.9 ps, the other partitions 413.0 to 430.1 ps),
-  whose cause is not traced; the SRAMs' clock pins take 375.3 to 423.3 ps. The partition's
+  ps, with `u_part5` the latest (mean 453.9 ps, the other partitions 413.0 to 430.1 ps): the
+  delay buffer that the second ECO round put before the pins of `u_part1` and `u_part5` stands
+  24.6 um off their middle, so `u_part5`'s pin is clocked 23.5 ps after `u_part1`'s (a probe
+  on run 109's parasitics, [thirteenth pass](runs/thirteenth-pass.rst)); by that reading a
+  buffer at the middle would take about 17 ps off the skew, which would still miss. The SRAMs'
+  clock pins take 375.3 to 423.3 ps. The partition's
   own tree (spread 56.3 ps, target 40 ps) and the SRAMs' lead use 85 ps of the 100 ps, so the
   top's registers would have to lie in a 15 ps band around the partitions' window; no tree so
   far comes near it ([tree balance](runs/tree-balance.rst), [tenth
@@ -229,8 +251,6 @@ Open:
 - Flat timing (run 108) misses setup by 0.3 ps on one endpoint, `axi_rid[0]` into
   `u_prefetch/fill_valid`, where sign-off's port budget, which counts from the port registers'
   mean clock arrival, passes; flat hold passes (+9.7 ps at FF). Run 95 read -19.1 ps.
-- The wire length moved 2.4% from run 86's recorded figure with the new placement and tree,
-  and was recorded again from run 107's layout (`runs/signoff.csv`).
 
 - Known weaknesses of the tests: the four-state run leaves out the lane buffer's concurrent
   assertion, which Icarus cannot take, and it carries no pixels; the root gate watch is bound
@@ -245,26 +265,29 @@ Open:
   cleared run 50's router markers but whose cause in the router was not found; the ECO's session picks its port-budget reference with
   both corners loaded and reads 1.5 to 1.8 ps pessimistic, and it calls sign-off's parasitics
   check from inside its OpenROAD session; the scan enable reaches some spine registers through
-  a string of 65 buffers that the placer's repair built (run 45).
+  a string of 65 buffers that the placer's repair built (run 45); the ECO stage brings a lagging
+  column of partition clock pins up with whole delay buffers of about 35 ps, so each round
+  overshoots by up to half a buffer, and it leaves the buffer's place to the legalizer, which
+  set run 107's second column 24.6 um off the middle between its two pins.
 - Mutant survivors listed in [mutants](runs/mutants.rst). The Booth multiplier functions of
   `slc_grid` and `slc_xform` repeat one shape.
 
 ## Hand-off views
 
 `make handoff` writes these into `build/handoff` and reads each back once
-([hand-off](runs/handoff.rst)). The last ones were made from the partition of run 74, which is
-signed off (run 75), and the top of run 94, which is not (run 95), so the top's views carry
-its open misses. The top's views are of the RTL before the change of commits `24d33d1` to
-`2b335b7`; `make handoff` was started on run 107 in the twelfth pass and stopped to free the machine for sign-off, so it has not been run on the current layout. Each was read back and passed.
+([hand-off](runs/handoff.rst)). The last ones were made in the thirteenth pass from the
+signed-off layouts: the partition of run 96 (signed off by runs 97 and 110) and the top of
+run 107 (signed off by run 111), with sign-off's netlists and parasitics of runs 110 and 111.
+Each was read back and passed.
 
 | view | `slc_part` | `slc_top` | read back by |
 |---|---|---|---|
-| GDS | run 74 | run 94, partitions merged, SRAMs as empty cells | KLayout |
+| GDS | run 96 | run 107, partitions merged, SRAMs as empty cells | KLayout |
 | LEF | signal pins on M5, supply on M5 | signal pins on M4 and M7, supply on M9 | OpenROAD |
 | Liberty, SS and FF | a session a corner, sign-off's parasitics, input pins with the cells' 320 ps slew limit | a session a corner, sign-off's parasitics | OpenSTA |
-| netlist, with scan | run 75's | run 95's | Yosys |
-| SPEF, SS and FF | run 75's (one RC set for both) | run 95's (one RC set for both) | OpenSTA |
-| SDC, `func` and `shift` | resolved on the netlist | resolved on the netlist, with commit `c714ccf`'s shift constraints | OpenSTA |
+| netlist, with scan | run 110's | run 111's | Yosys |
+| SPEF, SS and FF | run 110's (one RC set for both) | run 111's (one RC set for both) | OpenSTA |
+| SDC, `func` and `shift` | resolved on the netlist | resolved on the netlist | OpenSTA |
 
 ## Use
 

@@ -202,18 +202,24 @@ SDC        constraints of ``slc_top`` for the ``func`` and ``shift`` modes
 Open items
 ----------
 
-The top is not signed off. What an integrator should know of each item in
-``signoff/pending``:
+Both levels are signed off: the partition by run 110 and the top by run 111, on the layout
+that is handed off (run 107). ``signoff/pending`` lists what the project's own checks still
+find on that layout. What an integrator should know of the ports, of each item there, and of
+the supply:
 
-- The prefetch's AXI address registers are clocked up to 59 ps after the clock's mean in
-  the last routed top (run 95), beyond the 47 ps that the port budgets allow, and
-  ``axi_araddr[31]`` misses setup by 3 ps. Until this is mended the fabric should not use the
-  AR channel's 470 ps output budget to the last picosecond. Every other port meets setup and
-  hold in both modes.
-- Inside the block, flat timing misses setup by 19 ps on four endpoints, two of them fill data
-  into ``u_part0``'s ring and two the late address registers. Flat hold is met.
-- Clock skew over all registers is 156 ps against the 100 ps target; insertion is within
-  600 ps (503 ps).
-- Static IR drop at the top is 1.77% on VDD and 1.88% on VSS from the stated bump grid on the
-  last routed top (run 95), within the top's 2%. The bumps should be placed no coarser than
-  stated, and the drop rechecked with the SoC's real bump map.
+- Every port meets setup and hold in both modes, and in the functional mode at SS every port
+  register of ``clk`` stands within 20.2 ps of the port registers' mean clock arrival, inside
+  the 47 ps that the port budgets allow (run 111).
+- Timed flat across both levels, setup misses by 0.3 ps on one endpoint, the read ID input
+  ``axi_rid[0]`` into the prefetcher's ``fill_valid`` register (run 108, on the same layout).
+  The flat session takes the input budget from the port registers' mean arrival as it reads
+  them itself; sign-off's port budget, which the hand-off's constraints carry, passes the
+  path. Flat hold is met (+9.7 ps at FF).
+- Clock skew over all registers is 148.7 ps against the 100 ps target; insertion is within
+  600 ps (490.2 ps, run 108). ``u_part5``'s registers are clocked about 24 ps after those of
+  ``u_part1``, which shares its delay buffer, because that buffer stands 24.6 um off the
+  middle between the two partitions' clock pins. Sign-off times every path with these
+  arrivals.
+- Static IR drop at the top is 1.77% on VDD and 1.88% on VSS from the stated bump grid
+  (run 111), within the top's 2%. The bumps should be placed no coarser than stated, and the
+  drop rechecked with the SoC's real bump map.

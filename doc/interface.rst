@@ -73,7 +73,7 @@ return the values written. Other registers act as soon as they are written.
 address  name                access  reset         fields
 =======  ==================  ======  ============  ===========================================
 0x00     CTRL                rw      0x00000006    [0] ENABLE, [1] LAYER1 (layer), [2] ANISO (layer)
-0x01     STATUS              ro/w1c  0             [0] BUSY (ro, 1 from a slice's latch until its last beat is accepted), [1] OVERRUN, [2] AXI_ERROR (sticky, write 1 clears)
+0x01     STATUS              ro/w1c  0             [0] BUSY (ro, 1 from a slice's latch until its last beat is accepted), [1] OVERRUN, [2] AXI_ERROR (sticky, write 1 clears; set by every beat that AXI_ERRORS counts)
 0x02     FRAME_GAP           rw      458170        [23:0] cycles without a toggle edge that start a frame
 0x03     ACTIVE_LINES        rw      1920          [11:0] output rows, a multiple of 8
 0x04     LEAD                rw      8             [11:0] lines a slice starts ahead of its first row

@@ -44,6 +44,19 @@ setup (+16.6 ps), hold (+5.1 ps), power, cell area, synthesis cells and timed en
 been run 86's; the wire length was already run 107's. Every recorded figure of the top now
 equals run 111's.
 
+The five router markers
+-----------------------
+
+Run 107's second ECO round left five router markers (M2 spacing and end-of-line rules) between
+the facing pins of two new hold buffers at (23.06, 155.60) um. Sign-off's DRC samples windows,
+so its pass alone did not show whether the deck saw that place. The window clips that run 111
+left in its DRC folder were read in KLayout for shapes of at most 3 um touching a box of 0.35 x
+0.3 um around the markers: two of the 541 windows hold them, and window 225 spans 17.5 to 32.2
+um by 145.5 to 159.1 um with M2 shapes (GDS layer 20) at the markers. The deck's markers there,
+as everywhere, are only of the 17 stock rules, and none of those is an M2 rule. So the kit's
+deck judged the markers' place and found no M2 fault; the router's own end-of-line and keep-out
+rules there stand unmet, as the router reported them.
+
 Hand-off
 --------
 

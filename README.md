@@ -224,7 +224,11 @@ Open:
   `8220b2f`, runs 104 and 105), global route had no overflow, hold repair converged and
   detailed routing ended clean. The second ECO round leaves five router markers between the
   facing pins of two new hold buffers; sign-off's DRC, which samples 541 of 2,701 windows, and
-  its LVS pass the layout ([twelfth pass](runs/twelfth-pass.rst)).
+  its LVS pass the layout ([twelfth pass](runs/twelfth-pass.rst)). Run 111's sample held the
+  markers' place (its window 225 spans 17.5 to 32.2 um by 145.5 to 159.1 um and carries M2
+  shapes there), and the deck reported no marker there outside the stock rules, none of which
+  is an M2 rule ([thirteenth pass](runs/thirteenth-pass.rst)); the router's end-of-line rules
+  there are judged only by the router.
 - The partition's sign-off must be run again after any change of the RTL, and before the
   top's, since the top's levels check compares the RTL of the partition's sign-off: run 108
   failed levels because run 97 predates commit `2b335b7`, and run 109 because it read the

@@ -57,6 +57,24 @@ as everywhere, are only of the 17 stock rules, and none of those is an M2 rule. 
 deck judged the markers' place and found no M2 fault; the router's own end-of-line and keep-out
 rules there stand unmet, as the router reported them.
 
+The flat sessions' exemption on a bad input
+-------------------------------------------
+
+The flat sessions of ``make flat-timing`` and ``make clock-skew`` fail on any loaded driver
+without parasitics, and pass the drivers that drive nothing; that exemption had been widened to
+the tree builder's dummy loads and not tried on a bad input since. In a detached worktree with
+its own build folder, ``tests/sta/run_flat.sh skew`` ran on run 111's netlists and parasitics
+with the SS parasitics of the top's net ``ctree_pair_291_clk`` (a tree buffer's output with one
+load, the second column's ECO delay buffer) taken out of a copy of the SPEF. It failed, as it
+should, in 7.6 minutes on one thread:
+
+.. code-block:: text
+
+    FAIL clock-skew: insertion max 487.8 ps (limit 600), min 341.5, mean 422.3, skew 146.3 ps (limit 100) over 81589 registers; 1 drivers without parasitics (ctree_pair_291/Y)
+
+The clock figures in that line are those of the altered parasitics, in which the net has no
+wire, and not the layout's (run 108: 490.2 ps and 148.7 ps).
+
 Hand-off
 --------
 

@@ -206,7 +206,9 @@ Closed:
   within 490.2 ps of the pin, under the 600 ps insertion cap (run 108, `make clock-skew`; run 95: 502.7 ps).
 - The project's own checks under make: floorplan and scan targets with the chains, reset
   paths, the four-state run after reset, scan shift, flat timing, clock skew and insertion,
-  SLVT share and idle power. Each was seen to fail on a bad input; idle power's comparison
+  SLVT share and idle power. Each was seen to fail on a bad input (the flat sessions' exemption
+  for drivers that drive nothing again in the thirteenth pass, after it was widened to the
+  tree's dummy loads); idle power's comparison
   failed when the quiet window was given as full load and a load window as idle (2,004%).
 
 Open:
@@ -259,9 +261,7 @@ Open:
 - Known weaknesses of the tests: the four-state run leaves out the lane buffer's concurrent
   assertion, which Icarus cannot take, and it carries no pixels; the root gate watch is bound
   into the design, so sign-off's bench and mutants leave it out, and the two busy-term control
-  mutants stay survivors there (they fail the watch when applied by hand); flat timing's
-  exemption for drivers that drive nothing, widened to the tree's dummy loads, has not been
-  tried on a bad input since.
+  mutants stay survivors there (they fail the watch when applied by hand).
 - Known weaknesses of the flow: the tree step's estimate holds the registers' mean within
   6 ps of the routed figure but reads about half the routed spread (run 37), and reads the
   top's registers about 110 ps early (run 58), which is why the top's tree step now measures

@@ -81,7 +81,7 @@ Hand-off
 ``make handoff-part HANDOFF_CORES=4``, during run 111, and ``make handoff HANDOFF_CORES=8``
 after it wrote the hand-off views of the partition of run 96 and the top of run 107 with
 sign-off's netlists and parasitics of runs 110 and 111, and each view was read back and
-passed ([hand-off](handoff.rst)).
+passed (`hand-off <handoff.rst>`_).
 
 The late column of partitions
 -----------------------------

@@ -174,7 +174,7 @@ the clock entry's move to the north edge.
        the width: 338.1 to 461.5 ps, 123.3 ps; run 86, after the top's ECO: 338.2 to 460.4
        ps, 122.2 ps; run 95, with feed buffers for far tap loads: 347.2 to 502.7 ps, 155.5
        ps; run 108, with the feeds under a gate split by the fanout: 341.5 to 490.2 ps, 148.7
-       ps, on the layout that run 111 signs off), in ``signoff/pending``. The latest
+       ps, on the layout that passes sign-off in run 111), in ``signoff/pending``. The latest
        partition, ``u_part5``, is clocked about 24 ps after ``u_part1``, which shares its ECO
        delay buffer, since the legalizer set that buffer 24.6 um off the middle between their
        pins (probe on run 109's parasitics, run record ``thirteenth-pass``).

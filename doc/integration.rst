@@ -25,7 +25,7 @@ reach the block there. ``reg_clk`` is on the west edge with the register port. T
 the tracking unit's pose output and the display pipe's input must run on ``clk``, since the
 block has no crossing on those ports. Port delays count from the mean clock arrival at the
 block's port registers, and the Liberty view carries the block's clock insertion for the SoC's
-tree to balance. On the handed-off top (run 107, signed off as run 111) the registers see
+tree to balance. On the handed-off top (run 107, SIGNOFF PASS in run 111) the registers see
 ``clk`` 341 to 490 ps after the pin at SS, 423 ps on average over every register of both
 levels (run 108), and the port registers are timed from 407 ps, their mean, with the farthest
 20 ps from it (run 111).
@@ -202,9 +202,9 @@ SDC        constraints of ``slc_top`` for the ``func`` and ``shift`` modes
 Open items
 ----------
 
-Both levels are signed off: the partition by run 110 and the top by run 111, on the layout
-that is handed off (run 107). ``signoff/pending`` lists what the project's own checks still
-find on that layout. What an integrator should know of the ports, of each item there, and of
+Both levels pass sign-off (SIGNOFF PASS), the partition in run 110 and the top in run 111, on
+the layouts that are handed off (runs 96 and 107). The design as a whole is not signed off:
+``signoff/pending`` lists what the project's own checks still find on those layouts. What an integrator should know of the ports, of each item there, and of
 the supply:
 
 - Every port meets setup and hold in both modes, and in the functional mode at SS every port

@@ -85,8 +85,8 @@ Hand-off of runs 96 and 107
 ---------------------------
 
 In the thirteenth pass ``make handoff-part HANDOFF_CORES=4`` and then ``make handoff
-HANDOFF_CORES=8`` ran on the partition's hand-off (run 96, signed off by runs 97 and 110) and
-on the top of run 107 (signed off by run 111), with sign-off's netlists and parasitics of
+HANDOFF_CORES=8`` ran on the partition's hand-off (run 96, SIGNOFF PASS in runs 97 and 110)
+and on the top of run 107 (SIGNOFF PASS in run 111), with sign-off's netlists and parasitics of
 runs 110 and 111. The partition's views took 5 minutes and the top's 5 minutes. Every view was
 written and read back::
 

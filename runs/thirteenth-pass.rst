@@ -1,11 +1,11 @@
 Thirteenth pass
 ===============
 
-This pass signed the top off on the layout of the twelfth pass (run 107, the RTL of commit
-``2b335b7``), handed both levels off, and traced the late partition clock of the flat skew.
-No RTL, constraint, flow or layout changed. Figures are at SS unless a line says otherwise;
-the SRAMs' timing rests on the kit's typical-only view, so every figure through an SRAM is an
-estimate.
+This pass took the top through a whole sign-off run that passes, on the layout of the twelfth
+pass (run 107, the RTL of commit ``2b335b7``), handed both levels off, and traced the late
+partition clock of the flat skew. No RTL, constraint, flow or layout changed. Figures are at SS
+unless a line says otherwise; the SRAMs' timing rests on the kit's typical-only view, so every
+figure through an SRAM is an estimate.
 
 Run 111: the top's sign-off
 ---------------------------
@@ -34,8 +34,10 @@ ps and hold +8.4 ps at FF in both modes (+28.3 ps at SS), port skew 20.2 ps agai
 ps in the functional mode at SS (port registers' mean 407.4 ps), clock slew 58.3 ps at TT
 against 60 ps, IR drop 1.77% on VDD and 1.88% on VSS, 294.0 mW (an estimate, on the SRAMs'
 typical-only view), coverage 100% of lines and 99.9% of branches, mutants 27 of 30 and 19 of
-20. Levels now reads run 110's report. The top is signed off, and with the partition's run 110
-so is the design.
+20. Levels now reads run 110's report. Both levels now pass ``signoff`` on the layouts that
+are handed off (runs 110 and 111). The design is not signed off in the specification's sense:
+two of the project's own checks, flat clock skew and flat timing, still fail
+(``signoff/pending``), and ``make signoff`` has not run as one command from a clean checkout.
 
 Run 112 wrote the top's figures of this layout into ``runs/signoff.csv``:
 ``signoff run signoff/slc_top.toml --only size,placement,slack,power --record`` and
@@ -125,5 +127,5 @@ by the rerun of the twelfth pass on the same database before that rerun was stop
 round thus overshoots by about half a buffer, and every column pays one buffer's delay in the
 insertion.
 
-Nothing was changed for this, since the layout is signed off and a new ECO round would need a
-new sign-off; the probe script is not part of the project.
+Nothing was changed for this, since the layout passes sign-off, a new ECO round would need a
+new sign-off run, and centring the buffer alone would not meet the target; the probe script is not part of the project.

@@ -16,7 +16,12 @@ pass](runs/twelfth-pass.rst)), M1 to M7 of the merged GDS: two rows of four part
 the spine, the register file at the spine's west end, the AXI data rising from the south edge
 at the centre, with the current RTL.
 
-The design is signed off at both levels. The partition: with its clock tree built in zones
+Both levels pass `signoff`, but the design is not signed off in the specification's sense,
+which asks for one `make signoff` from a clean checkout that gives SIGNOFF PASS at every level
+with the project's own scripts passing: `make signoff` has not run as one command, and two own
+scripts still fail, flat clock skew (148.7 ps against 100 ps) and flat timing (-0.3 ps on one
+AXI input), both in `signoff/pending`. A release run (`--release`), in which nothing may be
+open, has not been run. The partition: with its clock tree built in zones
 between the SRAM columns, routed, and mended by the ECO stage (run 66), it passes every check
 of `signoff` (SIGNOFF PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the
 hand-off. Built again by make from an empty build folder three times (runs 71, 74 and 96), it
@@ -175,14 +180,15 @@ Closed:
   power 35.8 mW and IR drop 0.45% (estimates on the SRAMs' typical-only view); the figures
   are in `runs/signoff.csv`. It is the hand-off, and `make part-handoff` hands off the ECO's
   result; `signoff run signoff/slc_part.toml` on the hand-off folder passes too (run 68). Run 59, the ECO on run 47's tree, passed as well (run 60).
-- Top signed off: run 111, the whole `signoff` on run 107 (the current RTL, routed, and the
+- Top passes sign-off: run 111, the whole `signoff` on run 107 (the current RTL, routed, and the
   two ECO rounds on it), gives SIGNOFF PASS with 30 checks passing, among them setup (+2.5 ps)
   and hold (+8.4 ps at FF) in both modes at SS, TT and FF, port skew (20.2 ps against 47.2
   ps), clock slew (58.3 ps at TT against 60 ps), every slew pin, IR drop (1.77% on VDD, 1.88%
   on VSS), DRC, LVS, routing, gatesim's 24 runs, equivalence, rtl, bench, coverage, mutants,
   power 294.0 mW (estimates on the SRAMs' typical-only view), levels and record
   ([thirteenth pass](runs/thirteenth-pass.rst)). Its hand-off views were written and read
-  back. With the partition's SIGNOFF PASS (run 110), the design is signed off. The top's
+  back. With the partition's SIGNOFF PASS (run 110), both levels pass `signoff` on the
+  layouts that are handed off; the design is not signed off (see Open). The top's
   figures in `runs/signoff.csv` are those of this layout: the wire length recorded with
   `--only routing --record` after run 108, the rest in run 112 (`--only
   size,placement,slack,power` and `--only constrained,exceptions`, each with `--record`).
@@ -213,6 +219,9 @@ Closed:
 
 Open:
 
+- The design is not signed off: flat clock skew and flat timing fail (below), `make signoff`
+  has not run as one command from a clean checkout, and no release run was made. Each level
+  passes `signoff` on its own runs (partition run 110, top run 111).
 - `make signoff` has not run as one command; both levels were rebuilt target by target from
   an empty build folder (runs 74 and 76, and the partition again in run 96), and the partition
   gave SIGNOFF PASS again (runs 75, 97 and 110). The top's layout of runs 105 to 107 was built
@@ -280,8 +289,8 @@ Open:
 
 `make handoff` writes these into `build/handoff` and reads each back once
 ([hand-off](runs/handoff.rst)). The last ones were made in the thirteenth pass from the
-signed-off layouts: the partition of run 96 (signed off by runs 97 and 110) and the top of
-run 107 (signed off by run 111), with sign-off's netlists and parasitics of runs 110 and 111.
+layouts that pass sign-off: the partition of run 96 (SIGNOFF PASS in runs 97 and 110) and
+the top of run 107 (SIGNOFF PASS in run 111), with sign-off's netlists and parasitics of runs 110 and 111.
 Each was read back and passed.
 
 | view | `slc_part` | `slc_top` | read back by |

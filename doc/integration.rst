@@ -204,8 +204,8 @@ Open items
 
 Both levels pass sign-off (SIGNOFF PASS), the partition in run 110 and the top in run 111, on
 the layouts that are handed off (runs 96 and 107). The design as a whole is not signed off:
-``signoff/pending`` lists what the project's own checks still find on those layouts. What an integrator should know of the ports, of each item there, and of
-the supply:
+``signoff/pending`` lists what the project's own checks still find on those layouts. What an
+integrator should know of the ports, of each item there, and of the supply:
 
 - Every port meets setup and hold in both modes, and in the functional mode at SS every port
   register of ``clk`` stands within 20.2 ps of the port registers' mean clock arrival, inside

@@ -21,24 +21,20 @@ which asks for one `make signoff` from a clean checkout that gives SIGNOFF PASS 
 with the project's own scripts passing: `make signoff` has not run as one command, and two own
 scripts still fail, flat clock skew (148.7 ps against 100 ps) and flat timing (-0.3 ps on one
 AXI input), both in `signoff/pending`. A release run (`--release`), in which nothing may be
-open, has not been run. The partition: with its clock tree built in zones
-between the SRAM columns, routed, and mended by the ECO stage (run 66), it passes every check
-of `signoff` (SIGNOFF PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the
-hand-off. Built again by make from an empty build folder three times (runs 71, 74 and 96), it
-comes out with run 66's figures and passes `signoff` again (runs 72, 75, 97 and, after the
-top's latest RTL change, 110 at commit `ac8e4a7`, [twelfth pass](runs/twelfth-pass.rst)).
-The latest change of the RTL touches only the top. The top with the current RTL is routed
-through both ECO rounds (runs 105 to 107, [twelfth pass](runs/twelfth-pass.rst)), and its
-whole sign-off (run 111, `signoff run signoff/slc_top.toml` on run 107 at commit `e4fad3e`
-with the levels row taken out of `signoff/pending`, [thirteenth
-pass](runs/thirteenth-pass.rst)) gives SIGNOFF PASS with 30 checks passing, among them setup
-(+2.5 ps) and hold (+8.4 ps at FF) in both modes, port skew, clock slew, every slew pin, IR
-drop, DRC, LVS, routing, gatesim's 24 runs, equivalence, rtl, bench, coverage, mutants, power
-(294.0 mW, an estimate on the SRAMs' typical-only view), levels and record. Of the own checks
-on that layout, scan shift, SLVT share, idle power and the floorplan check pass; flat timing
-misses by 0.3 ps on one AXI input and flat clock skew is 148.7 ps against 100 ps (run 108,
-`signoff/pending`). The hand-off views of both levels were written from these layouts and
-read back (below).
+open, has not been run. The partition: with its clock tree built in zones between the SRAM
+columns, routed, and mended by the ECO stage (run 66), it passes every check of `signoff`
+(SIGNOFF PASS, runs 67 and 68, [sixth pass](runs/sixth-pass.rst)), and it is the hand-off.
+Built again by make from an empty build folder three times (runs 71, 74 and 96), it comes out
+with run 66's figures and passes `signoff` again (runs 72, 75, 97 and, after the top's latest
+RTL change, 110 at commit `ac8e4a7`, [twelfth pass](runs/twelfth-pass.rst)). The latest change
+of the RTL touches only the top. The top with the current RTL is routed through both ECO rounds
+(runs 105 to 107, [twelfth pass](runs/twelfth-pass.rst)), and its whole sign-off (run 111,
+`signoff run signoff/slc_top.toml` on run 107 at commit `e4fad3e` with the levels row taken out
+of `signoff/pending`, [thirteenth pass](runs/thirteenth-pass.rst)) gives SIGNOFF PASS with 30
+checks passing (figures under Targets and Status). Of the own checks on that layout, scan
+shift, SLVT share, idle power and the floorplan check pass (run 108); the two that fail are
+named above. The hand-off views of both levels were written from these layouts and read back
+(below).
 
 ## RTL freeze
 
@@ -219,15 +215,13 @@ Closed:
 
 Open:
 
-- The design is not signed off: flat clock skew and flat timing fail (below), `make signoff`
-  has not run as one command from a clean checkout, and no release run was made. Each level
-  passes `signoff` on its own runs (partition run 110, top run 111).
-- `make signoff` has not run as one command; both levels were rebuilt target by target from
-  an empty build folder (runs 74 and 76, and the partition again in run 96), and the partition
-  gave SIGNOFF PASS again (runs 75, 97 and 110). The top's layout of runs 105 to 107 was built
-  target by target by make, except that the second ECO round's result was copied into the
-  hand-off folder by the rule's own commands after make, on an edited ECO script, began the
-  first round again.
+- The design is not signed off: flat clock skew and flat timing fail (below), and no release
+  run was made. `make signoff` has not run as one command from a clean checkout; both levels
+  were rebuilt target by target from an empty build folder (runs 74 and 76, and the partition
+  again in run 96), and the partition gave SIGNOFF PASS again (runs 75, 97 and 110). The top's
+  layout of runs 105 to 107 was built target by target by make, except that the second ECO
+  round's result was copied into the hand-off folder by the rule's own commands after make, on
+  an edited ECO script, began the first round again.
 - The top with the current RTL (commits `24d33d1` to `2b335b7`) was built from synthesis at
   45% placement density (run 103) and first stalled in hold repair under the prefetch unit's
   clock gate, whose 56 unit gates hung on one feed buffer and whose root gate stood 120 um from
@@ -245,8 +239,6 @@ Open:
   failed levels because run 97 predates commit `2b335b7`, and run 109 because it read the
   partition's report before run 110 had written it, though the partition's RTL and layout
   are unchanged.
-- Run 95's port skew, clock slew and output misses at the prefetch's AXI address registers
-  came from the same single feed buffer. With the feeds split they pass (run 108).
 - Global route with the new grid and run 80's tree does not finish: after hold repair the
   incremental route stays in FastRoute's maze routing for over an hour (runs 89 and 90), and
   allowed to keep its overflow it ends with congestion (GRT-0704, run 93). Where the overflow
@@ -280,8 +272,8 @@ Open:
   check from inside its OpenROAD session; the scan enable reaches some spine registers through
   a string of 65 buffers that the placer's repair built (run 45); the ECO stage brings a lagging
   column of partition clock pins up with whole delay buffers of about 35 ps, so each round
-  overshoots by up to half a buffer, and it leaves the buffer's place to the legalizer, which
-  set run 107's second column 24.6 um off the middle between its two pins.
+  overshoots by up to half a buffer, and it leaves the buffer's place to the legalizer (the
+  flat skew item above).
 - Mutant survivors listed in [mutants](runs/mutants.rst). The Booth multiplier functions of
   `slc_grid` and `slc_xform` repeat one shape.
 
